@@ -1,0 +1,66 @@
+# madtom_pts: the top level, hub logic and eight pts_slice partitions
+kind = "block"
+kit = "asap7"
+cells = 28000                  # ceiling on the top's own logic: twice the trial estimate of 14,000
+
+[limits]
+ir_drop_pct = 2.0              # the top's share of the 3% static IR limit per rail
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.888              # 1.125 GHz, rounded down to the ps
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 5.0                # 200 MHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.027]
+
+# Interface budgets apply to both directions of each interface.
+[[timing.port]]
+name = ["ig_*", "eg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["tm_*"]
+modes = ["func"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.311]
+output_ns = [0.0, 0.311]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[goal]]
+figure = "bench_input_rate_pct"      # lowest of the three inputs, workload run
+min = 99.9
+
+[[goal]]
+figure = "bench_output_rate_pct"     # stitched records per cycle, workload run
+min = 99.9
+
+[[goal]]
+figure = "bench_latency_max_cycles"  # egress accepted to stitched record offered, no contention
+max = 14

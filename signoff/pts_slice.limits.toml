@@ -1,0 +1,29 @@
+# pts_slice: the join-table partition, placed eight times in madtom_pts
+kind = "block"
+kit = "asap7"
+cells = 44000                  # ceiling: twice the trial estimate of 22,000
+
+[limits]
+ir_drop_pct = 1.0              # the slice's share of the 3% static IR limit per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.888              # 1.125 GHz, rounded down to the ps
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 5.0                # 200 MHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.027]
