@@ -1,0 +1,293 @@
+#!/usr/bin/env python3
+"""Cycle model of the hub launch pipeline, the slice queues and the output merge, for sizing QUEUE_DEPTH."""
+
+import argparse
+import random
+import statistics
+import sys
+from collections import deque
+from concurrent.futures import ProcessPoolExecutor
+from dataclasses import dataclass
+
+SLICES = 8
+STREAMS = 3
+SKID_GROUPS = 2
+SWEEP_FORCE_CYCLES = 16
+OUTPUT_BUFFER = 4
+
+
+@dataclass(frozen=True)
+class Config:
+    depth: int = 20
+    per_stream: bool = False
+    cycles: int = 200_000
+    warmup: int = 2_000
+    seed: int = 1
+    output_storage: int = 64 + 2
+    return_delay: int = 2
+    out_ready: float = 1.0
+    same_slice: bool = False
+
+
+@dataclass
+class Result:
+    config: Config
+    accepted: list
+    delivered: int
+    measured: int
+    stall_cycles: int
+    stall_output_full: int
+    max_sweep_gap: int
+    max_queue: int
+    min_latency: int
+
+    @property
+    def input_rate(self):
+        return min(self.accepted) / self.measured
+
+    @property
+    def output_rate(self):
+        return self.delivered / self.measured
+
+
+def offer(rng, same_slice):
+    if same_slice:
+        return (rng.getrandbits(3),) * STREAMS
+    return (rng.getrandbits(3), rng.getrandbits(3), rng.getrandbits(3))
+
+
+def simulate(config):
+    """Run one case. Records carry their acceptance cycle so that latency can be checked."""
+    rng = random.Random(config.seed)
+    depth = config.depth
+    per_stream = config.per_stream
+
+    # A shared queue below three entries can never take a group whose records all go to one slice.
+    if depth < (1 if per_stream else STREAMS):
+        raise ValueError(f"queue depth {depth} deadlocks the launch rule")
+    queue_count = STREAMS if per_stream else 1
+    cap = config.output_storage
+    delay = config.return_delay
+
+    # hub intake, hash and launch
+    offered = offer(rng, config.same_slice)
+    skid = deque()
+    hash_group = None
+    launch_group = None
+    credits = [[depth] * queue_count for _ in range(SLICES)]
+    returns = [[[0] * queue_count for _ in range(SLICES)] for _ in range(delay + 1)]
+
+    # slices: queue, table pipeline, output storage
+    queues = [[deque() for _ in range(queue_count)] for _ in range(SLICES)]
+    issued_1 = [False] * SLICES
+    issued_2 = [False] * SLICES
+    egress_1 = [-1] * SLICES
+    egress_2 = [-1] * SLICES
+    last_sweep = [0] * SLICES
+    stores = [deque() for _ in range(SLICES)]
+
+    # output merge
+    grant = -1
+    bus = -1
+    capture = -1
+    buffer = deque()
+    pointer = 0
+
+    accepted = [0] * STREAMS
+    delivered = 0
+    stall_cycles = 0
+    stall_output_full = 0
+    max_sweep_gap = 0
+    max_queue = 0
+    min_latency = None
+    always_ready = config.out_ready >= 1.0
+
+    for cycle in range(config.cycles):
+        measuring = cycle >= config.warmup
+
+        # output buffer and grant
+        leaving = bool(buffer) and (always_ready or rng.random() < config.out_ready)
+        in_flight = (grant >= 0) + (bus >= 0) + (capture >= 0)
+        chosen = -1
+        if OUTPUT_BUFFER - len(buffer) + leaving > in_flight:
+            for step in range(SLICES):
+                candidate = (pointer + step) % SLICES
+                if min(len(stores[candidate]), 2) - (grant == candidate) > 0:
+                    chosen = candidate
+                    break
+        if leaving:
+            latency = cycle - buffer.popleft()
+            if measuring:
+                delivered += 1
+                min_latency = latency if min_latency is None else min(min_latency, latency)
+        if capture >= 0:
+            buffer.append(capture)
+        capture = bus
+        popped = grant
+        grant = chosen
+        if chosen >= 0:
+            pointer = (chosen + 1) % SLICES
+
+        # slice issue
+        for index in range(SLICES):
+            issued = not issued_2[index] and len(stores[index]) + issued_1[index] + issued_2[index] < cap
+            egress = -1
+            if issued:
+                lanes = queues[index]
+                gap = cycle - last_sweep[index]
+                head = -1
+                if gap < SWEEP_FORCE_CYCLES:
+                    if per_stream:
+                        oldest = -1
+                        for lane in range(STREAMS):
+                            if lanes[lane] and (oldest < 0 or lanes[lane][0] < lanes[oldest][0]):
+                                oldest = lane
+                        if oldest >= 0:
+                            head = lanes[oldest].popleft()
+                    elif lanes[0]:
+                        head = lanes[0].popleft()
+                if head < 0:
+                    last_sweep[index] = cycle
+                    if measuring and gap > max_sweep_gap:
+                        max_sweep_gap = gap
+                else:
+                    stream = head & 3
+                    returns[(cycle + delay) % (delay + 1)][index][stream if per_stream else 0] += 1
+                    if stream == 2:
+                        egress = head >> 2
+            if egress_2[index] >= 0:
+                stores[index].append(egress_2[index])
+            issued_2[index] = issued_1[index]
+            issued_1[index] = issued
+            egress_2[index] = egress_1[index]
+            egress_1[index] = egress
+        bus = stores[popped].popleft() if popped >= 0 else -1
+
+        # credits back at the hub
+        arrived = returns[cycle % (delay + 1)]
+        for index in range(SLICES):
+            for lane in range(queue_count):
+                credits[index][lane] += arrived[index][lane]
+                arrived[index][lane] = 0
+
+        # launch register onto the steering buses
+        if launch_group is not None:
+            taken, targets = launch_group
+            for stream, target in enumerate(targets):
+                queues[target][stream if per_stream else 0].append((taken << 2) | stream)
+
+        # hash stage launch
+        ready = len(skid) < SKID_GROUPS
+        launched = None
+        if hash_group is not None:
+            need = {}
+            for stream, target in enumerate(hash_group[1]):
+                key = (target, stream if per_stream else 0)
+                need[key] = need.get(key, 0) + 1
+            if all(credits[target][lane] >= count for (target, lane), count in need.items()):
+                for (target, lane), count in need.items():
+                    credits[target][lane] -= count
+                launched = hash_group
+                hash_group = None
+            elif measuring:
+                stall_cycles += 1
+                if any(len(stores[target]) + 2 >= cap for (target, lane), count in need.items()
+                       if credits[target][lane] < count):
+                    stall_output_full += 1
+        launch_group = launched
+        if hash_group is None and skid:
+            hash_group = skid.popleft()
+
+        # intake
+        if ready:
+            skid.append((cycle, offered))
+            offered = offer(rng, config.same_slice)
+            if measuring:
+                for stream in range(STREAMS):
+                    accepted[stream] += 1
+
+        if measuring:
+            for index in range(SLICES):
+                held = sum(len(lane) for lane in queues[index])
+                if held > max_queue:
+                    max_queue = held
+
+    return Result(config, accepted, delivered, config.cycles - config.warmup,
+                  stall_cycles, stall_output_full, max_sweep_gap, max_queue,
+                  min_latency or 0)
+
+
+def run_all(configs, threads):
+    if threads <= 1:
+        return [simulate(config) for config in configs]
+    with ProcessPoolExecutor(max_workers=threads) as pool:
+        return list(pool.map(simulate, configs))
+
+
+def summarize(label, results):
+    rates = [100.0 * result.input_rate for result in results]
+    outputs = [100.0 * result.output_rate for result in results]
+    stalls = sum(result.stall_cycles for result in results)
+    output_full = sum(result.stall_output_full for result in results)
+    return (label, f"{statistics.mean(rates):.3f}", f"{min(rates):.3f}",
+            f"{statistics.mean(outputs):.3f}", f"{stalls / len(results):.0f}",
+            f"{output_full / len(results):.0f}",
+            str(max(result.max_queue for result in results)),
+            str(max(result.max_sweep_gap for result in results)),
+            str(min(result.min_latency for result in results)))
+
+
+def print_table(rows):
+    header = ("Queue", "Input rate (%)", "Worst seed (%)", "Output rate (%)",
+              "Stall cycles", "Of them output full", "Peak queue", "Longest sweep gap",
+              "Least latency")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    print(rule)
+    print(" ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print(" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    print(rule)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--depths", type=int, nargs="+", default=[8, 12, 16, 20, 24, 28, 32],
+                        help="shared queue depths to run")
+    parser.add_argument("--per-stream", type=int, nargs="*", default=[4], metavar="DEPTH",
+                        help="also run three queues a slice, one per stream, of these depths")
+    parser.add_argument("--seeds", type=int, default=4, help="number of seeds a case")
+    parser.add_argument("--first-seed", type=int, default=1)
+    parser.add_argument("--cycles", type=int, default=200_000)
+    parser.add_argument("--warmup", type=int, default=2_000)
+    parser.add_argument("--return-delay", type=int, default=2,
+                        help="cycles from issue to the first launch that may use the credit")
+    parser.add_argument("--out-ready", type=float, default=1.0,
+                        help="probability that out_ready is high in a cycle")
+    parser.add_argument("--same-slice", action="store_true",
+                        help="send the three records of one cycle to one slice, as for one packet")
+    parser.add_argument("--threads", type=int, default=2)
+    args = parser.parse_args(argv)
+
+    cases = [(f"shared {depth}", depth, False) for depth in args.depths]
+    cases += [(f"3 x {depth} per stream", depth, True) for depth in args.per_stream]
+    configs = [Config(depth=depth, per_stream=per_stream, cycles=args.cycles, warmup=args.warmup,
+                      seed=args.first_seed + seed, return_delay=args.return_delay,
+                      out_ready=args.out_ready, same_slice=args.same_slice)
+               for label, depth, per_stream in cases for seed in range(args.seeds)]
+    results = run_all(configs, args.threads)
+
+    rows = []
+    for position, (label, depth, per_stream) in enumerate(cases):
+        rows.append(summarize(label, results[position * args.seeds:(position + 1) * args.seeds]))
+    last_seed = args.first_seed + args.seeds - 1
+    print(f"{args.cycles} cycles, {args.warmup} of warm-up, seeds {args.first_seed} to {last_seed}, "
+          f"credit return {args.return_delay} cycles, out_ready {args.out_ready}"
+          + (", one slice a cycle" if args.same_slice else ""))
+    print_table(rows)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
