@@ -1,0 +1,102 @@
+// Intake skid buffer for record groups
+//
+// The three input streams share one ready, so the records taken in one cycle
+// enter the buffer together and leave it together. The buffer is a head
+// register, which feeds the hash logic directly, and a spare register that
+// takes a group while the head is held. Ready is a register that says the
+// buffer will have room and every table is clear, so no downstream stall
+// reaches the ports in the same cycle.
+module pts_hub_intake (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic port_rst_n,
+  input  logic scan_en,
+  input  logic clear_done,
+
+  input  logic [2:0] in_valid,
+  input  logic [2:0][127:0] in_data,
+  output logic in_ready,
+
+  input  logic pop,
+  output logic head_valid,
+  output logic [2:0] head_stream_valid,
+  output logic [2:0][127:0] head_data
+);
+
+  logic ready_flag;
+  logic accept;
+  logic spare_valid;
+  logic [2:0] spare_stream_valid;
+  logic [2:0][127:0] spare_data;
+  logic head_load;
+  logic spare_load;
+  logic [2:0] head_clock;
+  logic [2:0] spare_clock;
+  logic [2:0] head_stream_next;
+
+  // The ready port falls with the reset pin, ahead of the synchronous reset.
+  assign in_ready = port_rst_n & ready_flag;
+  assign accept = in_ready & (|in_valid);
+
+  // The head loads from the spare whenever the spare holds a group, because
+  // that group is older than anything at the ports.
+  assign head_load = (pop | ~head_valid) & (spare_valid | accept);
+  assign spare_load = accept & head_valid & (spare_valid | ~pop);
+  assign head_stream_next = spare_valid ? spare_stream_valid : in_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_stream_valid <= 3'd0;
+      spare_valid <= 1'b0;
+      spare_stream_valid <= 3'd0;
+      ready_flag <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_valid <= 1'b1;
+        head_stream_valid <= head_stream_next;
+      end else if (pop) begin
+        head_valid <= 1'b0;
+      end
+      if (spare_load) begin
+        spare_valid <= 1'b1;
+        spare_stream_valid <= in_valid;
+      end else if (pop) begin
+        spare_valid <= 1'b0;
+      end
+      ready_flag <= clear_done & ~spare_load & (~spare_valid | pop);
+    end
+  end
+
+  // record storage, one gated bank per register and stream
+  for (genvar stream = 0; stream < 3; stream++) begin : g_stream
+    logic [127:0] head_record;
+    logic [127:0] spare_record;
+
+    pts_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(head_load & head_stream_next[stream]),
+      .test_enable(scan_en),
+      .gclk(head_clock[stream])
+    );
+
+    always_ff @(posedge head_clock[stream]) begin
+      head_record <= spare_valid ? spare_data[stream] : in_data[stream];
+    end
+
+    pts_clock_gate u_spare_gate (
+      .clk(clk),
+      .enable(spare_load & in_valid[stream]),
+      .test_enable(scan_en),
+      .gclk(spare_clock[stream])
+    );
+
+    always_ff @(posedge spare_clock[stream]) begin
+      spare_record <= in_data[stream];
+    end
+
+    assign head_data[stream] = head_record;
+    assign spare_data[stream] = spare_record;
+  end
+
+endmodule
