@@ -247,9 +247,11 @@ Tags are unique within a set, so at most one way hits.
 Operations
 ~~~~~~~~~~
 
-Records of one packet are applied in the order they were accepted at the
-ports. Records accepted in the same cycle are applied in the order ingress,
-TM, egress. Every operation makes at most one output record.
+Each slice applies its records in the order they were accepted at the
+ports, and records accepted in the same cycle in the order ingress, TM,
+egress. This holds across packets too, because eviction and allocation in a
+set depend on the order of different packets. Every operation makes at most
+one output record.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +357,8 @@ valid bit for that slice. Each slice writes the records of one cycle into its
 queue in the order ingress, TM, egress.
 
 Each slice has one shared queue of ``QUEUE_DEPTH`` entries for all three
-streams. The hub holds one credit counter for each slice, and the slice
+streams. A group can send three records to one slice, so the queue needs at
+least three entries or such a group never launches. The hub holds one credit counter for each slice, and the slice
 returns a credit each time it issues a queue entry. The table pipeline issues
 the queue head, a sweep step or a clear step:
 
