@@ -78,7 +78,8 @@
       "+test=resets",
       "+test=counters",
       "+test=backpressure"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pts_model.py",

@@ -79,7 +79,8 @@
       "+test=counters",
       "+test=backpressure"
     ],
-    "instance": "dut.g_slice[0].u_slice"
+    "instance": "dut.g_slice[0].u_slice",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pts_model.py",
