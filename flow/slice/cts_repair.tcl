@@ -1,0 +1,115 @@
+# SRAM clocks on the register tree, then timing repair on the built tree
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The leaf nets of a tree: nets below its root through tree buffers and
+# inverters, without the branches behind clock gates, that reach registers.
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each SRAM gets a strong buffer of its own beside the leaf buffer nearest
+# to it and on that buffer's input net, so that its clock arrives with the
+# registers' and its 25 fF pin slows no register's leaf.
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+foreach {name root_name} $::slice_macro_clocks {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best NULL
+  set best_distance 0
+  foreach leaf [tree_leaves [$block findNet $root_name]] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts_repair.tcl: no leaf of $root_name for $name"
+  }
+
+  set index [incr ::slice_macro_buffers]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $clock_pin connect $net
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "cts_repair: $name clock on [$buffer getName], beside [$best getName] at [format %.1f [expr {double($best_distance) / $dbu}]] um"
+}
+detailed_placement
+
+# The port budgets count from the mean clock arrival, which the constraints
+# take from the built tree.
+set ::clock_tree_built 1
+source $::env(SLICE_SDC)
+estimate_parasitics -placement
+
+# Useful skew at clock gates
+# A gate sits two levels below the root and its registers two below it, so
+# its clock pin sees the edge some 150 ps before the registers' mean, which
+# the port budgets count from. The merge gate's enable comes straight from
+# the mg_grant port and missed by a few ps, so a gate within 10 ps of
+# missing takes its edge one buffer later. Its registers move with it; the
+# merge registers drive ports with some 40 ps to spare.
+set skew_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [get_pins [$inst getName]/ENA]
+  set before [get_property $enable slack_max]
+  if {$before >= 10} continue
+  insert_buffer -buffer_cell [$skew_buffer getName] -load_pins [get_pins [$inst getName]/CLK] \
+    -buffer_name clkbuf_gate_skew -net_name clknet_gate_skew
+  puts "cts_repair: [$inst getName] clocked one buffer later, enable slack [format %.1f $before] ps before, [format %.1f [get_property $enable slack_max]] ps after"
+}
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min

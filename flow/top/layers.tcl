@@ -1,0 +1,28 @@
+# Long nets keep to the upper layers: over the vertical arm only M7 is free, so its nets stay on M7,
+# and elsewhere a net longer than TOP_LONG_NET leaves M2 and M3 to the hub's own wiring. The routers
+# and the repairs keep to these layers, and the estimates take their resistance.
+source [file join [file dirname [info script]] outline.tcl]
+
+set outline [top_outline]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set long [expr {round([top_env TOP_LONG_NET 60] * $dbu)}]
+lassign [lmap value [dict get $outline corner] { expr {round($value * $dbu)} }] corner_x corner_y
+set arm_floor [expr {round([lindex [dict get $outline slices 0] 1] * $dbu)}]
+
+set vertical {}
+set upper {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < $long} continue
+  if {[$box xMax] <= $corner_x && [$box yMax] > $arm_floor} {
+    lappend vertical [$net getName]
+  } else {
+    lappend upper [$net getName]
+  }
+}
+
+if {[llength $vertical]} { set_net_routing -layers M7 [get_nets $vertical] }
+if {[llength $upper]} { set_net_routing -layers M4-M7 [get_nets $upper] }
+puts "long nets: [llength $vertical] on M7 over the vertical arm, [llength $upper] on M4 to M7"

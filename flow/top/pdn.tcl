@@ -1,0 +1,27 @@
+# Supply grid: M1 and M2 rails in the rows, M7 stitching, M8 and M9 straps fed at the bump points on M9
+source [file join [file dirname [info script]] outline.tcl]
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells and the mesh. The M7 straps are sparse because the vertical arm's spine needs most
+# of M7 there; M8 and M9 carry supply only, so they are wide and dense. Each layer's straps of one
+# net are one pitch apart, the other net's halfway between.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -spacing [expr {21.6 / 2 - 0.544}] -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 8.64 -spacing [expr {8.64 / 2 - 1.6}] -offset 1.36
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 8.64 -spacing [expr {8.64 / 2 - 1.6}] -offset 1.36
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# The kit's rules want these vias further apart than pdngen places them by default.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# slices: their M6 supply pins meet the M7 stitching
+define_pdn_grid -name slice -macro -cells [top_env TOP_SLICE_MASTER pts_slice] -voltage_domains CORE
+# As between M8 and M9, the default V6 arrays stand closer than the kit's spacing rule.
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078

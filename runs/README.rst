@@ -1,0 +1,438 @@
+Runs
+====
+
+Each run of a level is listed here with the last stage it reached. Timing
+is at SS (0.63 V, 100 C) in the func mode with 5% OCV (10% on the SRAM
+macros, which have a typical view only), 27 ps of setup and 8 ps of hold
+uncertainty, ideal clocks and wires estimated from the placement. From C1
+on the clocks are propagated through the built tree, and from R1 on the
+wires are extracted from the routed layout. Hold is at FF. Figures that rest on the SRAMs' typical-only view are estimates.
+Area is standard-cell area without taps and macros. The records named in
+the last column say what a run decided.
+
+pts_slice
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S0
+     - synthesis
+     - -212 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,591
+     - `First synthesis <slice_synth.rst>`_
+   * - S1
+     - synthesis
+     - -3 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,560
+     - `First synthesis <slice_synth.rst>`_
+   * - S2
+     - synthesis
+     - -35 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,517
+     - `First synthesis <slice_synth.rst>`_
+   * - S3
+     - synthesis
+     - -6 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,826
+     - `First synthesis <slice_synth.rst>`_
+   * - S4
+     - synthesis
+     - -54 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,913
+     - `First synthesis <slice_synth.rst>`_
+   * - S5
+     - synthesis
+     - +1 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,810
+     - `First synthesis <slice_synth.rst>`_
+   * - S6
+     - synthesis
+     - +3 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,785
+     - `First synthesis <slice_synth.rst>`_
+   * - S7
+     - synthesis
+     - +1 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,789
+     - `First synthesis <slice_synth.rst>`_
+   * - P1
+     - placement
+     - -45.6
+     - -48,242
+     - not run
+     - not routed
+     - not routed
+     - 3,040
+     - `Slice floorplan <slice_floorplan.rst>`_
+   * - P2
+     - placement
+     - -70.6
+     - -56,516
+     - not run
+     - not routed
+     - not routed
+     - 2,990
+     - `Slice placement <slice_place.rst>`_
+   * - P3
+     - placement and repair
+     - -29.7
+     - -25,669
+     - not run
+     - not routed
+     - not routed
+     - 2,982
+     - `Slice placement <slice_place.rst>`_
+   * - P4
+     - placement and repair
+     - -56.9
+     - -91,218
+     - not run
+     - not routed
+     - not routed
+     - 3,382
+     - `Slice floorplan <slice_floorplan.rst>`_
+   * - P5
+     - placement and repair
+     - -62.9
+     - -90,472
+     - not run
+     - not routed
+     - not routed
+     - 3,353
+     - `Slice placement <slice_place.rst>`_
+   * - P6
+     - placement and repair
+     - -35.2
+     - -26,877
+     - not run
+     - not routed
+     - not routed
+     - 3,353
+     - `Slice placement <slice_place.rst>`_
+   * - P7
+     - placement and repair
+     - -14.6
+     - -958
+     - -3.5
+     - not routed
+     - not routed
+     - 3,453
+     - `Slice placement <slice_place.rst>`_
+   * - P8
+     - placement and repair
+     - +23.8
+     - 0
+     - +5.6
+     - not routed
+     - not routed
+     - 3,407
+     - `Slice floorplan <slice_floorplan.rst>`_
+   * - P9
+     - placement and repair
+     - +20.7
+     - 0
+     - +2.6
+     - not routed
+     - not routed
+     - 3,395
+     - `Slice placement <slice_place.rst>`_
+   * - P10
+     - placement and repair
+     - +25.8
+     - 0
+     - +2.3
+     - not routed
+     - not routed
+     - 3,373
+     - `Slice placement <slice_place.rst>`_
+   * - P11
+     - placement, chains stitched
+     - +23.4
+     - 0
+     - -8.4
+     - not routed
+     - not routed
+     - 3,365
+     - `Slice scan chains <slice_scan.rst>`_
+   * - C1
+     - clock tree
+     - -35.9
+     - -35.9
+     - +7.6
+     - not routed
+     - not routed
+     - n/a
+     - `Slice clock tree <slice_cts.rst>`_
+   * - C2
+     - clock tree
+     - -33.1
+     - -33.1
+     - +8.0
+     - not routed
+     - not routed
+     - n/a
+     - `Slice clock tree <slice_cts.rst>`_
+   * - C3
+     - clock tree
+     - -25.9
+     - -25.9
+     - +9.4
+     - not routed
+     - not routed
+     - n/a
+     - `Slice clock tree <slice_cts.rst>`_
+   * - C4
+     - clock tree
+     - -19.4
+     - -25.5
+     - +8.8
+     - not routed
+     - not routed
+     - n/a
+     - `Slice clock tree <slice_cts.rst>`_
+   * - C5
+     - clock tree
+     - -29.9
+     - -29.9
+     - +10.0
+     - not routed
+     - not routed
+     - n/a
+     - `Slice clock tree <slice_cts.rst>`_
+   * - C6
+     - clock tree
+     - -21.2
+     - -21.2
+     - +8.8
+     - not routed
+     - not routed
+     - n/a
+     - `Slice clock tree <slice_cts.rst>`_
+   * - R1
+     - routed, GDS
+     - not read
+     - not read
+     - not read
+     - 15 edges
+     - 344
+     - not read
+     - `Slice routing and sign-off <slice_route.rst>`_
+   * - R2
+     - routed, GDS
+     - +1.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,801
+     - `Slice routing and sign-off <slice_route.rst>`_
+   * - R3
+     - routed, GDS
+     - +4.8
+     - 0
+     - +7.5
+     - 3 edges
+     - 0
+     - 3,836
+     - `Slice routing and sign-off <slice_route.rst>`_
+   * - R4
+     - routed, GDS
+     - +6.5
+     - 0
+     - +8.9
+     - 1 edge
+     - 0
+     - 3,825
+     - `Slice routing and sign-off <slice_route.rst>`_
+   * - R5
+     - routed, GDS
+     - +6.0
+     - 0
+     - +9.8
+     - 1 edge
+     - 0
+     - 3,826
+     - `Slice routing and sign-off <slice_route.rst>`_
+   * - R6
+     - routed, GDS
+     - +4.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 3,824
+     - `Slice routing and sign-off <slice_route.rst>`_
+   * - R7
+     - routed, GDS
+     - -0.3
+     - -0.3
+     - +9.5
+     - 0
+     - 0
+     - 3,809
+     - `Slice routing and sign-off <slice_route.rst>`_
+   * - R8
+     - routed, GDS
+     - +24.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,836
+     - `Slice routing and sign-off <slice_route.rst>`_
+
+The RTL changed under several of these runs: S0 to P3 have a 20-entry
+queue, P4 on a 24-entry queue, P7 a reworked queue, issue and output
+stage, and P8 on a queue that takes its arrivals from registers. The
+records give the netlist of each run.
+
+The early sign-off runs on P9's and P10's DEF (``signoff run signoff/pts_slice.toml
+--early build/slice/place.def --out build/signoff_early_slice``) passed
+lock, placement (taps), constrained and exceptions, and failed sdc only
+because the configuration has no ``[[timing.port]]`` entries yet for the
+slice's port budgets, drivers and loads.
+
+The C runs tried the clock tree on the first stitched placement and are
+not carried further. The R runs place, build the tree and route anew;
+P11's figures are those of R7 and R8, whose placement is the same. R2 and
+R6 give sign-off's figures, the others the flow's own report. R8 is the
+slice that the views for the top come from, and its whole sign-off run is
+in the routing record.
+
+madtom_pts
+----------
+
+The top level is timed in the same way, with the slices by their slow view.
+Overflow is the global router's count of gcell edges over capacity, and area
+is the standard-cell area of the placed top without taps and slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - TS2
+     - synthesis
+     - -182.7 (estimate)
+     - -29,400
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Synthesis of the top level <top_synth.rst>`_
+   * - TF1
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Top-level floorplan <top_floorplan.rst>`_
+   * - TP7
+     - placement and repair
+     - -82.6
+     - -731
+     - +13.7
+     - 3,889 (TG1)
+     - not routed
+     - 3,168
+     - `Top-level placement <top_place.rst>`_
+   * - TP8
+     - placement and repair
+     - -46.7
+     - -273
+     - +13.6
+     - 20,120 (TG2)
+     - not routed
+     - 3,202
+     - `Top-level placement <top_place.rst>`_
+   * - TP10
+     - placement and repair
+     - -31.5
+     - -74
+     - +18.7
+     - 7,045 (TG4)
+     - not routed
+     - 3,149
+     - `Top-level placement <top_place.rst>`_
+   * - TP12
+     - placement and repair
+     - -42.3
+     - -262
+     - +15.9
+     - 607 (TG6)
+     - not routed
+     - 3,134
+     - `Global route <top_groute.rst>`_
+   * - TP14
+     - placement and repair
+     - -13.5
+     - -14
+     - +13.5
+     - 2,186 (TG8)
+     - not routed
+     - 3,151
+     - `Top-level placement <top_place.rst>`_
+   * - TP15
+     - placement and repair, global route
+     - -32.8 (-133.4 on global routes)
+     - -200 (-4,721)
+     - +13.1 (+12.7)
+     - 37 (TG9)
+     - not routed
+     - 2,952
+     - `Global route <top_groute.rst>`_
+
+The records list every run, failed ones too, and the rows above are those that
+decided something. Hold is at SS with ideal clocks, since no top-level run has
+a clock tree yet.
