@@ -358,8 +358,11 @@ queue in the order ingress, TM, egress.
 
 Each slice has one shared queue of ``QUEUE_DEPTH`` entries for all three
 streams. A group can send three records to one slice, so the queue needs at
-least three entries or such a group never launches. The hub holds one credit counter for each slice, and the slice
-returns a credit each time it issues a queue entry. The table pipeline issues
+least three entries or such a group never launches. The hub holds one
+credit counter for each slice, and the slice returns a credit each time it
+issues a queue entry. The hub registers the returned credit and counts it in
+the launch decision of the same cycle, so a credit can be spent two cycles
+after its entry issued. The table pipeline issues
 the queue head, a sweep step or a clear step:
 
 .. list-table::
@@ -433,8 +436,19 @@ per cycle. Records from evictions and timeouts come on top, so the sustained
 rates assume a workload in which every packet completes and no entry is
 evicted or times out. All copies of a multicast packet go to one slice. A run
 of copies on the egress stream loads that slice with one record per cycle,
-twice its rate, and once its queue is full all three inputs wait. The rate
-target is for evenly spread IDs.
+twice its rate, and once its queue is full all three inputs wait.
+
+The rate target is for evenly spread IDs, which we take to mean that the
+records arriving on the three streams in any short window belong to unrelated
+packets. In a switch this holds, because a packet's TM record trails its
+ingress record by the ingress pipeline and its egress records trail by the
+time it waits in the traffic manager, both hundreds of cycles or more. The
+workload therefore lets a packet's TM record trail its ingress record by 300
+cycles and its egress record trail the TM record by 200 cycles. Records of
+one packet that follow each other within a few tens of cycles send the same
+slice a burst twice, and the rate then falls below the target: the queue
+model gives 99.82% with lags of 100 and 100 cycles and 98.67% with 12 and 10
+(run record *Slice queue depth*).
 
 Latency
 -------

@@ -5,7 +5,7 @@ import argparse
 import random
 import statistics
 import sys
-from collections import deque
+from collections import Counter, deque
 from concurrent.futures import ProcessPoolExecutor
 from dataclasses import dataclass
 
@@ -14,19 +14,26 @@ STREAMS = 3
 SKID_GROUPS = 2
 SWEEP_FORCE_CYCLES = 16
 OUTPUT_BUFFER = 4
+OUTPUT_FIFO = 64
+
+# The slice raises a forced step this many cycles after the last step, two early, because a
+# write in flight can hold the port for two more cycles.
+FORCE_AFTER = SWEEP_FORCE_CYCLES - 3
 
 
 @dataclass(frozen=True)
 class Config:
-    depth: int = 20
+    depth: int = 40
     per_stream: bool = False
     cycles: int = 200_000
     warmup: int = 2_000
     seed: int = 1
-    output_storage: int = 64 + 2
     return_delay: int = 2
     out_ready: float = 1.0
     same_slice: bool = False
+    independent: bool = False
+    tm_lag: int = 12
+    egress_lag: int = 10
 
 
 @dataclass
@@ -40,6 +47,13 @@ class Result:
     max_sweep_gap: int
     max_queue: int
     min_latency: int
+    busy_cycles: int
+    issued_records: int
+    lost_write: int
+    lost_forced: int
+    idle_steps: int
+    forced_steps: int
+    queue_at_stall: Counter
 
     @property
     def input_rate(self):
@@ -50,10 +64,29 @@ class Result:
         return self.delivered / self.measured
 
 
-def offer(rng, same_slice):
-    if same_slice:
-        return (rng.getrandbits(3),) * STREAMS
-    return (rng.getrandbits(3), rng.getrandbits(3), rng.getrandbits(3))
+class Traffic:
+    """Slices of the records offered on the three inputs, one group a cycle.
+
+    In the workload a packet's TM record trails its ingress record by tm_lag groups and its
+    egress record trails the TM record by egress_lag, so the three streams carry the same
+    slice sequence shifted in time. With independent set, every record picks its own slice.
+    """
+
+    def __init__(self, rng, config):
+        self.rng = rng
+        self.config = config
+        self.history = deque(rng.getrandbits(3) for _ in range(config.tm_lag + config.egress_lag + 1))
+
+    def next(self):
+        rng = self.rng
+        if self.config.same_slice:
+            return (rng.getrandbits(3),) * STREAMS
+        if self.config.independent:
+            return (rng.getrandbits(3), rng.getrandbits(3), rng.getrandbits(3))
+        history = self.history
+        history.popleft()
+        history.append(rng.getrandbits(3))
+        return (history[-1], history[-1 - self.config.tm_lag], history[0])
 
 
 def simulate(config):
@@ -66,11 +99,12 @@ def simulate(config):
     if depth < (1 if per_stream else STREAMS):
         raise ValueError(f"queue depth {depth} deadlocks the launch rule")
     queue_count = STREAMS if per_stream else 1
-    cap = config.output_storage
     delay = config.return_delay
+    room_limit = OUTPUT_FIFO - 3
 
     # hub intake, hash and launch
-    offered = offer(rng, config.same_slice)
+    traffic = Traffic(rng, config)
+    offered = traffic.next()
     skid = deque()
     hash_group = None
     launch_group = None
@@ -79,12 +113,16 @@ def simulate(config):
 
     # slices: queue, table pipeline, output storage
     queues = [[deque() for _ in range(queue_count)] for _ in range(SLICES)]
-    issued_1 = [False] * SLICES
-    issued_2 = [False] * SLICES
+    writes_1 = [False] * SLICES
+    writes_2 = [False] * SLICES
     egress_1 = [-1] * SLICES
     egress_2 = [-1] * SLICES
+    sweep_wait = [0] * SLICES
     last_sweep = [0] * SLICES
     stores = [deque() for _ in range(SLICES)]
+    held = [0] * SLICES
+    room = [True] * SLICES
+    granted_before = [False] * SLICES
 
     # output merge
     grant = -1
@@ -101,6 +139,13 @@ def simulate(config):
     max_queue = 0
     min_latency = None
     always_ready = config.out_ready >= 1.0
+    busy_cycles = 0
+    issued_records = 0
+    lost_write = 0
+    lost_forced = 0
+    idle_steps = 0
+    forced_steps = 0
+    queue_at_stall = Counter()
 
     for cycle in range(config.cycles):
         measuring = cycle >= config.warmup
@@ -129,36 +174,58 @@ def simulate(config):
             pointer = (chosen + 1) % SLICES
 
         # slice issue
+        # A write in the W stage holds the single-ported macros, so only an operation that
+        # writes blocks the issue two cycles later. Records all write (allocate, merge, stitch),
+        # and sweep steps find nothing expired and write nothing.
         for index in range(SLICES):
-            issued = not issued_2[index] and len(stores[index]) + issued_1[index] + issued_2[index] < cap
+            lanes = queues[index]
+            port_free = not writes_2[index] and room[index]
+            forced = sweep_wait[index] >= FORCE_AFTER
+            oldest = -1
+            if per_stream:
+                for lane in range(STREAMS):
+                    if lanes[lane] and (oldest < 0 or lanes[lane][0] < lanes[oldest][0]):
+                        oldest = lane
+            elif lanes[0]:
+                oldest = 0
+            writes = False
             egress = -1
-            if issued:
-                lanes = queues[index]
+            if measuring and oldest >= 0:
+                busy_cycles += 1
+                if writes_2[index]:
+                    lost_write += 1
+                elif room[index] and forced:
+                    lost_forced += 1
+            if port_free and (forced or oldest < 0):
                 gap = cycle - last_sweep[index]
-                head = -1
-                if gap < SWEEP_FORCE_CYCLES:
-                    if per_stream:
-                        oldest = -1
-                        for lane in range(STREAMS):
-                            if lanes[lane] and (oldest < 0 or lanes[lane][0] < lanes[oldest][0]):
-                                oldest = lane
-                        if oldest >= 0:
-                            head = lanes[oldest].popleft()
-                    elif lanes[0]:
-                        head = lanes[0].popleft()
-                if head < 0:
-                    last_sweep[index] = cycle
-                    if measuring and gap > max_sweep_gap:
-                        max_sweep_gap = gap
-                else:
+                last_sweep[index] = cycle
+                sweep_wait[index] = 0
+                if measuring:
+                    max_sweep_gap = max(max_sweep_gap, gap)
+                    if forced:
+                        forced_steps += 1
+                    else:
+                        idle_steps += 1
+            else:
+                if not forced:
+                    sweep_wait[index] += 1
+                if port_free:
+                    head = lanes[oldest].popleft()
+                    writes = True
                     stream = head & 3
                     returns[(cycle + delay) % (delay + 1)][index][stream if per_stream else 0] += 1
+                    if measuring:
+                        issued_records += 1
                     if stream == 2:
                         egress = head >> 2
-            if egress_2[index] >= 0:
+            recorded = egress_2[index] >= 0
+            if recorded:
                 stores[index].append(egress_2[index])
-            issued_2[index] = issued_1[index]
-            issued_1[index] = issued
+            held[index] += recorded - granted_before[index]
+            room[index] = held[index] <= room_limit
+            granted_before[index] = popped == index
+            writes_2[index] = writes_1[index]
+            writes_1[index] = writes
             egress_2[index] = egress_1[index]
             egress_1[index] = egress
         bus = stores[popped].popleft() if popped >= 0 else -1
@@ -191,9 +258,11 @@ def simulate(config):
                 hash_group = None
             elif measuring:
                 stall_cycles += 1
-                if any(len(stores[target]) + 2 >= cap for (target, lane), count in need.items()
-                       if credits[target][lane] < count):
+                short = [target for (target, lane), count in need.items() if credits[target][lane] < count]
+                if any(not room[target] for target in short):
                     stall_output_full += 1
+                for target in short:
+                    queue_at_stall[sum(len(lane) for lane in queues[target])] += 1
         launch_group = launched
         if hash_group is None and skid:
             hash_group = skid.popleft()
@@ -201,20 +270,21 @@ def simulate(config):
         # intake
         if ready:
             skid.append((cycle, offered))
-            offered = offer(rng, config.same_slice)
+            offered = traffic.next()
             if measuring:
                 for stream in range(STREAMS):
                     accepted[stream] += 1
 
         if measuring:
             for index in range(SLICES):
-                held = sum(len(lane) for lane in queues[index])
-                if held > max_queue:
-                    max_queue = held
+                held_entries = sum(len(lane) for lane in queues[index])
+                if held_entries > max_queue:
+                    max_queue = held_entries
 
     return Result(config, accepted, delivered, config.cycles - config.warmup,
                   stall_cycles, stall_output_full, max_sweep_gap, max_queue,
-                  min_latency or 0)
+                  min_latency or 0, busy_cycles, issued_records, lost_write, lost_forced,
+                  idle_steps, forced_steps, queue_at_stall)
 
 
 def run_all(configs, threads):
@@ -229,9 +299,16 @@ def summarize(label, results):
     outputs = [100.0 * result.output_rate for result in results]
     stalls = sum(result.stall_cycles for result in results)
     output_full = sum(result.stall_output_full for result in results)
+    busy = sum(result.busy_cycles for result in results)
+    issued = sum(result.issued_records for result in results)
+    forced = sum(result.lost_forced for result in results)
+    at_stall = sum((result.queue_at_stall for result in results), Counter())
+    typical = at_stall.most_common(1)[0][0] if at_stall else 0
     return (label, f"{statistics.mean(rates):.3f}", f"{min(rates):.3f}",
             f"{statistics.mean(outputs):.3f}", f"{stalls / len(results):.0f}",
             f"{output_full / len(results):.0f}",
+            f"{issued / busy:.3f}" if busy else "-", f"{forced / busy:.3f}" if busy else "-",
+            str(typical),
             str(max(result.max_queue for result in results)),
             str(max(result.max_sweep_gap for result in results)),
             str(min(result.min_latency for result in results)))
@@ -239,8 +316,8 @@ def summarize(label, results):
 
 def print_table(rows):
     header = ("Queue", "Input rate (%)", "Worst seed (%)", "Output rate (%)",
-              "Stall cycles", "Of them output full", "Peak queue", "Longest sweep gap",
-              "Least latency")
+              "Stall cycles", "Of them output full", "Issue when busy", "Lost to forced steps",
+              "Queue at stall", "Peak queue", "Longest sweep gap", "Least latency")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     print(rule)
@@ -253,9 +330,9 @@ def print_table(rows):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--depths", type=int, nargs="+", default=[8, 12, 16, 20, 24, 28, 32],
+    parser.add_argument("--depths", type=int, nargs="+", default=[24, 28, 32, 36, 40, 44, 48],
                         help="shared queue depths to run")
-    parser.add_argument("--per-stream", type=int, nargs="*", default=[4], metavar="DEPTH",
+    parser.add_argument("--per-stream", type=int, nargs="*", default=[], metavar="DEPTH",
                         help="also run three queues a slice, one per stream, of these depths")
     parser.add_argument("--seeds", type=int, default=4, help="number of seeds a case")
     parser.add_argument("--first-seed", type=int, default=1)
@@ -263,6 +340,12 @@ def main(argv=None):
     parser.add_argument("--warmup", type=int, default=2_000)
     parser.add_argument("--return-delay", type=int, default=2,
                         help="cycles from issue to the first launch that may use the credit")
+    parser.add_argument("--tm-lag", type=int, default=12,
+                        help="groups by which a packet's TM record trails its ingress record")
+    parser.add_argument("--egress-lag", type=int, default=10,
+                        help="groups by which a packet's egress record trails its TM record")
+    parser.add_argument("--independent", action="store_true",
+                        help="let every record pick its slice on its own, with no packet behind it")
     parser.add_argument("--out-ready", type=float, default=1.0,
                         help="probability that out_ready is high in a cycle")
     parser.add_argument("--same-slice", action="store_true",
@@ -274,7 +357,8 @@ def main(argv=None):
     cases += [(f"3 x {depth} per stream", depth, True) for depth in args.per_stream]
     configs = [Config(depth=depth, per_stream=per_stream, cycles=args.cycles, warmup=args.warmup,
                       seed=args.first_seed + seed, return_delay=args.return_delay,
-                      out_ready=args.out_ready, same_slice=args.same_slice)
+                      out_ready=args.out_ready, same_slice=args.same_slice,
+                      independent=args.independent, tm_lag=args.tm_lag, egress_lag=args.egress_lag)
                for label, depth, per_stream in cases for seed in range(args.seeds)]
     results = run_all(configs, args.threads)
 
@@ -283,8 +367,10 @@ def main(argv=None):
         rows.append(summarize(label, results[position * args.seeds:(position + 1) * args.seeds]))
     last_seed = args.first_seed + args.seeds - 1
     print(f"{args.cycles} cycles, {args.warmup} of warm-up, seeds {args.first_seed} to {last_seed}, "
-          f"credit return {args.return_delay} cycles, out_ready {args.out_ready}"
-          + (", one slice a cycle" if args.same_slice else ""))
+          f"credit return {args.return_delay} cycles, out_ready {args.out_ready}, "
+          + ("one slice a cycle" if args.same_slice else
+             "independent records" if args.independent else
+             f"TM lag {args.tm_lag}, egress lag {args.egress_lag}"))
     print_table(rows)
     return 0
 

@@ -52,16 +52,24 @@ module pts_hub_launch
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
     logic [1:0] demand;
     logic [2:0] at_least;
+    logic [2:0] available;
     logic [CREDIT_BITS-1:0] credit_kept;
     logic [CREDIT_BITS-1:0] credit_spent;
     logic [2:0] at_least_kept;
     logic [2:0] at_least_spent;
 
+    // A credit returned in this cycle counts at once, which shortens the loop
+    // from issue to launch to two cycles. The flags are registers, so the
+    // extra gate sits beside the demand count and not behind it.
+    assign available[0] = at_least[0] | returned[slice];
+    assign available[1] = at_least[1] | (at_least[0] & returned[slice]);
+    assign available[2] = at_least[2] | (at_least[1] & returned[slice]);
+
     assign demand = 2'(stage_slice[0][slice]) + 2'(stage_slice[1][slice]) + 2'(stage_slice[2][slice]);
     assign enough[slice] = (demand == 2'd0)
-                         | ((demand == 2'd1) & at_least[0])
-                         | ((demand == 2'd2) & at_least[1])
-                         | ((demand == 2'd3) & at_least[2]);
+                         | ((demand == 2'd1) & available[0])
+                         | ((demand == 2'd2) & available[1])
+                         | ((demand == 2'd3) & available[2]);
 
     // Both results are formed ahead of the launch decision, which only selects.
     assign credit_kept = credit[slice] + CREDIT_BITS'(returned[slice]);

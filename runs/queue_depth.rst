@@ -165,12 +165,137 @@ that way.
      -
      - 100.000
 
+RTL against the model
+---------------------
+
+The testbench's workload run on the RTL at 24 entries gave 98.625% (seed
+1), and 98.49% on average over seeds 1 to 12 (97.75% to 99.15%), against the
+99.965% above. We put a probe around the bench (hierarchical references in a
+wrapper, with the bench itself unchanged) that counts, per slice and cycle,
+the queue head, the issue, the reason a waiting head did not issue, the sweep
+steps, the credit counters and the output side. Seed 1, 20,000 measured
+cycles, all eight slices::
+
+    PERF cycles 20000 launch_stall 275 ready_low 275 grants 19726 (0.986/cycle)
+    PERF all nonempty 107499 pops 59171 pop/nonempty 0.5504 lost_write 42971 lost_forced 5357 lost_room 0 idle 36100 forced 5563 writes 59166/100833 sweep_writes 0
+    PERF short-slice real queue at stall: 18:1 19:3 20:15 21:79 22:158 23:19
+    PERF outstanding credits at stall: 22:14 23:118 24:143
+    PERF output room low slice-cycles 0 fifo mean 0.244 max 6 stage mean 0.928
+
+Every record writes (allocate, merge, stitch), so a busy slice issues 0.55
+records a cycle, and forced sweep steps take 5% of its busy cycles. No sweep
+step wrote and the output storage never ran short, so the output merge plays
+no part. At a stall the short slice held 21 to 23 records in its queue and
+landing registers, so the queue is really full and the credit loop hides only
+one or two entries.
+
+The cause is the traffic. The model let every record pick its slice on its
+own, while the workload sends a packet's TM record 12 groups after its
+ingress record and its egress record 10 groups after that, to the same
+slice. A burst of ingress records to one slice therefore comes back twice
+within 22 cycles, and at 80% table load the queue needs far more room.
+Stretching both lags to 400 cycles on the same RTL
+(``+tm_lag=400 +egress_lag=400``) gave 100% at 24 entries, with no stall at
+all, and lags of 60 and 150 cycles gave about 99.4% and 99.96%. The old model
+also differed from the RTL in three smaller ways: it blocked the issue after
+every operation, idle sweep steps included, where the RTL blocks only after a
+write; it forced a sweep step after 16 cycles where the RTL raises it after
+14 to stay within 16; and it let a credit be spent two cycles after the
+issue where the hub needed three (the slice's ``cr_return`` register, the
+hub's spine register and the registered credit flags).
+
+The model now follows the RTL on all four points. Its traffic is the
+workload's by default (``--tm-lag 12 --egress-lag 10``), and
+``--independent`` gives the old traffic. Over twelve seeds of 20,000 cycles
+it gives 98.55% at 24 entries with the old credit loop, against the RTL's
+98.49%, and 100% with independent records, as the RTL gave with long lags.
+
+Fix
+---
+
+We shortened the credit loop by one cycle. The hub now counts a credit in
+the cycle its spine register returns it, with one AND-OR gate per flag beside
+the registered flags (``pts_hub_launch.sv``), so a credit can be spent two
+cycles after its issue. Taken alone this is worth about one entry (98.63%
+against 98.52% over seeds 1 to 6 of the short-lag workload).
+
+``QUEUE_DEPTH`` stays at 24. The lags of 12 and 10 cycles are not the
+traffic that the target is stated for: in the switch a packet's TM record
+trails its ingress record by the ingress pipeline and its egress record trails
+by the time the packet waits in the traffic manager, both hundreds of cycles.
+The specification now states the traffic (section *Throughput*), and the
+workload uses lags of 300 and 200 cycles. The model with the RTL's credit
+loop, four seeds of 200,000 cycles at 24 entries::
+
+    python3 model/queue_model.py --depths 24 --seeds 4 --cycles 200000 --tm-lag L1 --egress-lag L2 --threads 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Input rate (%)
+     - Worst seed (%)
+   * - independent records (``--independent``)
+     - 99.999
+     - 99.998
+   * - lags of 300 and 200 cycles (the workload)
+     - 99.971
+     - 99.952
+   * - lags of 100 and 100 cycles
+     - 99.824
+     - 99.753
+   * - lags of 12 and 10 cycles
+     - 98.666
+     - 98.524
+
+Short lags stay a known limit of the design, and the workload run measures
+it as a second figure. A deeper queue is the only large lever for them. With
+the short lags the RTL gave, over seeds 1 to 12 of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Workload run, seeds 1 to 12 (%)
+     - Worst seed (%)
+     - Model, same seeds (%)
+     - Model, 4 x 200,000 cycles (%)
+   * - 24 entries, credit in 3 cycles (before)
+     - 98.49
+     - 97.75
+     - 98.55
+     - 98.56
+   * - 40 entries, credit in 2 cycles
+     - 99.88
+     - 99.57
+     - 99.90
+     - 99.90
+   * - 44 entries, credit in 2 cycles
+     - 99.93
+     - 99.67
+     - 99.96
+     - 99.95
+
+The RTL rows came from the bench built with Verilator 5, one build a row,
+and ``+test=workload +seed=N`` for N from 1 to 12, with the bench's lags of
+12 and 10 cycles at that time. The model rows came from::
+
+    python3 model/queue_model.py --depths 24 --return-delay 3 --seeds 12 --cycles 21500 --warmup 1500
+    python3 model/queue_model.py --depths 40 44 --seeds 12 --cycles 21500 --warmup 1500
+    python3 model/queue_model.py --depths 24 40 44 --seeds 4 --cycles 200000
+
+Each extra entry holds 112 bits, so 40 entries would cost 1,792 flops a
+slice and 14,336 over the eight slices, for traffic that the switch does not
+make. We did not take that step.
+
 Not checked
 -----------
 
-The model has no join table, so it makes no eviction or timeout records, and
-it treats the output FIFO as free to read and write in the same cycle. It
-does not model multicast copies, which put runs of egress records for one
-slice on the egress stream, nor exporter back-pressure. Its results have not
-been compared with the RTL, so the testbench's workload run must confirm the
-rate.
+The model has no join table, so it makes no eviction or timeout records and
+takes every record as writing, and it treats the output FIFO as free to read
+and write in the same cycle. It does not model multicast copies, which put
+runs of egress records for one slice on the egress stream, nor exporter
+back-pressure. The tables above the section *RTL against the model* were
+made with the old model and traffic, and were not run again. The timing of
+the deeper queue and of the credit check has not been run through synthesis
+or placement.
