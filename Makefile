@@ -12,7 +12,8 @@ include tools/checks.mk
 SIGNOFF ?= signoff
 BUILD := $(PROJECT_DIR)/build
 
-.PHONY: help test ci model-test bench lint slice top signoff signoff-slice signoff-top early
+PHONY_EXTRA := slice-legal slice-legal-bad bench-short-lags
+.PHONY: $(PHONY_EXTRA) help test ci model-test bench lint slice top signoff signoff-slice signoff-top early
 
 help:
 	@echo "make test        the checks that CI runs (about 20 minutes)"
@@ -42,14 +43,32 @@ signoff-slice: slice-final
 signoff-top: top-final
 	$(SIGNOFF) run signoff/madtom_pts.toml --out $(BUILD)/signoff/madtom_pts
 
+# legality of the placed slice, and the same check on damaged copies
+slice-legal: $(SLICE_BUILD)/place.def
+	CHECK_DB=$(SLICE_BUILD)/place.odb $(pnr_script) scripts/check_placed.tcl > $(SLICE_BUILD)/legal.log 2>&1 || \
+	  { grep -E '^FAIL|failed' $(SLICE_BUILD)/legal.log; exit 1; }
+	@tail -1 $(SLICE_BUILD)/legal.log
+
+slice-legal-bad: $(SLICE_BUILD)/place.def
+	for damage in supply macro; do \
+	  if CHECK_DB=$(SLICE_BUILD)/place.odb CHECK_BREAK=$$damage $(pnr_script) scripts/check_placed.tcl > $(SLICE_BUILD)/legal_$$damage.log 2>&1; then \
+	    echo "the legality check passed a database with a broken $$damage"; exit 1; \
+	  fi; \
+	  grep -m1 '^FAIL' $(SLICE_BUILD)/legal_$$damage.log; \
+	done
+
+# the workload at short lags between a packet's records (a known shortfall)
+bench-short-lags:
+	scripts/bench_short_lags.sh
+
 # Checks of every landing: the bench at both levels, the slice through
 # placement with its floorplan check and equivalence, the four-state run, and
 # the early sign-off of both levels.
 ci-checks: model-test
-	$(SIGNOFF) run signoff/madtom_pts.toml --only lock,design,bench --out $(BUILD)/ci/bench_top
+	$(SIGNOFF) run signoff/madtom_pts.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/bench_top
 	$(SIGNOFF) run signoff/pts_slice.toml --only lock,design,bench --out $(BUILD)/ci/bench_slice
 	$(MAKE) --no-print-directory xcheck xcheck-bad
-	$(MAKE) --no-print-directory slice-place slice-check slice-check-bad
+	$(MAKE) --no-print-directory slice-place slice-check slice-check-bad slice-legal slice-legal-bad
 	$(MAKE) --no-print-directory slice-equiv slice-equiv-bad
 	$(SIGNOFF) run signoff/pts_slice.toml --early build/slice/place.def --out $(BUILD)/ci/early_slice
 	$(MAKE) --no-print-directory slice-views top-synth

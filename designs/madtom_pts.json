@@ -66,7 +66,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +tm_lag=300 +egress_lag=200",
       "+test=latency",
       "+test=multicast",
       "+test=eviction",

@@ -44,6 +44,10 @@ module madtom_pts_tb;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
 
+  // rst_n a moment late, to tell a fall at this very clk edge
+  logic rst_n_late;
+  assign #0.001 rst_n_late = rst_n;
+
   // ports
   logic ig_valid = 1'b0;
   logic [127:0] ig_data = '0;
@@ -168,6 +172,13 @@ module madtom_pts_tb;
   bit reader_on = 0;
   bit reader_writes = 0;
 
+  // With test_mode set the ring reset pin acts directly, so whether a frame
+  // is taken is decided by the pin at the edge that samples it.
+  bit ring_bypass = 0;
+  bit sampled_pending = 0;
+  ring_item_t sampled_item;
+  longint sampled_edge = 0;
+
   // directed sequences
   bit [31:0] a_ids[SLICES];
   bit [31:0] b_ids[SLICES];
@@ -175,6 +186,18 @@ module madtom_pts_tb;
   bit [31:0] x_ids[SLICES];
   int chain_stream = -1;
   longint chain_index = 0;
+
+  // transfer cycle of each record taken, and whether ready was low the cycle before
+  longint accepted_at[bit [127:0]];
+  bit taken_on_rise[bit [127:0]];
+  bit ready_low_before = 0;
+  longint posted_index = 0;
+
+  // exact timeout deadlines, by packet ID
+  bit [127:0] deadline_record[bit [31:0]];
+  longint deadline_ticks[bit [31:0]];
+  longint deadline_scale[bit [31:0]];
+  longint deadline_left[bit [31:0]];
 
   function automatic void fail(string message);
     model.fail(message);
@@ -236,9 +259,12 @@ module madtom_pts_tb;
     end
     if (core_low || cyc == release_cyc) ready_since_release = 0;
     if (ig_ready === 1'b1) ready_since_release = 1;
-    ready[0] = ig_ready === 1'b1;
-    ready[1] = tm_ready === 1'b1;
-    ready[2] = eg_ready === 1'b1;
+    // Nothing is taken at an edge where rst_n is low. When the pin falls at
+    // the edge itself the ports may not have followed yet in a zero-delay
+    // simulation, and a record taken then is lost anyway.
+    ready[0] = ig_ready === 1'b1 && rst_n === 1'b1;
+    ready[1] = tm_ready === 1'b1 && rst_n === 1'b1;
+    ready[2] = eg_ready === 1'b1 && rst_n === 1'b1;
 
     if (xcheck) begin
       if ($isunknown({ig_ready, tm_ready, eg_ready, out_valid}))
@@ -249,8 +275,8 @@ module madtom_pts_tb;
         fail($sformatf("unknown bits in out_data at cycle %0d", cyc));
       if (scan_out !== '0)
         fail($sformatf("scan_out not 0 at cycle %0d", cyc));
-      if (rst_n !== 1'b1 && (ig_ready !== 1'b0 || out_valid !== 1'b0))
-        fail($sformatf("ready or out_valid high while rst_n is low, cycle %0d", cyc));
+      if (rst_n !== 1'b1 && rst_n_late !== 1'b1 && (ig_ready !== 1'b0 || out_valid !== 1'b0))
+        fail($sformatf("ready or out_valid high while rst_n is low, cycle %0d at %0t", cyc, $realtime));
       if (rst_n === 1'b1 && ig_ready === 1'b1 && cyc - release_cyc < 256)
         fail($sformatf("ready rose %0d cycles after rst_n, before the table clear", cyc - release_cyc));
       if (rst_n === 1'b1 && release_cyc > 0 && cyc - release_cyc == 300 && !ready_since_release)
@@ -267,10 +293,16 @@ module madtom_pts_tb;
       taken[s] = vld[s] && ready[s];
       if (taken[s]) begin
         model.apply(s, dat[s], cyc);
+        accepted_at[dat[s]] = cyc;
+        taken_on_rise[dat[s]] = ready_low_before;
         source.note_accept(s, dat[s]);
       end
     end
-    if (out_valid === 1'b1 && out_ready === 1'b1) void'(model.check_out(out_data, cyc));
+    if (out_valid === 1'b1 && out_ready === 1'b1 && rst_n === 1'b1) begin
+      check_deadline(out_data);
+      void'(model.check_out(out_data, cyc));
+    end
+    ready_low_before = !ready[0];
     model.advance(cyc);
 
     if (measuring) begin
@@ -393,6 +425,18 @@ module madtom_pts_tb;
       ring_low = 0;
       ring_release_edge = ring_cyc;
     end
+    if (sampled_pending) begin
+      sampled_pending = 0;
+      if (ring_rst_n !== 1'b1) begin
+        ring_state[sampled_item.id] = 2;
+      end else begin
+        flight_t expected;
+        expected = expect_frame(sampled_item.frame, sampled_item.id);
+        expected.due = sampled_edge + RING_LATENCY;
+        expected.sent_cycle = cyc;
+        flight.push_back(expected);
+      end
+    end
     if (ring_xcheck) begin
       if ($isunknown(ring_out_valid))
         fail($sformatf("unknown ring_out_valid at %0t", $realtime));
@@ -452,8 +496,13 @@ module madtom_pts_tb;
       ring_in_addr <= item.frame.addr;
       ring_in_data <= item.frame.data;
       ring_in_done <= item.frame.done;
-      // frames sampled at the first two edges after ring_rst_n rises are dropped
-      if (item.frame.valid && (ring_rst_n !== 1'b1 || ring_cyc == ring_release_edge)) begin
+      // Frames sampled at the first two edges after ring_rst_n rises are
+      // dropped. With the bypass the pin at the sampling edge decides.
+      if (item.frame.valid && ring_bypass) begin
+        sampled_item = item;
+        sampled_pending = 1;
+        sampled_edge = ring_cyc;
+      end else if (item.frame.valid && (ring_rst_n !== 1'b1 || ring_cyc == ring_release_edge)) begin
         ring_state[item.id] = 2;
       end else if (item.frame.valid) begin
         flight_t expected;
@@ -608,6 +657,47 @@ module madtom_pts_tb;
     return id;
   endfunction
 
+  // a record through the source, returned so that its transfer cycle can be looked up
+  function automatic bit [127:0] post(int stream, bit [31:0] id, int copies = 0, int dep_stream = -1,
+                                      longint dep_index = 0, longint not_before = 0);
+    bit [127:0] record;
+    record = make_record(stream, id, source.fields(), 6'(copies));
+    posted_index = source.push(stream, record, dep_stream, dep_index, not_before);
+    return record;
+  endfunction
+
+  function automatic longint taken_cycle(bit [127:0] record);
+    return accepted_at.exists(record) ? accepted_at[record] : -1;
+  endfunction
+
+  // A timed-out record of a watched entry leaves no earlier than its
+  // deadline and within one sweep pass (4,096 cycles) after it. The stamp
+  // is taken a few cycles after the transfer and the record needs a few
+  // more to reach the port, hence the 40 cycles of slack.
+  function automatic void deadline_window(bit [31:0] id, output longint lo, output longint hi);
+    longint taken;
+    longint tick;
+    taken = taken_cycle(deadline_record[id]);
+    tick = deadline_scale[id] + 1;
+    lo = taken + deadline_ticks[id] * tick;
+    hi = taken + (deadline_ticks[id] + 1) * tick + 4096 + 40;
+  endfunction
+
+  function automatic void check_deadline(bit [255:0] data);
+    bit [31:0] id;
+    longint lo;
+    longint hi;
+    id = data[255:224];
+    if (data[197:195] != REASON_TIMEOUT || !deadline_record.exists(id) || deadline_left.exists(id)) return;
+    deadline_window(id, lo, hi);
+    deadline_left[id] = cyc;
+    if (taken_cycle(deadline_record[id]) < 0)
+      fail($sformatf("ID %08h timed out before its ingress record was taken", id));
+    else if (cyc < lo || cyc > hi)
+      fail($sformatf("ID %08h with timeout %0d and prescaler %0d left at cycle %0d, outside %0d..%0d",
+                     id, deadline_ticks[id], deadline_scale[id], cyc, lo, hi));
+  endfunction
+
   task automatic drain(int limit = 30000);
     longint start;
     start = cyc;
@@ -730,6 +820,11 @@ module madtom_pts_tb;
     int copies[SLICES];
     copies = '{63, 62, 2, 33, 17, 63, 5, 48};
 
+    // one ID back to back behind a short backlog
+    back_to_back(0);
+    back_to_back(3);
+    back_to_back(6);
+
     // back-to-back copies of one packet in every slice at once
     for (int s = 0; s < SLICES; s++) begin
       bit [31:0] id;
@@ -789,12 +884,62 @@ module madtom_pts_tb;
     drain();
   endtask
 
+  // Every way of every set of every slice holds a packet at once, so a stuck
+  // or swapped address bit of a table macro mixes the fields of two sets.
+  task automatic fill_every_way();
+    bit [31:0] ids[SLICES][SETS][JOIN_WAYS];
+    int found[SLICES][SETS];
+    int missing;
+    bit [31:0] id;
+    longint tm_index;
+    bit first;
+    foreach (found[s, e]) found[s][e] = 0;
+    missing = SLICES * SETS * JOIN_WAYS;
+    id = source.raw_id();
+    while (missing > 0) begin
+      logic [31:0] hash;
+      int s;
+      int e;
+      id = id + 1;
+      if (!source.fresh(id)) continue;
+      hash = crc32c(id);
+      s = int'(hash[2:0]);
+      e = int'(hash[10:3]);
+      if (found[s][e] == JOIN_WAYS || source.blocked[s][e] || model.live_count[s][e] != 0) continue;
+      ids[s][e][found[s][e]] = id;
+      found[s][e]++;
+      source.used[id] = 1;
+      missing--;
+    end
+
+    for (int e = 0; e < SETS; e++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int w = 0; w < JOIN_WAYS; w++) begin
+          void'(source.send(0, ids[s][e][w], source.fields()));
+          tm_index = source.send(1, ids[s][e][w], source.fields(), 1);
+        end
+      end
+    end
+    first = 1;
+    for (int e = 0; e < SETS; e++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int w = 0; w < JOIN_WAYS; w++) begin
+          void'(source.send(2, ids[s][e][w], source.fields(), 0, first ? AFTER + 1 : -1, tm_index));
+          first = 0;
+        end
+      end
+    end
+    drain();
+  endtask
+
   task automatic run_eviction();
     int e;
     bit [31:0] a[SLICES];
     bit [31:0] b[SLICES];
     bit [31:0] c[SLICES];
     bit [31:0] d[SLICES];
+
+    fill_every_way();
 
     // the oldest entry sits in way 0 whatever the stamps
     for (int s = 0; s < SLICES; s++) begin
@@ -922,6 +1067,7 @@ module madtom_pts_tb;
     bit [31:0] ids[$];
     int e;
     caps = '{32'h0001_FFFF, 32'hFFFF_FFFF, 32'h0002_0000, 32'd65536, 32'd65537, 32'd65535};
+    exact_timeouts();
     foreach (caps[k]) begin
       ring_write(1 + k, 0, caps[k]);
       ring_read(1 + k, 0, value);
@@ -1020,6 +1166,292 @@ module madtom_pts_tb;
     $display("sweep: stamps wrapped near cycle %0d", t_wrap);
   endtask
 
+  // Timeouts with bit 9 clear, then set, one entry a slice. At a prescaler
+  // of 15, 512 ticks outlast a sweep pass, so a deadline off by 512 ticks
+  // falls outside the window of check_deadline.
+  task automatic exact_timeouts();
+    int ticks[2][SLICES];
+    bit [31:0] ids[$];
+    for (int s = 0; s < SLICES; s++) begin
+      ticks[0][s] = 1 + s;
+      ticks[1][s] = 513 + s;
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      longint last_hi;
+      for (int s = 0; s < SLICES; s++) begin
+        void'(ring_send(make_frame(1, s + 1, 0, ticks[phase][s])));
+        void'(ring_send(make_frame(1, s + 1, 1, 15)));
+      end
+      ring_idle();
+      ring_cycles(24);
+      for (int s = 0; s < SLICES; s++) model.set_config(s, ticks[phase][s], 15, cyc);
+
+      // the tick in progress may still run at the old period
+      if (phase == 0) cycles(1100);
+
+      ids.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        bit [31:0] id;
+        id = source.id_for(s, source.free_set(s));
+        deadline_ticks[id] = ticks[phase][s];
+        deadline_scale[id] = 15;
+        deadline_record[id] = post(0, id);
+        ids.push_back(id);
+      end
+      while (!source.settled()) @(posedge clk);
+      last_hi = 0;
+      foreach (ids[k]) begin
+        longint lo;
+        longint hi;
+        deadline_window(ids[k], lo, hi);
+        if (hi > last_hi) last_hi = hi;
+      end
+      while (cyc <= last_hi + 2) begin
+        int left;
+        left = 0;
+        foreach (ids[k]) left += deadline_left.exists(ids[k]);
+        if (left == ids.size()) break;
+        cycles(8);
+      end
+      foreach (ids[k]) begin
+        if (!deadline_left.exists(ids[k]))
+          fail($sformatf("ID %08h with timeout %0d and prescaler 15 had not timed out by cycle %0d",
+                         ids[k], deadline_ticks[ids[k]], cyc));
+      end
+      drain();
+    end
+  endtask
+
+  // records of slice s taken with the exporter stopped, until ready stays low
+  task automatic stall_capacity(int s, output int taken);
+    longint base;
+    int low;
+    out_mode = 3;
+    cycles(2);
+    base = source.accepted[2];
+    for (int k = 0; k < 200; k++) void'(source.send(2, orphan_id(s), source.fields()));
+    low = 0;
+    for (int k = 0; k < 1000 && low < 40; k++) begin
+      @(negedge clk);
+      low = (ig_ready === 1'b1) ? 0 : low + 1;
+    end
+    taken = int'(source.accepted[2] - base);
+    out_mode = 0;
+    drain();
+    if (taken < 8 || taken >= 200) fail($sformatf("bench: slice %0d took %0d records with the exporter stopped", s, taken));
+  endtask
+
+  // Order across a launch stall. A (0x16), R (0xC1D) and B (0x140B) all hash
+  // to slice 0, set 17. With A and R in the set, egress A copy 2 and TM B wait
+  // behind a stalled launch, one cycle apart or in one group. One cycle apart,
+  // copy 2 frees A and TM B allocates. In one group TM B goes first, evicts A
+  // and leaves copy 2 an orphan.
+  task automatic launch_stall(int backlog, bit same_cycle);
+    bit [31:0] a;
+    bit [31:0] r;
+    bit [31:0] b;
+    bit [127:0] copy2;
+    bit [127:0] tm_b;
+    longint last;
+    longint released;
+    longint evictions;
+    a = 32'h0000_0016;
+    r = 32'h0000_0C1D;
+    b = 32'h0000_140B;
+    chain_break();
+    void'(chain(0, a));
+    void'(chain(1, a, 2));
+    void'(chain(2, a));
+    void'(chain(0, r));
+    drain();
+
+    evictions = model.evictions_made;
+    out_mode = 3;
+    cycles(2);
+    last = 0;
+    for (int k = 0; k < backlog; k++) last = source.send(2, orphan_id(0), source.fields());
+    copy2 = post(2, a);
+    tm_b = post(1, b, 1, AFTER + 2, same_cycle ? last : posted_index);
+    cycles(backlog + 80);
+    released = cyc;
+    out_mode = 0;
+    drain();
+    if (taken_cycle(copy2) < 0 || taken_cycle(copy2) >= released
+        || taken_cycle(tm_b) != taken_cycle(copy2) + (same_cycle ? 0 : 1))
+      fail($sformatf("bench: launch stall with %0d ahead took copy 2 at cycle %0d and TM B at %0d, released at %0d",
+                     backlog, taken_cycle(copy2), taken_cycle(tm_b), released));
+    if (model.evictions_made - evictions != longint'(same_cycle))
+      fail($sformatf("bench: launch stall with %0d ahead made %0d evictions", backlog, model.evictions_made - evictions));
+
+    chain_break();
+    void'(chain(1, r, 1));
+    void'(chain(2, r));
+    void'(chain(2, b));
+    drain();
+  endtask
+
+  // Ingress, TM and egress of one packet in one group for slice s. With a
+  // backlog the group waits behind the stopped exporter and goes in the
+  // cycle ready rises after the release.
+  task automatic whole_group(int s, int backlog);
+    bit [31:0] id;
+    bit [127:0] group[3];
+    longint last;
+    longint released;
+    id = source.id_for(s, source.free_set(s));
+    released = 0;
+    if (backlog == 0) begin
+      group[0] = post(0, id, 0, -1, 0, cyc + 3);
+      group[1] = post(1, id, 1, -1, 0, cyc + 3);
+      group[2] = post(2, id, 0, -1, 0, cyc + 3);
+      drain();
+    end else begin
+      out_mode = 3;
+      cycles(2);
+      last = 0;
+      for (int k = 0; k < backlog; k++) last = source.send(2, orphan_id(s), source.fields());
+      group[0] = post(0, id, 0, AFTER + 2, last);
+      group[1] = post(1, id, 1, 0, posted_index);
+      group[2] = post(2, id);
+      cycles(backlog + 80);
+      released = cyc;
+      out_mode = 0;
+      drain();
+    end
+    if (taken_cycle(group[0]) < 0 || taken_cycle(group[1]) != taken_cycle(group[0])
+        || taken_cycle(group[2]) != taken_cycle(group[0]))
+      fail($sformatf("bench: the records of ID %08h were taken at cycles %0d %0d %0d", id, taken_cycle(group[0]),
+                     taken_cycle(group[1]), taken_cycle(group[2])));
+    else if (backlog > 0 && (taken_cycle(group[0]) <= released || !taken_on_rise[group[0]]))
+      fail($sformatf("bench: the group of ID %08h was not taken as ready rose after the release", id));
+  endtask
+
+  // Back-to-back records of one ID queued behind a short backlog in slice s:
+  // a duplicate ingress, then three egress records for a TM record of two
+  // copies (stitched 1, stitched 2 and freed, then an orphan).
+  task automatic back_to_back(int s);
+    bit [31:0] id;
+    bit [31:0] ingress_only[$];
+    bit [31:0] tm_only[$];
+    bit [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      ingress_only.push_back(source.id_for(s, source.free_set(s)));
+      tm_only.push_back(source.id_for(s, source.free_set(s)));
+      void'(source.send(0, ingress_only[k], source.fields(), 0, -1, 0, cyc + 3));
+      void'(source.send(1, tm_only[k], source.fields(), 1, -1, 0, cyc + 3));
+      void'(source.send(2, orphan_id(s), source.fields(), 0, -1, 0, cyc + 3));
+    end
+    id = source.id_for(s, source.free_set(s));
+    chain_break();
+    void'(chain(0, id));
+    void'(chain(0, id));
+    void'(chain(1, id, 2));
+    for (int c = 0; c < 3; c++) void'(chain(2, id));
+    drain();
+
+    foreach (ingress_only[k]) begin
+      longint tm_index;
+      tm_index = source.send(1, ingress_only[k], source.fields(), 1);
+      void'(source.send(2, ingress_only[k], source.fields(), 0, AFTER + 1, tm_index));
+      void'(source.send(2, tm_only[k], source.fields()));
+    end
+    drain();
+    ring_cycles(12);
+    ring_read(s + 1, 6, value);
+  endtask
+
+  // Frames sampled at the first edges after ring_rst_n rises. In func mode
+  // the first two are dropped. With test_mode set the pin drives the logic
+  // directly, so the frame at the first edge is already taken.
+  task automatic ring_release_frames(bit bypass);
+    longint edge_low;
+    longint id[4];
+    bit [31:0] mark;
+    ring_idle();
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b0;
+    #1.0;
+    test_mode = bypass;
+    ring_bypass = bypass;
+    #22.0;
+    @(posedge ring_clk);
+    #1.0;
+    edge_low = ring_cyc + 1;
+    mark = bypass ? 32'h7E57_0001 : 32'hF0C0_0002;
+    id[0] = ring_send(make_frame(0, 1, 0, 0), edge_low);
+    id[1] = ring_send(make_frame(1, 0, 5, mark), edge_low + 1);
+    id[2] = ring_send(make_frame(0, 0, 5, 0), edge_low + 2);
+    id[3] = ring_send(make_frame(0, 8, 1, 0), edge_low + 3);
+    @(posedge ring_clk);
+    #1.7;
+    ring_rst_n = 1'b1;
+    ring_idle();
+    ring_cycles(2);
+    for (int k = 0; k < 4; k++) begin
+      bit executed;
+      executed = ring_state[id[k]] == 1;
+      if (executed != (bypass || k >= 2))
+        fail($sformatf("ring frame at edge %0d after ring_rst_n rose was %s with test_mode %0d", k + 1,
+                       executed ? "taken" : "dropped", bypass));
+    end
+    if (ring_result.exists(id[2]) && ring_result[id[2]] !== (bypass ? mark : 32'd0))
+      fail($sformatf("scratch read %08h after the release with test_mode %0d", ring_result[id[2]], bypass));
+  endtask
+
+  // a packet of two copies in every slice
+  task automatic packet_each_slice();
+    for (int s = 0; s < SLICES; s++) begin
+      bit [31:0] id;
+      longint index;
+      id = source.id_for(s, source.free_set(s));
+      index = source.send(0, id, source.fields());
+      index = source.send(1, id, source.fields(), 2, 0, index);
+      void'(source.send(2, id, source.fields(), 0, 1, index));
+      void'(source.send(2, id, source.fields(), 0, 1, index));
+    end
+    drain();
+  endtask
+
+  // test_mode with scan_en low, which bypasses the reset synchronizers, then
+  // back to func through both resets
+  task automatic test_mode_bypass();
+    bit [31:0] value;
+    longint test_rise;
+    longint func_rise;
+    ring_release_frames(0);
+    ring_release_frames(1);
+    core_reset(0.4 * period_ns, 22.0, 0.3 * period_ns);
+    wait_ready();
+    test_rise = cyc - release_cyc;
+    packet_each_slice();
+    ring_cycles(12);
+    ring_read(0, 0, value);
+    for (int s = 0; s < SLICES; s++) ring_read(s + 1, 2, value);
+
+    @(posedge clk);
+    #(0.5 * period_ns);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #1.0;
+    test_mode = 1'b0;
+    ring_bypass = 0;
+    #24.0;
+    @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b1;
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    wait_ready();
+    func_rise = cyc - release_cyc;
+    packet_each_slice();
+    ring_cycles(12);
+    read_all_counters();
+    $display("test_mode: ready rose %0d cycles after rst_n with the synchronizers bypassed, %0d through them",
+             test_rise, func_rise);
+  endtask
+
   // fill a slice's output with orphans while the exporter holds off
   function automatic void starve(int s, int count);
     for (int k = 0; k < count; k++) void'(source.send(2, orphan_id(s), source.fields()));
@@ -1032,7 +1464,26 @@ module madtom_pts_tb;
     longint index;
     longint tm_index;
     int starved;
+    int room;
     starved = 5;
+
+    // the launch stall cases of the hub model, in set 17 of slice 0
+    source.used[32'h0000_0016] = 1;
+    source.used[32'h0000_0C1D] = 1;
+    source.used[32'h0000_140B] = 1;
+    source.blocked[0][17] = 1;
+    stall_capacity(0, room);
+    $display("ordering: slice 0 takes %0d records with the exporter stopped", room);
+    launch_stall(room - 2, 0);
+    launch_stall(room - 4, 0);
+    launch_stall(room - 1, 1);
+    launch_stall(room - 3, 1);
+
+    // whole groups for one slice, also in the cycle ready rises after back-pressure
+    for (int s = 0; s < SLICES; s++) whole_group(s, 0);
+    whole_group(0, room);
+    stall_capacity(5, room);
+    whole_group(5, room);
 
     // A flood of TM records for one slice uses up its credits. TM and
     // egress pairs of other packets follow, one cycle apart and in the
@@ -1379,6 +1830,8 @@ module madtom_pts_tb;
     for (int variant = 0; variant < 3; variant++) begin
       for (int group = 0; group < 2; group++) reset_during_transfer(variant, group);
     end
+
+    test_mode_bypass();
   endtask
 
   task automatic run_counters();
@@ -1410,6 +1863,21 @@ module madtom_pts_tb;
     configure(8'h80, 8, 0);
     for (int k = 0; k < 12; k++) void'(source.send(0, source.id_for(7, 20 * k + 3), source.fields()));
     drain();
+
+    // exactly one timed-out record with timeout 0 and a tick every cycle
+    begin
+      longint timed_out_before;
+      timed_out_before = model.timeouts_seen;
+      configure(8'h40, 0, 0);
+      void'(source.send(0, source.id_for(6, source.free_set(6)), source.fields()));
+      drain();
+      cycles(200);
+      if (model.timeouts_seen != timed_out_before + 1)
+        fail($sformatf("slice 6 with timeout 0 gave %0d timed-out records", model.timeouts_seen - timed_out_before));
+      ring_cycles(12);
+      ring_read(7, 5, value);
+      configure(8'h40, 65536, 1023);
+    end
 
     // full-rate bursts of each kind, all away from slice 7
     source.slice_mask = 8'h7F;
@@ -1517,9 +1985,15 @@ module madtom_pts_tb;
     void'($value$plusargs("seed=%d", seed));
     model = new();
     source = new(model, longint'(seed));
-    if (test == "sweep") watchdog_cycles = 200000;
+    if (test == "sweep") watchdog_cycles = 240000;
     else watchdog_cycles = 120000;
     power_on();
+    // Directed cases by run: ordering holds the launch stall order (one cycle
+    // apart and in one group) and whole groups for one slice, multicast the
+    // back-to-back records of one ID, counters the single timeout at timeout
+    // and prescaler 0, sweep the exact deadlines with timeout bit 9 clear and
+    // set, eviction every way of every set filled at once, and resets the
+    // test_mode reset bypass.
     if (test == "workload") run_workload();
     else if (test == "latency") run_latency();
     else if (test == "multicast") run_multicast();
