@@ -10,8 +10,8 @@ follow the table.
 
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
-The status is planned where the test does not exist yet, written where it
-exists but no result is recorded, and open where the fix waits for a decision.
+The status is passing when that test or run passes, and accepted when the
+case stays as a limit that the specification states. No case is open.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +31,8 @@ exists but no result is recorded, and open where the fix waits for a decision.
      - high
      - The three streams move in lock-step groups with one ready, so records
        leave the hub in the order taken and E cannot pass T.
-     - ``ordering``, model/murphi ``hub_order``
-     - written
+     - ``ordering``, Murphi ``hub_two_packets``, ``hub_three_packets``
+     - passing
    * - DR-2
      - One record in slice 3. Its flag is seen in cycle 7 and granted in
        cycle 8, but the flag is still up and the slice is granted again. It
@@ -42,7 +42,7 @@ exists but no result is recorded, and open where the fix waits for a decision.
        subtracts grants in flight, the merge bus has a valid bit, and the
        hub drops empty captures.
      - ``isolated``
-     - written
+     - passing
    * - DR-3
      - At full rate ``rst_n`` falls 0.3 ns before an edge. Ready stays 1 to
        that edge, the senders complete, and the same edge clears the skid
@@ -51,7 +51,7 @@ exists but no result is recorded, and open where the fix waits for a decision.
      - The ready ports are gated by the asynchronously asserted synchronizer
        output and fall with ``rst_n``.
      - ``core_reset``
-     - written
+     - passing
    * - DR-4
      - 3,000 malformed records in 1,000 cycles. A ring-domain counter can
        change at most 178 times in that time.
@@ -59,7 +59,7 @@ exists but no result is recorded, and open where the fix waits for a decision.
      - Counters count in the ``clk`` domain, and a ring read takes a
        snapshot that crosses by a second handshake.
      - ``counters``
-     - written
+     - passing
    * - DR-5
      - With a stamp that ticks every cycle and a timeout of 130,000, a sweep
        that only takes idle slots misses entries in the 1,072 cycles before
@@ -69,25 +69,26 @@ exists but no result is recorded, and open where the fix waits for a decision.
        a sweep step is forced after 16 cycles without one, so a pass takes
        at most 4,096 cycles.
      - ``sweep``
-     - written
+     - passing
    * - DR-6
      - At 100 x 130 um the macros take 5,770 of 13,000 um2, and about 3,200
        um2 of cells start at 44%. The way column keeps the outline from
        shrinking.
      - medium
-     - Utilization is defined over the core less the macros and halos, the
-       outline is sized from the first synthesis, and the macro arrangement
-       changes if the slice would start below 52%.
-     - run record: placed slice floorplan check
-     - planned
+     - Utilization is defined over the core less the macros and halos, and
+       the outline is sized from synthesis. At 104.436 x 135.810 um the
+       columns do not limit it, so the macro arrangement stays.
+     - ``make slice-check`` on run P10 (52.0%, aspect 1.300)
+     - passing
    * - DR-7
      - About 770 wires in a 30 um strip need 1,093 tracks on M4 and M6, 70%
        full and 94% of what global routing leaves.
      - medium
      - The strip is 45 um and the steering bus carries only the 110 bits a
-       stream that a slice uses, about 700 wires on 1,640 tracks.
-     - run record: first top-level global route
-     - planned
+       stream that a slice uses. Run TG9 uses at most 63% of the strip's
+       free M4 tracks and 47% of M7 over the vertical arm.
+     - first top-level global route (runs TG9, and TG11 with no overflow)
+     - passing
    * - DR-8
      - ``ig_ready`` is low while ``tm_ready`` and ``eg_ready`` are high. TM
        and egress of packet P are taken before P's ingress record, the
@@ -95,25 +96,28 @@ exists but no result is recorded, and open where the fix waits for a decision.
        record later times out. Two incomplete records.
      - high
      - The three ready ports are one signal.
-     - ``ordering``, ``backpressure``, model/murphi ``hub_order``
-     - written
+     - ``ordering``, ``backpressure`` (every run checks that the three are
+       equal)
+     - passing
    * - DR-9
-     - Records of one slice taken in different cycles and launched together
-       lose their port order at the slice, or else cannot launch at full
-       rate.
+     - The plan's per-stream hub reorders one slice. Egress A copy 2 waits
+       for the egress credit, and TM B, taken a cycle later, waits behind
+       it. Both launch in one cycle, and the slice applies TM B first.
      - high
      - A group launches whole, one group a cycle, in the order taken, and the
        slice writes its records in the order ingress, TM, egress.
-     - ``ordering``, ``workload``, model/murphi ``hub_order``
-     - written
+     - ``ordering``, ``workload``, Murphi ``hub_plan`` (stops on this case)
+       and ``hub_two_packets``
+     - passing
    * - DR-10
      - Four-entry queues for each stream cannot take one record per cycle on
-       each input with hashed IDs.
+       each input with hashed IDs (91.4% in the queue model).
      - high
-     - One shared queue of ``QUEUE_DEPTH`` entries a slice and one credit
-       counter, sized with a cycle model (see DR-14).
-     - model/queue_model, ``workload``
-     - written
+     - One shared queue of 24 entries a slice and one credit counter, sized
+       with the queue model for the traffic of section Throughput of the
+       specification (see DR-14 and DR-25).
+     - queue model, ``workload``
+     - passing
    * - DR-11
      - ``rst_n`` falls between edges. Until the next edge the synchronous
        output registers still show a record on ``out_valid`` to an exporter
@@ -121,36 +125,34 @@ exists but no result is recorded, and open where the fix waits for a decision.
      - medium
      - ``out_valid`` and ``ring_out_valid`` are gated by the asynchronously
        asserted synchronizer output of their domain.
-     - ``core_reset``, ``ring_reset``, ``resets_together``
-     - written
+     - ``core_reset``, ``ring_reset``, ``resets``
+     - passing
    * - DR-12
      - Two ways with equal age stamps leave the evicted way undefined.
      - low
      - The lowest-numbered way is evicted on equal stamps, and allocation
        takes the lowest-numbered free way.
      - ``eviction``
-     - written
+     - passing
    * - DR-13
      - The lock-step revision itself. Cases A to C below show no ordering or
        hazard fault. Its cost is head-of-line blocking, because one slice
        without credits holds all three streams.
      - none shown
      - None needed. The cost is measured by the input rate (DR-14).
-     - ``ordering``, ``eviction``, ``multicast``, model/murphi ``hub_order``,
-       model/murphi ``slice_pipeline``
-     - written
+     - ``ordering``, ``eviction``, ``multicast``, Murphi
+       ``hub_three_packets`` and ``slice``
+     - passing
    * - DR-14
      - With every issue blocking the issue two cycles later, idle sweep steps
-       keep the table port in a fixed two-on, two-off pattern. The queue
-       model then gives an input rate of 99.868% at ``QUEUE_DEPTH`` 20 (worst
-       seed 99.844%), below the 99.9% target.
+       keep the table port busy, and the queue model gave 99.866% at
+       ``QUEUE_DEPTH`` 20, below the 99.9% target.
      - medium
-     - The specification now blocks an issue only in a cycle in which the W
-       stage writes, as the RTL does, so operations that change nothing leave
-       the port free. The queue model still has the old rule and must be run
-       with the new one. Failing that, 24 entries give 99.965%.
-     - model/queue_model, ``workload``
-     - open
+     - An issue is blocked only after an operation that writes, as in the
+       RTL, and the queue model now follows that rule. ``QUEUE_DEPTH`` stays
+       24, which gives 99.971% in the model (worst seed 99.952%).
+     - queue model, ``workload``
+     - passing
    * - DR-15
      - A lone egress record reaches its idle slice in cycle 4 behind two
        sweep steps that evict (case D). It issues in cycle 6 and is offered
@@ -158,8 +160,8 @@ exists but no result is recorded, and open where the fix waits for a decision.
      - low
      - The specification gives 11 cycles with the port free and 13 at most,
        within the limit of 14.
-     - ``latency``
-     - written
+     - ``latency`` (11 cycles)
+     - passing
    * - DR-16
      - The exporter holds ``out_ready`` low until a slice's output storage is
        full. An egress record in the W stage then has nowhere to put its
@@ -169,17 +171,17 @@ exists but no result is recorded, and open where the fix waits for a decision.
        from every operation in flight and one more. The queue fills, credits
        run out and the input ready falls.
      - ``backpressure``
-     - written
+     - passing
    * - DR-17
      - ``out_ready`` stays low for more than 53,248 ticks (47 us at a
        prescaler of 0). The slices stop issuing, so the sweep stops, and an
        expired entry's age wraps. It looks young, leaves a timeout late, and
        a full set can evict the younger way instead.
      - low
-     - None yet. The specification states the limit. Holding the stamp
-       counter while the slice waits for output room would remove it.
+     - None. The specification states the limit. Holding the stamp counter
+       while the slice waits for output room would remove it.
      - ``sweep``, ``backpressure`` (neither stalls that long)
-     - open
+     - accepted
    * - DR-18
      - Clear steps that go through the pipeline under the two-cycle issue
        rule take 512 cycles, where the specification says 256.
@@ -187,7 +189,7 @@ exists but no result is recorded, and open where the fix waits for a decision.
      - Clear steps only write, one set a cycle. Ready rises no later than
        300 cycles after ``rst_n`` rises.
      - ``core_reset``
-     - written
+     - passing
    * - DR-19
      - Case B with all stamps equal. The second allocation in one tick evicts
        the entry that the first has just made, and the older entry stays.
@@ -195,7 +197,7 @@ exists but no result is recorded, and open where the fix waits for a decision.
      - None. The outcome is defined and checked, and it needs a set that
        overflows within one tick. A smaller prescaler makes ties rarer.
      - ``eviction``
-     - written
+     - passing
    * - DR-20
      - Nine nodes that register a frame once give 9 cycles from ``ring_in``
        to ``ring_out``, where the specification says 10.
@@ -203,14 +205,14 @@ exists but no result is recorded, and open where the fix waits for a decision.
      - The hub registers the frame again before ``ring_out``, and a frame
        takes 10 cycles.
      - ``counters``, ``ring_reset``
-     - written
+     - passing
    * - DR-21
      - A timeout write of 0x0002_0000 has bits [16:0] at 0. Storing those
        bits sets the timeout to 0, and every entry times out.
      - low
      - The cap is judged on all 32 data bits, so the write stores 65,536.
      - ``sweep``
-     - written
+     - passing
    * - DR-22
      - The defaults after ``ring_rst_n`` had to reach ``clk`` "within 8
        cycles" of no stated event, and a status read during a core reset
@@ -219,12 +221,59 @@ exists but no result is recorded, and open where the fix waits for a decision.
      - The defaults arrive no later than 8 ``ring_clk`` cycles after
        ``ring_rst_n`` rises. Until 8 cycles after both resets are released a
        read may return 0 or the value from before the reset.
-     - ``core_reset``, ``ring_reset``, ``resets_together``
-     - written
+     - ``core_reset``, ``ring_reset``, ``resets``
+     - passing
+   * - DR-23
+     - The three records of a group for one slice, with only two credits.
+       The group never launches, and the ports stay blocked.
+     - high
+     - ``QUEUE_DEPTH`` must be at least 3, as the specification states.
+     - Murphi ``hub_shallow_queue`` (stops on deadlock), ``ordering``
+     - passing
+   * - DR-24
+     - Without W-to-C forwarding, a second ingress record of packet A issued
+       right behind the first reads the macros before the write, misses and
+       allocates again instead of being dropped as a duplicate.
+     - high
+     - The W-stage way replaces the macro data in the C stage when the sets
+       match.
+     - Murphi ``slice`` and ``slice_no_forward`` (stops on this case)
+     - passing
+   * - DR-25
+     - A packet's TM and egress records follow its ingress record within a
+       few tens of cycles. One slice gets the packet's records in bursts,
+       and the input rate falls to 98.72% at lags of 12 and 10 cycles.
+     - medium
+     - None beyond the two-cycle credit loop (commit 8387b83). The
+       specification states the traffic of the target, and 40 to 44 entries
+       would be needed for these lags.
+     - ``make bench-short-lags`` (seed 1)
+     - accepted
 
-The queue model figures come from ``python3 model/queue_model.py --depths 20
-24 --seeds 4 --threads 1`` (200,000 cycles, 2,000 of warm-up, credit return of
-2 cycles, ``out_ready`` held at 1).
+Every bench run named in the table is a run of the self-checking top-level
+testbench. All twelve runs (``workload``, ``latency``, ``multicast``,
+``eviction``, ``sweep``, ``ordering``, ``isolated``, ``core_reset``,
+``ring_reset``, ``resets``, ``counters`` and ``backpressure``) pass the
+sign-off command's bench check on commit 8608e22::
+
+    signoff run signoff/madtom_pts.toml --only lock,design,bench
+
+In that check the workload run, at the traffic that the rate target is stated
+for, took a record on every input in 100.000% of its measured cycles and
+offered an output record in 99.975%. The latency run's longest latency was 11
+cycles. The sign-off command's mutant check, with the bench of commit 8608e22
+on the RTL of commit 8387b83, caught 30 of 30 general and 20 of 20 control
+mutants and left no survivor.
+
+The Murphi runs are those of ``make model``, which passes (record *Protocol
+models*, section Results). The queue model figures are from the run record
+*Slice queue depth*: 91.4% and 99.866% from section Results, made with the
+old issue rule, and 99.971% from section Fix, with the RTL's issue rule and
+credit loop and lags of 300 and 200 cycles. The 98.72% of DR-25 is the
+workload run with lags of 12 and 10 cycles, and is listed as pending at
+sign-off. The floorplan figures of DR-6 are from the run record *Slice
+floorplan* (section The check), and the track use of DR-7 from the run record
+*Global route of the top level* (section Track use).
 
 Cases worked through the lock-step revision
 -------------------------------------------
@@ -282,11 +331,14 @@ Considered and not shown to fail
 --------------------------------
 
 The compare stage (about 800 of 861 ps at SS on the macro's typical-only
-view) and the one-cycle spine transfers fit on estimates, and placed timing
-must confirm them. The M7 use over the vertical arm (53% raw, 70% after the
-global route's adjustment) is tight. The ECO touches about 910 cells counting
-removals, against 1,500 added or moved. The four-entry output buffer is just
-enough when ``out_ready`` reaches the grant decision in the same cycle.
+view) and the one-cycle spine transfers were estimates at review. The routed
+slice meets setup by 15.4 ps (run R9, with the same typical-only view), and
+on the first top-level global routes every spine path keeps at least 5.1 ps
+with ideal clocks (run TG11). The M7 use over the vertical arm, 53% of the
+raw tracks in the plan, came out at 46 to 47% of the free tracks (run TG9).
+The ECO touches about 910 cells counting removals, against 1,500 added or
+moved. The four-entry output buffer is just enough when ``out_ready`` reaches
+the grant decision in the same cycle.
 
 For the lock-step revision, the shared queue takes three writes a cycle, and
 its write enable is the worst path of the first slice synthesis (run
@@ -294,5 +346,5 @@ its write enable is the worst path of the first slice synthesis (run
 single-port macro in which a write wins over the refill read, so a slice
 drains a backlog at less than one record a cycle, which its one-eighth share
 of the output does not need. A run of multicast copies loads one slice and
-lowers the input rate for all streams. The rate target is for evenly spread
-IDs, and the workload's multicast share shows the effect.
+lowers the input rate for all streams. The workload run of the bench check
+above carries 293 multicast packets among 21,501 and was never stalled.

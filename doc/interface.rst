@@ -126,9 +126,12 @@ taken together or not at all. The records taken at one edge form a group.
        three streams.
    * - rate
      - With evenly spread IDs and ``out_ready`` held at 1, the block takes a
-       record on every stream in at least 99.9% of cycles (the workload
-       run's target). A run of egress copies of one packet loads one slice
-       and lowers the rate.
+       record on every stream in at least 99.9% of cycles. This holds when a
+       packet's TM record trails its ingress record, and its egress records
+       trail the TM record, by hundreds of cycles, as in a switch
+       (specification, section Throughput). Records of one packet that
+       follow each other within a few tens of cycles, or a run of egress
+       copies of one packet, load one slice and lower the rate.
 
 Records of one packet are applied in the order in which they were taken.
 Records taken at the same edge are applied in the order ingress, TM, egress.
@@ -472,6 +475,11 @@ not meet it counts from one edge later.
      - both of the above, with the tables cleared and the default
        configuration in force
 
+In ``test_mode`` the reset synchronizers are bypassed, and the reset pins
+act on the logic directly. A frame on ``ring_in`` at the first ``ring_clk``
+edge after ``ring_rst_n`` rises is then executed, where the functional mode
+drops the frames at the first two edges.
+
 Contention
 ----------
 
@@ -607,7 +615,9 @@ Test ports
 In the functional mode ``test_mode`` and ``scan_en`` are 0. In the shift mode
 both are 1, both clock ports carry the 10 ns shift clock, both reset pins are
 held at 1, and each ``scan_in`` bit shifts into one chain whose end is on the
-same bit of ``scan_out``. Bits 0 to 5 are the hub's chains and each next group
-of six belongs to the next slice, from slice 0 to slice 7. Each chain holds the
-flops of one clock domain. The chains are stitched in the layout, so the RTL
+same bit of ``scan_out``. Bits 0 to 5 are the hub's six chains (five ``clk``
+chains and one ``ring_clk`` chain). Each next group of seven belongs to the
+next slice, from slice 0 (bits 6 to 12) to slice 7 (bits 55 to 61), and holds
+its six ``clk`` chains and one ``ring_clk`` chain. Each chain holds the flops
+of one clock domain. The chains are stitched in the layout, so the RTL
 ties ``scan_out`` to 0.

@@ -500,7 +500,8 @@ synchronized reset as a synchronous reset. The ``*_ready`` outputs,
 ``out_valid`` and ``ring_out_valid`` are gated by the asynchronously asserted
 synchronizer output of their domain, so they fall as soon as the reset pin
 falls. In ``test_mode`` the synchronizers are bypassed and the reset pins
-drive the logic directly.
+drive the logic directly, so a ring frame at the first ``ring_clk`` edge after
+``ring_rst_n`` rises is executed, where the ``func`` mode drops the first two.
 
 The output registers clear only at the first clock edge after the reset pin
 falls, and the exporter is not reset with us. Gating ``out_valid`` makes it
@@ -820,10 +821,11 @@ It is blocked for placement and on every layer from M1 to M9.
      - Size (um)
      - Derivation
    * - slice
-     - about 100 x 130, portrait 1:1.3
+     - 104.436 x 135.810, portrait 1:1.3
      - a way column (84 + 42 um of macros) is about 130 um tall with its
-       halos, which sets the least height. The flow's settings hold the
-       exact outline on the placement grid
+       halos, which sets the least height. The outline comes from the first
+       synthesis at 52% (run record *Slice floorplan*) and lies on the
+       placement grid
    * - vertical arm
      - about 104 x 570
      - four slices on a 142 um pitch, a 12 um channel under each, 2 um
@@ -862,7 +864,7 @@ SLVT cells are at most 25% of the cells at each level, and LVT is not limited.
 
 Utilization is the standard-cell area over the core less the macros and their
 halos, measured on the floorplan with the scan netlist. The five macros of a
-slice take 5,767 um2 (two 256x128 of 16.72 x 84 um, two 256x64 of 16.72 x 42
+slice take 5,770 um2 (two 256x128 of 16.72 x 84 um, two 256x64 of 16.72 x 42
 um and one 64x256 of 33.25 x 46.8 um), which at 100 x 130 um leaves roughly
 3,000 um2 of cells for 52% once the halos are taken off. If the scan netlist
 would start below 52% at the least height, the macro arrangement changes (the
@@ -1019,10 +1021,10 @@ Modes and scan
      - both ports carry the 10 ns shift clock
 
 Scan is full. Each chain holds flops of one clock domain and no more than about
-1,000 of them. Each partition has five ``clk`` chains and one ``ring_clk``
-chain (see Package constants), which leaves room for 5,000 ``clk`` flops in a
-slice. The first synthesis of ``pts_slice`` (run ``slice-synth-1``) has 4,690
-flops in both domains together. Clock gates are ICG cells behind a wrapper
+1,000 of them. The hub has five ``clk`` chains and one ``ring_clk`` chain, and
+each slice six ``clk`` chains and one ``ring_clk`` chain (see Package
+constants), which leaves room for 6,000 ``clk`` flops in a slice. The placed
+slice of run P10 has 5,347 scan flops in both domains together. Clock gates are ICG cells behind a wrapper
 whose test enable is ``scan_en``, so every gate is open during shift. In
 ``test_mode`` the reset synchronizers are bypassed, and both reset pins are
 held high during shift.
