@@ -84,8 +84,8 @@ do, while the port budget counts from their mean arrival. Moving the gates
 and sizing them up gained 16 ps. Driving the leaf buffers from the gate
 directly (C5) loaded the gate too much and moved the whole tree later. On
 extracted wires the estimate of the clock proved pessimistic, and the same
-path met in every routed run (+0.2 ps in R2, and sign-off's worst setup
-path in R6 is elsewhere).
+path met in the routed runs R2 to R6 by a few ps, and missed by 0.3 ps in
+R7, which the routing record follows up.
 
 Routed tree
 -----------
@@ -114,3 +114,14 @@ inputs is repaired with buffers instead.
      - 19.9
      - 7.6
      - 29.3
+   * - R8
+     - 242.4 (``clk``), 142.6 (``ring_clk``)
+     - 39.4
+     - 29.6
+     - 27.5
+
+In R8 the merge gate takes its edge one buffer later (see the routing
+record), which moves its 257 registers about 20 ps behind the others. That
+is most of R8's skew, and it puts the merge registers, which sit on the
+``mg_data`` and ``mg_valid`` port paths, 29.6 ps from the mean arrival,
+close to the 30 ps that sign-off allows on ASAP7. The clocks check passed.

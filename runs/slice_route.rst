@@ -80,9 +80,16 @@ estimates.
      - merge gate clocked one buffer later
      - 0
      - 0
-     - +24.3
-     - +10.0
+     - +24.3 (sign-off +25.5)
+     - +10.0 (sign-off +9.6)
      - 3,836
+   * - R9
+     - scan outputs gated by ``scan_en``
+     - 0
+     - 0
+     - +15.4
+     - +10.2
+     - 3,850
 
 Before R1, two attempts stopped early. The router found no access to
 1,333 SRAM pins, because the macros were placed by coordinates and their
@@ -108,15 +115,15 @@ the global placement out of that channel, and the routing reserve is set
 by layer: the placer sees 25% on M2, 10% on M3 and 15% above, and global
 routing alone keeps no reserve on M3, 5% on M5 and 10% on M4 and M6
 (from R6), since the detailed router closed every run without a violation.
-R6 and later runs route with no overflow::
+R6 and later runs route with no overflow; R9::
 
   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-  M2              193739         33326           17.20%             0 /  0 /  0
-  M3              392402        116482           29.68%             0 /  0 /  0
-  M4              244050         76692           31.42%             0 /  0 /  0
-  M5              430169         92527           21.51%             0 /  0 /  0
-  M6              286906         47516           16.56%             0 /  0 /  0
-  Total          1547266        366543           23.69%             0 /  0 /  0
+  M2              193763         34824           17.97%             0 /  0 /  0
+  M3              392402        117642           29.98%             0 /  0 /  0
+  M4              244050         75485           30.93%             0 /  0 /  0
+  M5              430169         91975           21.38%             0 /  0 /  0
+  M6              286906         47144           16.43%             0 /  0 /  0
+  Total          1547290        367070           23.72%             0 /  0 /  0
 
 R2 to R3: port buffers
 ----------------------
@@ -162,8 +169,86 @@ its edge one buffer later (``flow/slice/cts_repair.tcl``). Only the merge
 gate qualifies. Its 257 registers move with it, and they drive the
 ``mg_data`` and ``mg_valid`` ports, which had 41 ps to spare.
 
+R8 to R9: scan outputs
+----------------------
+
+The first whole sign-off run, on R8, could not run the workload, since the
+bench did not build at the time. Once it did, the workload on the final
+netlist stopped at once (``BENCH FAIL scan_out not 0 at cycle 1``): the
+bench holds every slice's ``scan_out`` to the RTL's constant 0, and the
+stitched chains drove the ports in the func mode too. From R9 each scan
+output is an AND of its chain's last flop and ``scan_en``, behind a port
+buffer (see the scan chains record).
+
 Sign-off
 --------
 
-See the figures and the verdict of the whole run in the section below,
-which the run record completes.
+Whole runs (``signoff run signoff/pts_slice.toml --out build/signoff/pts_slice
+-j 6``, on 6 threads of cores 9 to 14). The timing checks alone
+(``--only slack,electrical,clocks,sdc,constrained,exceptions``) passed on R6,
+R8 and R9 before them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Passed
+     - Failed
+     - Cause
+   * - R8
+     - 20
+     - bench, coverage, mutants, gatesim, power, ir, rtl, record
+     - the bench did not build (``tb/madtom_pts_tb.sv:1811``, a variable
+       named ``before``), which stopped the first six; rtl found 2,607
+       register next states that differ, all through ``u_queue``'s
+       registers; runs/signoff.csv had no row yet
+   * - R9
+     - 26
+     - mutants
+     - the bench caught 25 of 30 mutants (83.3%, at least 85% needed)
+
+R9's run wrote the figures to ``runs/signoff.csv`` (``--record``). Its rtl
+check passed on the same slice RTL, and R9's netlist differs from R8's
+only at the scan outputs, which rtl does not compare. The RTL package was
+rewritten while R8's run read it, which may explain R8's failure, but the
+cause was not confirmed. The mutants that survive R9 are all
+in the bench's reach and none in the layout::
+
+  FAIL  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+          survivor 3 (all): rtl/pts_slice_table.sv:29: bit 5 of the value after 'address = write_set;' inverted ...
+          survivor 9 (all): rtl/pts_sync.sv:15: u_registers.u_configuration_crossing.u_acknowledge_sync.rst_n stuck at 1 ...
+          survivor 10 (all): rtl/pts_handshake.sv:45: u_registers.u_configuration_crossing.request stuck at 0 ...
+
+.. list-table:: Figures of R9's whole run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack (SS, func)
+     - +15.4 ps
+   * - Hold slack (FF, func and shift)
+     - +9.5 ps
+   * - Setup slack in shift (SS)
+     - +662 ps
+   * - Clock insertion delay at SS
+     - 255 ps (``clk``), 146 ps (``ring_clk``)
+   * - Clock skew, port skew
+     - 35.6 ps, 28.2 ps
+   * - Clock-pin slew at TT
+     - 27.2 ps
+   * - Placed cells, cell area
+     - 23,529, 3,851 um2
+   * - Signal wire (M2 to M6)
+     - 213,606 um
+   * - Router and DRC violations
+     - 0 and 0 (20,920 markers of rules that stock blocks break, not judged)
+   * - Power in the workload
+     - 25.9 mW, of which 20.1 mW in the SRAMs (4 mW each)
+   * - Static IR drop
+     - 0.34% (2.4 mV), limit 1%
+
+The SRAM figures rest on the macros' typical-only views, so slack through
+them, power and IR drop are estimates. The first power run on R9 added
+the full 4 mW to each SRAM's Liberty power and read 41.8 mW and 0.42% of
+drop; the configuration now adds the difference to 4 mW instead.

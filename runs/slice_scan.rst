@@ -34,7 +34,13 @@ flops. No chain ends on a synchronizer's first stage; the stitching script
 stops with an error if one would.
 
 The scan outputs leave synthesis tied low on one shared net. The stitching
-gives each its own net and a buffer from the last flop of its chain. In
+gives each its own net, driven through a port buffer by an AND of the last
+flop of its chain and ``scan_en``. Up to R8 a plain buffer drove it, and
+the top's workload on the final netlist then stopped at once (``BENCH FAIL
+scan_out not 0 at cycle 1``), since the bench holds every slice's
+``scan_out`` to the RTL's constant 0 outside shift. With the AND the port
+stays low in the func mode, as in the RTL, and the top sees no chain
+toggling there. In
 the first stitched runs the tie net kept the name of ``scan_out[0]``, since
 it also feeds SRAM inputs, and the netlist writer then joined the tie cell
 and the chain's buffer on one net (RSZ-9360 in global routing, and chain 0
@@ -72,10 +78,16 @@ simulation then fails.
    * - placed, P11, chain 3 broken
      - ``slice-scan-bad``
      - 133 of 2,325 bits wrong, as it must
-   * - final, R5
+   * - final, R8
      - ``slice-scan``
      - 7 chains, 2,325 bits checked, all right
-   * - final, R5, chain 3 broken
+   * - final, R8, chain 3 broken
+     - ``slice-scan-bad``
+     - 133 of 2,325 bits wrong, as it must
+   * - final, R9 (gated scan outputs)
+     - ``slice-scan``
+     - 7 chains, 2,325 bits checked, all right
+   * - final, R9, chain 3 broken
      - ``slice-scan-bad``
      - 133 of 2,325 bits wrong, as it must
 

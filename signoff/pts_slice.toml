@@ -27,13 +27,13 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
-# Each SRAM counts 4 mW. Until a workload run gives each macro's power from
-# its Liberty, the whole 4 mW is added on top of that power, which errs
-# high for the static drop.
+# Each SRAM counts 4 mW. The workload on the routed slice (run R9) gives
+# the macros 3.17 to 3.24 mW from their Liberty, so each master adds the
+# largest difference to 4 mW among its instances, rounded up.
 [power]
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeram_256x64 = 4.0
-macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeram_256x128 = 0.81
+macro_mw.fakeram_256x64 = 0.84
+macro_mw.fakeram7_64x256 = 0.84
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

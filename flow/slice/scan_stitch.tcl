@@ -118,7 +118,9 @@ proc first_stage {inst} {
 }
 
 # The scan outputs leave synthesis tied low on one shared net, so each gets a
-# net of its own, driven by a buffer from the last flop of its chain.
+# net of its own. It is driven through a port buffer by an AND of the last
+# flop of its chain and scan_en, so that it stays low outside shift as the
+# RTL has it and the top sees no chain toggling in the func mode.
 set tied_nets {}
 foreach port $scan_out_ports {
   set net [$port getNet]
@@ -143,7 +145,9 @@ foreach port $scan_out_ports {
 }
 
 # stitching
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
   set order [dict get $chains $index]
@@ -171,13 +175,20 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
   }
 
   set out_net [$block findNet "scan_out\[$index\]"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $previous
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $out_net
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  $buffer setLocation {*}[[lindex $order end] getLocation]
-  $buffer setPlacementStatus PLACED
+  foreach cell [list $gate $buffer] {
+    [$cell findITerm VDD] connect [$block findNet VDD]
+    [$cell findITerm VSS] connect [$block findNet VSS]
+    $cell setLocation {*}[[lindex $order end] getLocation]
+    $cell setPlacementStatus PLACED
+  }
 
   set parity [expr {[llength $order] % 2 ? "inverted" : "true"}]
   puts "scan_stitch: chain $index on [lindex $chain_clocks $index], [llength $order] flops, $parity"
