@@ -3,8 +3,8 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))tools.mk
 
 # CPU share of one top-level run
-TOP_THREADS ?= 4
-TOP_CPU_SET ?= 5-8
+TOP_THREADS ?= 5
+TOP_CPU_SET ?= 4-8
 TOP_PINNED = taskset -c $(TOP_CPU_SET)
 
 # synthesis of the hub with the slices as black boxes: $(call top_synthesize,OUT_DIR,SDC,LIBS,DONT_USE,FILES)
