@@ -33,6 +33,8 @@ module pts_hub_intake (
   logic [2:0] head_clock;
   logic [2:0] spare_clock;
   logic [2:0] head_stream_next;
+  logic head_bank_load;
+  logic spare_bank_load;
 
   // The ready port falls with the reset pin, ahead of the synchronous reset.
   assign in_ready = port_rst_n & ready_flag;
@@ -43,6 +45,13 @@ module pts_hub_intake (
   assign head_load = (pop | ~head_valid) & (spare_valid | accept);
   assign spare_load = accept & head_valid & (spare_valid | ~pop);
   assign head_stream_next = spare_valid ? spare_stream_valid : in_valid;
+
+  // The record banks load whenever their register may take a group, whether
+  // or not a record is offered, so the valid ports reach only the few control
+  // flops and never a clock gate enable. A bank loaded without a record holds
+  // nothing that its stream valid bit lets through.
+  assign head_bank_load = (pop | ~head_valid) & (spare_valid | in_ready);
+  assign spare_bank_load = in_ready & head_valid & (spare_valid | ~pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,7 +84,7 @@ module pts_hub_intake (
 
     pts_clock_gate u_head_gate (
       .clk(clk),
-      .enable(head_load & head_stream_next[stream]),
+      .enable(head_bank_load),
       .test_enable(scan_en),
       .gclk(head_clock[stream])
     );
@@ -86,7 +95,7 @@ module pts_hub_intake (
 
     pts_clock_gate u_spare_gate (
       .clk(clk),
-      .enable(spare_load & in_valid[stream]),
+      .enable(spare_bank_load),
       .test_enable(scan_en),
       .gclk(spare_clock[stream])
     );
