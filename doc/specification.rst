@@ -413,6 +413,14 @@ is 0, and passes the record to a four-entry output buffer. A grant is made
 only when the buffer's free entries, plus the entry leaving in this cycle,
 exceed the grants in flight.
 
+A slice keeps issuing while its output storage has room for the record of
+every operation in flight, so its whole storage is used before it stops.
+With the exporter stopped and the block otherwise empty, the block takes
+exactly 95 records for one slice before its inputs stop: the slice's output
+storage, its queue, and the hub's output buffer, intake and hash stages fill
+in that order. An integrator can rely on this figure, and the bench checks it
+for two slices.
+
 Throughput
 ----------
 

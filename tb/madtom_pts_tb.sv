@@ -1223,6 +1223,9 @@ module madtom_pts_tb;
   endtask
 
   // records of slice s taken with the exporter stopped, until ready stays low
+  // records of one slice that the block takes with the exporter stopped
+  localparam int STALL_CAPACITY = 95;
+
   task automatic stall_capacity(int s, output int taken);
     longint base;
     int low;
@@ -1238,7 +1241,7 @@ module madtom_pts_tb;
     taken = int'(source.accepted[2] - base);
     out_mode = 0;
     drain();
-    if (taken < 8 || taken >= 200) fail($sformatf("bench: slice %0d took %0d records with the exporter stopped", s, taken));
+    if (taken != STALL_CAPACITY) fail($sformatf("slice %0d took %0d records with the exporter stopped, not %0d", s, taken, STALL_CAPACITY));
   endtask
 
   // Order across a launch stall. A (0x16), R (0xC1D) and B (0x140B) all hash
