@@ -91,6 +91,8 @@ module pts_hub
   logic ring_core_rst_n;
   logic snapshot_rst_n;
   logic port_rst_n;
+  logic tm_port_rst_n;
+  logic tm_ready_copy;
   logic ring_port_rst_n;
   logic clear_done;
 
@@ -148,6 +150,15 @@ module pts_hub
     .rst_sync_n(port_rst_n)
   );
 
+  // The TM port sits at the far end of the vertical arm in the base layout,
+  // so tm_ready gets its own synchronizer and flag, placed beside those pins.
+  pts_reset_sync u_tm_port_reset_sync (
+    .clk(clk),
+    .rst_async_n(rst_n),
+    .test_mode(test_mode),
+    .rst_sync_n(tm_port_rst_n)
+  );
+
   pts_reset_sync u_ring_port_reset_sync (
     .clk(ring_clk),
     .rst_async_n(ring_rst_n),
@@ -175,7 +186,7 @@ module pts_hub
   assign in_valid = {eg_valid, tm_valid, ig_valid};
   assign in_data = {eg_data, tm_data, ig_data};
   assign ig_ready = in_ready;
-  assign tm_ready = in_ready;
+  assign tm_ready = tm_ready_copy;
   assign eg_ready = in_ready;
 
   pts_hub_intake u_intake (
@@ -187,6 +198,8 @@ module pts_hub
     .in_valid(in_valid),
     .in_data(in_data),
     .in_ready(in_ready),
+    .tm_port_rst_n(tm_port_rst_n),
+    .tm_ready(tm_ready_copy),
     .pop(pop),
     .head_valid(head_valid),
     .head_stream_valid(head_stream_valid),

@@ -16,6 +16,8 @@ module pts_hub_intake (
   input  logic [2:0] in_valid,
   input  logic [2:0][127:0] in_data,
   output logic in_ready,
+  input  logic tm_port_rst_n,
+  output logic tm_ready,
 
   input  logic pop,
   output logic head_valid,
@@ -24,6 +26,8 @@ module pts_hub_intake (
 );
 
   logic ready_flag;
+  logic ready_flag_tm;
+  logic ready_next;
   logic accept;
   logic spare_valid;
   logic [2:0] spare_stream_valid;
@@ -38,6 +42,7 @@ module pts_hub_intake (
 
   // The ready port falls with the reset pin, ahead of the synchronous reset.
   assign in_ready = port_rst_n & ready_flag;
+  assign tm_ready = tm_port_rst_n & ready_flag_tm;
   assign accept = in_ready & (|in_valid);
 
   // The head loads from the spare whenever the spare holds a group, because
@@ -45,6 +50,7 @@ module pts_hub_intake (
   assign head_load = (pop | ~head_valid) & (spare_valid | accept);
   assign spare_load = accept & head_valid & (spare_valid | ~pop);
   assign head_stream_next = spare_valid ? spare_stream_valid : in_valid;
+  assign ready_next = clear_done & ~spare_load & (~spare_valid | pop);
 
   // The record banks load whenever their register may take a group, whether
   // or not a record is offered, so the valid ports reach only the few control
@@ -60,6 +66,7 @@ module pts_hub_intake (
       spare_valid <= 1'b0;
       spare_stream_valid <= 3'd0;
       ready_flag <= 1'b0;
+      ready_flag_tm <= 1'b0;
     end else begin
       if (head_load) begin
         head_valid <= 1'b1;
@@ -73,7 +80,8 @@ module pts_hub_intake (
       end else if (pop) begin
         spare_valid <= 1'b0;
       end
-      ready_flag <= clear_done & ~spare_load & (~spare_valid | pop);
+      ready_flag <= ready_next;
+      ready_flag_tm <= ready_next;
     end
   end
 
