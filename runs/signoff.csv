@@ -1,10 +1,10 @@
 name,figure,value
-pts_slice,bench_cycles,21882
-pts_slice,bench_input_rate_pct,98.72
+pts_slice,bench_cycles,22351
+pts_slice,bench_input_rate_pct,100
 pts_slice,bench_latency_max_cycles,11
 pts_slice,bench_measure_end_ns,19358
 pts_slice,bench_measure_start_ns,1598
-pts_slice,bench_output_rate_pct,98.725
+pts_slice,bench_output_rate_pct,99.975
 pts_slice,cell_area_um2,3850.55
 pts_slice,core_area_um2,8126.45
 pts_slice,die_area_um2,14183.5
