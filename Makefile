@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 BUILD := $(PROJECT_DIR)/build
 
 PHONY_EXTRA := slice-legal slice-legal-bad bench-short-lags
-.PHONY: $(PHONY_EXTRA) help test ci model-test bench lint slice top signoff signoff-slice signoff-top early
+.PHONY: $(PHONY_EXTRA) help test ci model-test bench signoff signoff-slice signoff-top
 
 help:
 	@echo "make test        the checks that CI runs (about 20 minutes)"
@@ -35,13 +35,17 @@ bench:
 test ci:
 	bash .ci/run
 
+# Every level from a clean checkout, each stage in order, then the sign-off
+# command and the project's own checks. The ECO revision is not built yet.
 signoff: signoff-slice signoff-top
 
-signoff-slice: slice-final
-	$(SIGNOFF) run signoff/pts_slice.toml --out $(BUILD)/signoff/pts_slice
+signoff-slice:
+	$(MAKE) --no-print-directory slice-final slice-check slice-scan slice-scan-bad
+	$(SIGNOFF) run signoff/pts_slice.toml -j 6 --out $(BUILD)/signoff/pts_slice
 
-signoff-top: top-final
-	$(SIGNOFF) run signoff/madtom_pts.toml --out $(BUILD)/signoff/madtom_pts
+signoff-top: signoff-slice
+	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final top-check top-ir
+	$(SIGNOFF) run signoff/madtom_pts.toml -j 4 --out $(BUILD)/signoff/madtom_pts
 
 # legality of the placed slice, and the same check on damaged copies
 slice-legal: $(SLICE_BUILD)/place.def
