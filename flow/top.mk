@@ -7,9 +7,11 @@ TOP_BUILD ?= $(PROJECT_ROOT)/build/top
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/pts_slice.lef
 SLICE_LIB ?= $(SLICE_VIEWS)/pts_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE_VIEWS)/pts_slice_fast.lib
+SLICE_GDS ?= $(PROJECT_ROOT)/build/slice/final/pts_slice.gds
 TOP_NETLIST ?= $(TOP_BUILD)/synth/madtom_pts.v
 TOP_VARIANT ?= base
-export SLICE_LEF SLICE_LIB TOP_NETLIST
+export SLICE_LEF SLICE_LIB SLICE_FAST_LIB SLICE_GDS TOP_NETLIST
 
 TOP_FLOW_ARGS = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_BUILD)/flow FLOW_VARIANT=$(TOP_VARIANT)
 TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/madtom_pts/$(TOP_VARIANT)
@@ -26,7 +28,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 TOP_RTL = $(PROJECT_ROOT)/rtl/pts_pkg.sv $(filter-out %/pts_pkg.sv %/pts_slice.sv $(PROJECT_ROOT)/rtl/pts_slice_% \
   $(PROJECT_ROOT)/rtl/pts_sram_%,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
-.PHONY: top-synth top-floorplan top-place top-timing top-groute top-bumps top-ir top-check top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-groute top-bumps top-ir top-check top-check-bad top-picture top-picture-routed
 
 top-synth: $(TOP_NETLIST)
 
@@ -41,7 +43,39 @@ top-floorplan: $(TOP_NETLIST)
 top-place: $(TOP_NETLIST)
 	$(top_flow) $(TOP_FLOW_ARGS) place
 	$(top_flow) $(TOP_FLOW_ARGS) place_repair_timing
+	cp $(TOP_REPORTS)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
 	TOP_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb TOP_DEF=$(TOP_BUILD)/placed.def $(top_script) $(PROJECT_ROOT)/flow/top/write_def.tcl
+
+# Clock trees from the repaired placement. The flow's tree step reads 3_place.odb, which is the
+# placement before its last timing repair, so the repaired one takes its place.
+top-cts:
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	rm -f $(TOP_RESULTS)/[4-6]_*
+	$(top_flow) $(TOP_FLOW_ARGS) do-cts
+	TOP_ODB=$(TOP_RESULTS)/4_cts.odb TOP_DEF=$(TOP_BUILD)/cts.def $(top_script) $(PROJECT_ROOT)/flow/top/write_def.tcl
+
+# global route with repair on its parasitics, detailed route, repair on the extracted routes, fillers
+TOP_FAST_LIBS = $(subst _SS_,_FF_,$(filter-out $(SLICE_LIB),$(TOP_SYNTH_LIBS))) $(SLICE_FAST_LIB)
+top-route:
+	rm -f $(TOP_RESULTS)/[5-6]_*
+	$(top_flow) $(TOP_FLOW_ARGS) do-5_1_grt do-5_2_route
+	$(TOP_SCRIPT_ENV) TOP_FAST_LIBS='$(TOP_FAST_LIBS)' TOP_DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*' \
+	  TOP_ODB=$(TOP_RESULTS)/5_2_route.odb TOP_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb \
+	  $(top_script) $(PROJECT_ROOT)/flow/top/route_repair.tcl > $(TOP_BUILD)/route_repair.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/route_repair.log; exit 1; }
+	$(top_flow) $(TOP_FLOW_ARGS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final report, the GDS with the slices' layout merged in, and the hand-off files
+TOP_FINAL = $(TOP_BUILD)/final
+top-final:
+	rm -f $(TOP_RESULTS)/6_*
+	$(top_flow) $(TOP_FLOW_ARGS) do-finish
+	$(top_flow) $(TOP_FLOW_ARGS) do-gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/madtom_pts.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/madtom_pts.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/madtom_pts.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/madtom_pts.gds
 
 # the top's own settings from the flow's configuration, for the scripts run outside the flow
 TOP_SETTINGS := $(shell sed -n 's/^export \(TOP_[A-Z_]*\) = \(.*\)/\1=\2/p' $(PROJECT_ROOT)/flow/top/config.mk)
@@ -71,11 +105,19 @@ top-ir: top-bumps
 	  $(top_script) $(PROJECT_ROOT)/flow/top/ir.tcl > $(TOP_BUILD)/bumps/ir.log 2>&1
 	grep -i "drop\|worst\|average" $(TOP_BUILD)/bumps/ir.log
 
+TOP_CHECK = $(PYTHON) $(PROJECT_ROOT)/scripts/check_top_floorplan.py --config $(PROJECT_ROOT)/flow/top/config.mk \
+  --slice-lef $(SLICE_LEF)
+
 top-check:
-	$(PYTHON) $(PROJECT_ROOT)/scripts/check_top_floorplan.py --def $(TOP_BUILD)/floorplan.def \
-	  --config $(PROJECT_ROOT)/flow/top/config.mk --slice-lef $(SLICE_LEF)
-	$(PYTHON) $(PROJECT_ROOT)/scripts/check_top_floorplan.py --def $(TOP_BUILD)/placed.def \
-	  --config $(PROJECT_ROOT)/flow/top/config.mk --slice-lef $(SLICE_LEF)
+	$(TOP_CHECK) --def $(TOP_BUILD)/floorplan.def
+	$(TOP_CHECK) --def $(TOP_BUILD)/placed.def --chains $(TOP_BUILD)/scan_chains.txt
+
+# The check must fail on the hub's chains with the clocks of the first and the last chain swapped.
+top-check-bad:
+	sed -e 's/^chain 0 clk /chain 0 ring_clk /' -e 's/^chain 5 ring_clk /chain 5 clk /' \
+	  $(TOP_BUILD)/scan_chains.txt > $(TOP_BUILD)/scan_chains_bad.txt
+	! cmp -s $(TOP_BUILD)/scan_chains.txt $(TOP_BUILD)/scan_chains_bad.txt
+	! $(TOP_CHECK) --def $(TOP_BUILD)/placed.def --chains $(TOP_BUILD)/scan_chains_bad.txt
 
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TOP_PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -86,3 +128,7 @@ top-picture:
 	  PICTURE_PNG=$(TOP_BUILD)/floorplan.png $(top_picture) $(PROJECT_ROOT)/flow/top/picture.tcl
 	PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_WIDTH=560 PICTURE_DENSITY=1 \
 	  PICTURE_PNG=$(PROJECT_ROOT)/doc/images/madtom_pts_placed.png $(top_picture) $(PROJECT_ROOT)/flow/top/picture.tcl
+
+top-picture-routed:
+	PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_DEF=$(TOP_FINAL)/madtom_pts.def PICTURE_WIDTH=520 \
+	  PICTURE_PNG=$(PROJECT_ROOT)/doc/images/madtom_pts_routed.png $(top_picture) $(PROJECT_ROOT)/flow/top/picture.tcl

@@ -322,6 +322,15 @@ pts_slice
      - 0
      - 3,836
      - `Slice routing and sign-off <slice_route.rst>`_
+   * - R9
+     - routed, GDS
+     - +15.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 3,850
+     - `Slice routing and sign-off <slice_route.rst>`_
 
 The RTL changed under several of these runs: S0 to P3 have a 20-entry
 queue, P4 on a 24-entry queue, P7 a reworked queue, issue and output
@@ -337,9 +346,9 @@ slice's port budgets, drivers and loads.
 The C runs tried the clock tree on the first stitched placement and are
 not carried further. The R runs place, build the tree and route anew;
 P11's figures are those of R7 and R8, whose placement is the same. R2 and
-R6 give sign-off's figures, the others the flow's own report. R8 is the
-slice that the views for the top come from, and its whole sign-off run is
-in the routing record.
+R6 give sign-off's figures, the others the flow's own report. R9 is the
+slice that the views for the top come from, and the routing record gives
+the sign-off runs on R8 and R9.
 
 madtom_pts
 ----------
@@ -432,7 +441,98 @@ is the standard-cell area of the placed top without taps and slices.
      - not routed
      - 2,952
      - `Global route <top_groute.rst>`_
+   * - TS3
+     - synthesis, RTL with the 44-entry queue and the early credit
+     - -151.4 (estimate)
+     - -33,274
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Synthesis of the top level <top_synth.rst>`_
+   * - TP16
+     - placement and repair, scan flops, global route
+     - -73.5 (-116.5 on global routes)
+     - -218 (-142)
+     - +19.8
+     - 0 (TG10)
+     - not routed
+     - 3,879
+     - `Global route <top_groute.rst>`_
+   * - TP17
+     - placement and repair, global route
+     - -87.0 (-122.8 on global routes)
+     - -94 (-123)
+     - +19.8 (+13.0)
+     - 0 (TG11)
+     - not routed
+     - 3,763
+     - `Global route <top_groute.rst>`_
+   * - TC1
+     - clock tree and repair
+     - -232.9
+     - n/a
+     - -14.3
+     - n/a
+     - not routed
+     - n/a
+     - `Clock trees <top_clock.rst>`_
+   * - TC3
+     - clock tree and repair
+     - -221.8
+     - n/a
+     - -324.8
+     - n/a
+     - not routed
+     - n/a
+     - `Clock trees <top_clock.rst>`_
+   * - TC5
+     - clock tree and repair, global route (TG12)
+     - -254.9 (-215.0 on global routes)
+     - n/a (-2,129)
+     - +10.0 (+7.9)
+     - 0
+     - not routed
+     - 4,090 (4,534)
+     - `Clock trees <top_clock.rst>`_
+   * - TR1
+     - detailed route, sign-off timing
+     - -179.1
+     - -5,896
+     - func met, shift -183.9
+     - 0
+     - 0
+     - 4,534
+     - `Routing <top_route.rst>`_
+   * - TR2
+     - detailed route, repair on the routes, sign-off timing
+     - -187.4
+     - -5,061
+     - +6.7
+     - 0
+     - 0
+     - 4,550
+     - `Routing <top_route.rst>`_
+   * - TR3
+     - detailed route, repair on the routes, GDS, sign-off timing
+     - -194.4
+     - -4,994
+     - +6.7
+     - 0
+     - 0
+     - 4,557
+     - `Routing <top_route.rst>`_
+   * - TR4
+     - detailed route, failed (22,473 markers)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 22,473
+     - n/a
+     - `Routing <top_route.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
-decided something. Hold is at SS with ideal clocks, since no top-level run has
-a clock tree yet.
+decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on
+the clocks are propagated through the built tree and hold is at FF, and TR1's
+figures are sign-off's, with the worst of the func and shift modes.

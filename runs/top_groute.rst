@@ -223,5 +223,90 @@ global routes, not the distance, set these paths. They are the next work: a
 repair on the global routes with wider spacing for the spine's nets, and the
 place of the hub's capture and intake registers next to the arms.
 
-What was not run: detailed routing, extraction, and any check of the routes
+Closing the global routes
+-------------------------
+
+Run TG10 is on placement TP16, which holds four changes decided from TG9's
+worst paths and congestion report, and the scan flops (see the clock tree
+and routing records).
+
+1. A spine leg now gets a repeater at every stop that it passes, also at the
+   first stop beside its driver and at the last stop before its farthest load.
+   In TG9 the rule left out a stop within 20 um of either end, so a TM bit was
+   driven by the channel 1 repeater over 160 um into the hub, where the repairs
+   strung four small buffers (two BUFx3, a BUFx2, a BUFx3) through the lane and
+   back. A launch register's inverter at the top of the hub likewise drove the
+   145 um to channel 1 through an HB1xp67 that alone took 158 ps.
+2. Global routing keeps 10% of M6 and M7 and 15% of M3 to M5 (25% of M2), in
+   ``flow/top/fastroute.tcl``, where the platform keeps 25% of every layer.
+   With 25% of M7 held back, spine nets left their straight track for jogs on
+   M2 and M4 in the channels: one hop of 147 um took 134 ps with a 27 um jog on
+   M2. The reported overflow of TG9 was over the reserve alone ("all have free
+   tracks").
+3. Soft placement blockages 1.35 um deep under each slice's pin field, so that
+   the placer keeps logic out of the rows where the slices' pins come down. A
+   hard blockage failed the legalizer's check on the taps in those rows.
+4. The stop above slice 3 gets no repeater for a load at the die's edge (TP17):
+   in TP16 ``tm_ready`` passed a repeater 3 um from its port buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Overflow (gcell edges)
+     - WNS on global routes (ps)
+     - TNS (ps)
+     - Failing registers and ports
+   * - TG9
+     - TP15
+     - 37
+     - -133.4
+     - -4,721
+     - 18
+   * - TG10
+     - TP16, changes 1 to 3
+     - 0
+     - -116.5
+     - -142.3
+     - 3 (``tm_ready``, two intake valid registers from ``tm_valid``)
+   * - TG11
+     - TP17, change 4
+     - 0
+     - -122.8
+     - -122.8
+     - 1 (``tm_ready``)
+
+TG11 by layer::
+
+  Layer    Resource    Demand   Usage   Max H / Max V / Total
+  M2        1653796     66416   4.02%       0 /  0 /   0
+  M3        2237497    117838   5.27%       0 /  0 /   0
+  M4        1770029    426607  24.10%       0 /  0 /   0
+  M5        1697389    242853  14.31%       0 /  0 /   0
+  M6        1374692    301596  21.94%       0 /  0 /   0
+  M7        3918016    834726  21.30%       0 /  0 /   0
+
+On TG11's global routes the worst spine paths keep 54.6 ps (steering), 5.1 ps
+(merge), 134.9 ps (credits and clear flags) and 223.4 ps (grants), with ideal
+clocks as before. Hold is met by 13.0 ps.
+
+The one failing end is the ready output to the TM's pins at the north end of
+the arm::
+
+  stage_second$_DFF_PN0_/QN (DFFASRHQNx1)     59.6
+  rebuffer (BUFx3), _13302_ (OA222x2)          75.4
+  rebuffer (BUFx6f), _13307_ (NOR2x2)          45.1
+  two buffers, five spine repeaters (BUFx12f)  ~330 for 878 um
+  output869 (BUFx12f) to tm_ready              20.7
+  621.5 arrival, 505.0 required, -122.8 slack
+
+The wire runs at about 380 ps/mm, close to the best of these layers (350
+ps/mm), so the miss is the gating logic between the port reset synchronizer,
+the ready flag and the port (about 150 ps with its buffers) in front of 880
+um of wire within the port's 430 ps. This is a path of the hub's RTL: the ready
+is formed after the register, not in it. The TM pins' move to the elbow
+removes the wire.
+
+What was not run on these routes: extraction and any check of the routes
 themselves.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the top level's floorplan (DEF) and flow settings to the floorplan targets of madtom_pts."""
+"""Holds the top level's floorplan (DEF), the hub's scan chains and the flow settings to the targets of madtom_pts."""
 
 import argparse
 import re
@@ -11,6 +11,8 @@ SIGNAL_LAYERS = [f"M{n}" for n in range(1, 8)]
 SUPPLY_LAYERS = ["M8", "M9"]
 ALL_LAYERS = [f"M{n}" for n in range(1, 10)]
 SLICE_MASTER = "pts_slice"
+HUB_CHAIN_CLOCKS = ["clk"] * 5 + ["ring_clk"]
+CHAIN_LIMIT = 1000
 
 
 class Failure(Exception):
@@ -103,6 +105,21 @@ def covers(rectangles, target, step):
             x += step
         y += step
     return True
+
+
+def read_chains(path):
+    chains = []
+    for line in open(path):
+        match = re.match(r"chain\s+(\d+)\s+(\S+)\s+(\d+)\s+(true|inverted)\s*$", line)
+        if match:
+            if int(match.group(1)) != len(chains):
+                raise Failure(f"{path}: chain {match.group(1)} out of order")
+            chains.append((match.group(2), []))
+        elif line.startswith("  ") and chains:
+            chains[-1][1].append(line.strip())
+        elif line.strip():
+            raise Failure(f"{path}: unread line: {line.strip()[:60]}")
+    return chains
 
 
 def check(args):
@@ -281,6 +298,21 @@ def check(args):
     if float(settings.get("TOP_CHANNEL", "99")) > CHANNEL_LIMIT_UM:
         problems.append(f"TOP_CHANNEL is {settings.get('TOP_CHANNEL')}, over {CHANNEL_LIMIT_UM} um")
 
+    # the hub's scan chains: five on clk and one on ring_clk, at most 1,000 flops each
+    if args.chains:
+        chains = read_chains(args.chains)
+        clocks = [clock for clock, _ in chains]
+        if clocks != HUB_CHAIN_CLOCKS:
+            problems.append(f"hub chains are on {' '.join(clocks)}, not {' '.join(HUB_CHAIN_CLOCKS)}")
+        if settings.get("SCAN_CHAIN_CLOCKS", "").split() != HUB_CHAIN_CLOCKS:
+            problems.append(f"SCAN_CHAIN_CLOCKS is '{settings.get('SCAN_CHAIN_CLOCKS')}'")
+        for index, (clock, flops) in enumerate(chains):
+            if not flops or len(flops) > CHAIN_LIMIT:
+                problems.append(f"hub chain {index} holds {len(flops)} flops, not 1 to {CHAIN_LIMIT}")
+            elif "stage_first" in flops[-1]:
+                problems.append(f"hub chain {index} ends on a synchronizer's first stage ({flops[-1]})")
+        print(f"{len(chains)} hub chains of {', '.join(str(len(flops)) for _, flops in chains)} flops")
+
     print(f"die {box[2]:.3f} x {box[3]:.3f} um, inner corner at ({corner_x:.3f}, {corner_y:.3f})")
     print(f"slices {width:.3f} x {height:.3f} um; widest channel {max(g for _, g in gaps):.3f} um")
     print(f"{len(pins)} pins, blocked layers in the notch: {' '.join(sorted(layers))}")
@@ -292,6 +324,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--chains", help="the hub's scan chains as the stitching wrote them")
     args = parser.parse_args()
     try:
         problems = check(args)

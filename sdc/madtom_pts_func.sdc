@@ -55,13 +55,31 @@ set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
-# Scan ports carry nothing in this mode. They are timed on clk with a nominal 100 ps outside, so that
-# no endpoint is left unconstrained; the one ring_clk chain of each partition is then covered by the
-# crossing bound below.
-set_input_delay {*}$core_outside -max 100 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Scan ports carry nothing in this mode. Each is timed on the clock of its chain with a nominal 100 ps
+# outside, so that no endpoint is left unconstrained: the last chain of each partition (hub bit 5,
+# slice bits 12, 19 and on to 61) holds ring_clk flops, the others clk flops.
+set ring_chains {5 12 19 26 33 40 47 54 61}
+set core_scan_in {}
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set bit 0} {$bit < 62} {incr bit} {
+  if {$bit in $ring_chains} {
+    lappend ring_scan_in "scan_in\[$bit\]"
+    lappend ring_scan_out "scan_out\[$bit\]"
+  } else {
+    lappend core_scan_in "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+  }
+}
+set_input_delay {*}$core_outside -max 100 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 100 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_outside -max 100 [get_ports $ring_scan_in]
+set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring_outside -max 100 [get_ports $ring_scan_out]
+set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_out]
 
 # resets
 # Both resets assert asynchronously and release through two-flop synchronizers, so the assertion is

@@ -37,6 +37,13 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export POST_TAPCELL_TCL = $(TOP_FLOW)/lanes.tcl
 
+# scan: the hub's flops become scan flops after the floorplan and are stitched by place after global
+# placement, five chains on clk and one on ring_clk, in the order of scan_in[0] to scan_in[5]
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = clk clk clk clk clk ring_clk
+export SCAN_CHAIN_MAX_FLOPS = 1000
+
 # supply grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
@@ -50,6 +57,34 @@ export TOP_LONG_NET = 60
 export PRE_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/layers.tcl
 
+# corners: hold is repaired at the fast one, with each corner's view of the slice
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+
+# clock trees: a trunk of each clock from its port through the arms, the hub's trees below it, then
+# delay matching and the repairs on the built tree, with the port budgets moved to it
+export TOP_SDC = $(TOP_ROOT)/sdc/madtom_pts_func.sdc
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock_match.tcl
+export HOLD_SLACK_MARGIN = 10
+# Repairs keep the port buffers, which sign-off wants at every switching port.
+export SKIP_BUFFER_REMOVAL = 1
+
 # routing: M8 and M9 carry supply only
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_prepare.tcl
+# The detailed router's passes leave the long M7 shorts over the slices alone (see
+# route_detail_done.tcl), and its own restarts then clear the rest; eight passes a start are enough.
+export DETAILED_ROUTE_END_ITERATION = 8
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_detail_done.tcl
+
+# final report and GDS, with the slice's layout merged in
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_prepare.tcl
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] layers.tcl]
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 set ::env(MAX_ROUTING_LAYER) M7
-source $::env(PLATFORM_DIR)/fastroute.tcl
+source [file join [file dirname [info script]] fastroute.tcl]
 
 global_route -allow_congestion -verbose -congestion_report_file $::env(TOP_REPORT)/congestion.rpt
 write_guides $::env(TOP_REPORT)/route.guide

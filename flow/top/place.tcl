@@ -22,3 +22,15 @@ puts "hub fence: $members cells in ([dict get $outline hub])"
 
 # Cell area counts for little at this level, so the repairs may spend it for time.
 set_opt_config -area_per_period 20
+
+# Pin fields: the placer keeps cells out of the last rows below each slice's south edge, where its
+# pins come down on M3 and M5 and the spine's wires turn into them. The blockages are soft, because
+# taps stand in those rows and the legalizer refuses a fixed cell under a hard blockage.
+set band [expr {round(1.35 * $dbu)}]
+set fields 0
+foreach index {0 1 2 3 4 5 6 7} {
+  lassign [lmap value [dict get $outline slices $index] { expr {round($value * $dbu)} }] sx0 sy0 sx1 -
+  [odb::dbBlockage_create $block $sx0 [expr {$sy0 - $band}] $sx1 $sy0] setSoft
+  incr fields
+}
+puts "pin fields: $fields placement blockages of [expr {$band / double($dbu)}] um below the slices"

@@ -1,11 +1,12 @@
-# Before the repairs: the hub fence comes off, then repeaters along the spine and upper layers for the
-# long nets. The fence has done its work in global placement; left in place it would bar the repair
+# Before the repairs: the hub fence comes off, then the scan enable tree, repeaters along the spine and
+# upper layers for the long nets. The fence has done its work in global placement; left in place it would bar the repair
 # buffers and the legalizer from the hub's rows, since a region is a fence both ways.
 set here [file dirname [info script]]
 set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+source [file join $here scan_enable.tcl]
 source [file join $here spine.tcl]
 
 # The repeaters, merge gates and port buffers are legalized on their own, and the first two then

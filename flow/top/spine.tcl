@@ -116,7 +116,8 @@ proc net_ends {net} {
 }
 
 # One leg of a chain along axis (0 x, 1 y) from the driver at `from`: a repeater at each stop between
-# the driver and its farthest load, the farthest first, each driving the loads at or past its stop and
+# the driver and its farthest load, the farthest first, also at the first stop beside the driver and
+# the last one before the farthest load, each driving the loads at or past its stop and
 # the repeater after it. The repeaters line up with the driver, at `side` across the leg, within the
 # bounds `across`, so that the leg runs straight. Returns their count.
 proc chain_leg {axis stops across side loads from} {
@@ -129,7 +130,7 @@ proc chain_leg {axis stops across side loads from} {
     if {![llength $ahead]} continue
     set far [tcl::mathfunc::max {*}[lmap load $ahead { expr {[lindex $load $coordinate] * $direction} }]]
     set passed [lmap stop $stops {
-      if {($stop - $from) * $direction > $reach && $far - $stop * $direction > $reach / 2} { expr {$stop * $direction} } else { continue }
+      if {($stop - $from) * $direction > 2.0 && $far - $stop * $direction > 2.0} { expr {$stop * $direction} } else { continue }
     }]
     set next {}
     foreach signed [lsort -real -decreasing $passed] {

@@ -1,0 +1,4 @@
+# M8 and M9 have no resistance in the platform's LEF, which stops the grid analysis of the final
+# report. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
