@@ -32,7 +32,7 @@ and the ECO revision is not started.
 | Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice R9 sign-off, d0ff745 |
 | Slice hold at FF | slack at least 0 | +9.5 ps | slice R9 sign-off, d0ff745 |
 | Top setup at SS, placed | within 44 ps of the period | -32.8 ps | top TP15, 7155833 |
-| Top setup at SS, routed | slack at least 0 | -194 ps (TM intake and `tm_ready`), open | top TR3, before 1afbe30 and 0a7673f |
+| Top setup at SS, routed | slack at least 0 | -194 ps (TM intake and `tm_ready`), open | top TR3, on the netlist of 7155833 |
 | Slice cells | at most 44,000 | 23,529 placed | slice R9 |
 | Top's own cells | at most 28,000 | 10,614 synthesized, 27,069 after routing | top TR1 |
 | SLVT share | at most 25% a level | slice 5.9%, top 0% | slice R9, top TR1 |
