@@ -76,9 +76,11 @@ which CI runs, is
     make test
 
 It runs the model tests, the bench at both levels through `signoff run --only
-lock,design,bench`, the four-state check, the slice flow through global
-placement with its floorplan check and equivalence check, and the early
-sign-off of both levels. `make help` lists the other targets. `make model`
+lock,design,bench` with the mutant check at the top, the four-state check,
+the slice flow through global placement with its floorplan, legality and
+equivalence checks (each also shown failing on a damaged input), and the early
+sign-off of both levels. It took 11.6 minutes in a fresh clone (commit
+bda09dc). `make help` lists the other targets. `make model`
 runs the Murphi models (outside CI). `make signoff` rebuilds every level from
 a clean checkout and runs the sign-off command.
 
