@@ -531,6 +531,16 @@ is the standard-cell area of the placed top without taps and slices.
      - 22,473
      - n/a
      - `Routing <top_route.rst>`_
+   * - TR5
+     - new RTL (TS4, 10,619 cells): clock tree, global route; detailed
+       route stopped on 8 markers
+     - -46.4 after the tree (-74.8 on global routes)
+     - n/a
+     - +10.0 after the tree
+     - 0
+     - 8
+     - n/a
+     - `Routing <top_route.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on

@@ -182,6 +182,16 @@ count missing by 75 to 103 ps) and constrained (the 56 scan outputs of the
 slices). Hold is met everywhere by 6.7 ps. Sign-off's clock figures: latency
 525 ps at SS, skew 50 ps, port skew 25 ps, clock-pin slew 25.3 ps at TT.
 
+TR5 takes the RTL in which the intake's clock gate enables no longer come from
+the valid ports and ``tm_ready`` has a flag and reset synchronizer of its own
+(synthesis TS4, 10,619 cells) through the same flow from the floorplan on. After
+the tree step the worst slack is -46.4 ps (``tm_valid`` to an intake valid
+register) with hold met by 10.0 ps, and on the global routes -74.8 ps
+(``tm_ready``) with no overflow. Its detailed route ended with 8 markers that
+the finishing step could not mend, in channel 0 near (42.9, 190.0) where the
+spine enters the arm, so the flow stopped there and TR5 has no final files.
+``build/top/final/`` still holds TR3, made from the earlier RTL.
+
 What was not run: the whole sign-off (DRC, LVS, power, IR, equivalence and the
 rest), a scan shift simulation of the top's chains, and metal density fill,
 for which the platform has no rules. The top's fill is filler cells.

@@ -4,6 +4,7 @@
 # gives as the clock tree path arcs (the least and the greatest register). Every tap and the hub's root
 # get buffers in front of them until the slices' register mean and the hub's register mean meet the
 # latest of them.
+source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 
 set ::clock_tree_built 1
@@ -112,7 +113,7 @@ proc tree_sinks {net} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
       } elseif {[regexp {^(SDF|DFF|ASYNC)} $master]} {
-        lappend sinks [sta::db_to_sta_pin $iterm]
+        lappend sinks [top_sta_pin $iterm]
       }
     }
   }
@@ -131,7 +132,7 @@ proc hub_groups {clock prefix} {
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set clock_pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+    set clock_pin [top_sta_pin [$inst findITerm CLK]]
     if {[lsearch -exact [lmap name [get_property $clock_pin clocks] { get_name $name }] $clock] < 0} continue
     set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
     if {[llength $sinks]} { lappend groups $clock_pin $sinks }

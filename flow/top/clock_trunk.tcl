@@ -4,6 +4,7 @@
 # clock pin. The tree builder then builds the hub's trees alone, below the hub roots and the clock
 # gates, and clock_match.tcl delays the taps and the hub's root so that every register sees one
 # arrival.
+source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 
 # The flow sources this file inside a procedure, so the procedures below share these by name.
@@ -56,7 +57,7 @@ proc build_trunk {port_name prefix} {
       regexp {(\d+)\D*$} [[$iterm getInst] getName] -> index
       dict set slice_pins $index $iterm
     } else {
-      lappend hub_pins [sta::db_to_sta_pin $iterm]
+      lappend hub_pins [top_sta_pin $iterm]
     }
   }
   if {[dict size $slice_pins] != 8} { error "clock_trunk: $port_name reaches [dict size $slice_pins] slices, not 8" }
@@ -88,7 +89,7 @@ proc build_trunk {port_name prefix} {
   set taps {}
   dict for {index iterm} $slice_pins {
     lassign [pin_place $iterm] x y
-    dict set taps $index [trunk_buffer $tap_cell [list [sta::db_to_sta_pin $iterm]] [list $x [expr {$y - 3.0}]] ${prefix}_tap_slice$index]
+    dict set taps $index [trunk_buffer $tap_cell [list [top_sta_pin $iterm]] [list $x [expr {$y - 3.0}]] ${prefix}_tap_slice$index]
   }
   set next {}
   foreach index {3 2 1 0} {

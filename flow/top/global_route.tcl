@@ -1,4 +1,5 @@
 # Global route of the placed top, to measure overflow and track use over the arms
+source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 foreach lib $::env(TOP_LIBS) { read_liberty $lib }
 read_db $::env(TOP_ODB)
@@ -19,7 +20,7 @@ estimate_parasitics -global_routing
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
-report_failing_paths -format tsv -max_count 200 -file $::env(TOP_REPORT)/failing_paths_groute.tsv
+top_failing_paths $::env(TOP_REPORT)/failing_paths_groute.tsv
 
 write_db $::env(TOP_REPORT)/groute.odb
 write_def $::env(TOP_REPORT)/groute.def

@@ -1,6 +1,7 @@
 # Long nets keep to the upper layers: over the vertical arm only M7 is free, so its nets stay on M7,
 # and elsewhere a net longer than TOP_LONG_NET leaves M2 and M3 to the hub's own wiring. The routers
 # and the repairs keep to these layers, and the estimates take their resistance.
+source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 
 set outline [top_outline]
@@ -23,6 +24,6 @@ foreach net [$block getNets] {
   }
 }
 
-if {[llength $vertical]} { set_net_routing -layers M7 [get_nets $vertical] }
-if {[llength $upper]} { set_net_routing -layers M4-M7 [get_nets $upper] }
+if {[llength $vertical]} { top_net_layers M7 [get_nets $vertical] }
+if {[llength $upper]} { top_net_layers M4-M7 [get_nets $upper] }
 puts "long nets: [llength $vertical] on M7 over the vertical arm, [llength $upper] on M4 to M7"

@@ -1,6 +1,7 @@
 # The hub's logic stays in the elbow square. Without this fence the placer pulls it
 # towards the far ports and slices, into the strip and the channels, and its paths double back. The
 # merge gates, and the repeaters and port buffers that placement adds, are left free.
+source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 
 set outline [top_outline]
@@ -21,7 +22,7 @@ if {$members == 0} { error "place: the hub has no logic" }
 puts "hub fence: $members cells in ([dict get $outline hub])"
 
 # Cell area counts for little at this level, so the repairs may spend it for time.
-set_opt_config -area_per_period 20
+top_repair_settings
 
 # Pin fields: the placer keeps cells out of the last rows below each slice's south edge, where its
 # pins come down on M3 and M5 and the spine's wires turn into them. The blockages are soft, because

@@ -1,4 +1,5 @@
 # Timing of a saved step at the slow corner, by path group: spine, ports and the hub's own paths
+source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 foreach lib $::env(TOP_LIBS) { read_liberty $lib }
 read_db $::env(TOP_ODB)
@@ -39,4 +40,4 @@ puts "\n== hold"
 report_checks -path_delay min -group_path_count 4 -digits 1
 
 # worst endpoint of each register or bus, for the run record
-report_failing_paths -format tsv -max_count 200 -file $::env(TOP_REPORT)/failing_paths.tsv
+top_failing_paths $::env(TOP_REPORT)/failing_paths.tsv

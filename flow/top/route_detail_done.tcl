@@ -2,6 +2,7 @@
 # track assignment puts on one track stay shorted over a slice's whole height: the detailed router's
 # passes mend a small window at a time and left such pairs through ten passes. The router's own
 # finishing step mends them.
-set left [finish_route -verbose]
-puts "route_detail: $left markers left after finish_route"
+source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
+set left [top_finish_route]
+puts "route_detail: $left markers left after the finishing pass"
 if {$left > 0} { error "route_detail: $left router markers left" }

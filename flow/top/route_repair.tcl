@@ -1,6 +1,7 @@
 # Repairs on the routed design with extracted wires: slow edges on long nets that the spine kept from
 # the placement repairs. The router's patches go with extraction, so the route is finished again
 # before the database is written.
+source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 define_corners slow fast
 foreach lib $::env(TOP_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TOP_FAST_LIBS) { read_liberty -corner fast $lib }
@@ -77,7 +78,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
 # A timing repair on the extracted routes was tried here: its three rounds were all undone
 # for lack of gain and took a quarter of an hour, so it is left out.
-set left [finish_route]
+set left [top_finish_route]
 puts "route_repair: $left markers left"
 if {$left > 0} { error "route_repair: $left router markers left" }
 write_db $::env(TOP_ODB_OUT)

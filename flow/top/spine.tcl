@@ -2,6 +2,7 @@
 # that it passes, so that no stretch is longer than one slice pitch. Over the vertical arm the slices
 # leave no room between channels, and the repairs alone string their buffers wherever rows happen
 # to be free, doubling back between the channels and the strip.
+source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 
 set outline [top_outline]
@@ -106,7 +107,7 @@ proc net_ends {net} {
     if {[$iterm isOutputSignal]} {
       set driver [list $x $y]
     } elseif {[$iterm isInputSignal]} {
-      lappend loads [list [sta::db_to_sta_pin $iterm] $x $y]
+      lappend loads [list [top_sta_pin $iterm] $x $y]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -168,7 +169,7 @@ proc long_nets {} {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     set box [$net getTermBBox]
     if {[$box dx] + [$box dy] < 2 * $::spine_reach * $::spine_dbu} continue
-    if {[llength [get_pins -quiet -of_objects [sta::db_net_to_sta $net] -filter "is_clock == 1"]]} continue
+    if {[llength [get_pins -quiet -of_objects [top_sta_net $net] -filter "is_clock == 1"]]} continue
     set net
   }
 }
@@ -267,7 +268,7 @@ proc chain_stretch {net} {
   }
   return 1
 }
-set kept [concat $::spine_repeaters [lmap inst $merge_gates { sta::db_to_sta_inst $inst }]]
+set kept [concat $::spine_repeaters [lmap inst $merge_gates { top_sta_inst $inst }]]
 if {[llength $kept]} { set_dont_touch $kept }
 set drivers [concat [get_pins -of_objects $kept -filter "direction == output"] \
   [get_pins -quiet -hierarchical */mg_* -filter "direction == output"]]
@@ -278,7 +279,7 @@ foreach net [get_nets -of_objects $drivers] {
 # So does the first stretch from a port buffer at the die's edge, where a repeater is all it drives.
 foreach inst $::spine_placed {
   if {[regexp {^(spine_repeater|merge_)} [$inst getName]]} continue
-  set net [get_nets -of_objects [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "direction == output"]]
+  set net [get_nets -of_objects [get_pins -of_objects [top_sta_inst $inst] -filter "direction == output"]]
   if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] && [chain_stretch $net]} {
     set_dont_touch $net
   }
