@@ -45,7 +45,8 @@ and the ECO revision is not started.
 
 Open work: the top level's timing after routing (the TM intake and `tm_ready`
 over 600 um: the RTL now keeps the valid ports off the intake clock gates and
-gives `tm_ready` its own flag, which the top layout has not taken up yet),
+gives `tm_ready` its own flag; run TR5 on that RTL places at -9.6 ps but its
+detailed route stopped with eight markers),
 slews on the far merge outputs, the slices' timing views lacking arcs to
 `scan_out`, and a whole sign-off run of the top. The RTL is not frozen. The ECO revision is not started. The list of
 what stands open at sign-off is [signoff/pending](signoff/pending).
