@@ -157,13 +157,15 @@ slice-scan-bad:
 	grep -q 'bits wrong' $(SLICE_BUILD)/scan_bad/sim.log
 
 # Timing views, one session for each corner, from constraints without
-# driving cells; the abstract from the same database.
+# driving cells; the abstract from the same database. The views come from the
+# layout mode, in which scan_en is free, so that they keep the arcs to
+# scan_out (an AND of the last flop and scan_en) for the top's shift timing.
 SLICE_VIEWS := $(SLICE_BUILD)/views
 slice-views: $(foreach corner,slow typical fast,$(SLICE_VIEWS)/pts_slice_$(corner).lib)
 
-$(SLICE_VIEWS)/pts_slice_%.lib: $(SLICE_FINAL)/pts_slice.def $(PROJECT_DIR)/flow/slice/views.tcl
+$(SLICE_VIEWS)/pts_slice_%.lib: $(SLICE_FINAL)/pts_slice.def $(PROJECT_DIR)/flow/slice/views.tcl $(SLICE_SDC)
 	mkdir -p $(SLICE_VIEWS)
-	SDC_NO_DRIVERS=1 SLICE_CORNER=$* SLICE_DB=$(SLICE_FINAL)/pts_slice.odb SLICE_VIEWS=$(SLICE_VIEWS) \
+	SDC_MODE=layout SDC_NO_DRIVERS=1 SLICE_CORNER=$* SLICE_DB=$(SLICE_FINAL)/pts_slice.odb SLICE_VIEWS=$(SLICE_VIEWS) \
 	  $(pnr_script) $(PROJECT_DIR)/flow/slice/views.tcl > $(SLICE_VIEWS)/$*.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$*.log; exit 1; }
 
 slice-picture: $(PROJECT_DIR)/doc/images/pts_slice_placed.png
