@@ -350,6 +350,14 @@ an older record of the same packet, whichever stream stalls. The cost is
 head-of-line blocking. A group that waits for one slice's credits holds back
 all three streams, including records for slices that have room.
 
+The ready signal is a register, so no stall inside the block reaches the
+ports in the same cycle, and no valid port reaches it. It is computed as if
+every cycle with ready high took a group: while the intake's head group is
+held, ready falls for one cycle after each cycle in which it was high, whether
+or not a group came, and rises again once the spare register is known to be
+empty. The valid ports reach only the intake's valid bits. This keeps the TM
+stream's 600 um run in the base layout short of logic.
+
 A group launches from the hash stage when every slice it targets has a credit
 for each of the group's records that goes to it. The launch register drives
 each record onto the steering bus of the arm that holds its slice, with a
@@ -508,7 +516,8 @@ synchronized reset as a synchronous reset. The ``*_ready`` outputs,
 ``out_valid`` and ``ring_out_valid`` are gated by the asynchronously asserted
 synchronizer output of their domain, so they fall as soon as the reset pin
 falls. In ``test_mode`` the synchronizers are bypassed and the reset pins
-drive the logic directly, so a ring frame at the first ``ring_clk`` edge after
+drive the logic directly (``tm_ready``'s gate keeps its synchronizer, since it
+resets no register), so a ring frame at the first ``ring_clk`` edge after
 ``ring_rst_n`` rises is executed, where the ``func`` mode drops the first two.
 
 The output registers clear only at the first clock edge after the reset pin

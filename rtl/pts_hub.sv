@@ -151,8 +151,12 @@ module pts_hub
   );
 
   // The TM port sits at the far end of the vertical arm in the base layout,
-  // so tm_ready gets its own synchronizer and flag, placed beside those pins.
-  pts_reset_sync u_tm_port_reset_sync (
+  // so tm_ready gets its own synchronizer and flag. The copy has no test-mode
+  // bypass: it gates only the port, and without the bypass tm_ready is one
+  // gate after two registers ahead of its 600 um run to the pins.
+  pts_reset_sync #(
+    .TEST_BYPASS(1'b0)
+  ) u_tm_port_reset_sync (
     .clk(clk),
     .rst_async_n(rst_n),
     .test_mode(test_mode),

@@ -5,7 +5,9 @@
 // register, which feeds the hash logic directly, and a spare register that
 // takes a group while the head is held. Ready is a register that says the
 // buffer will have room and every table is clear, so no downstream stall
-// reaches the ports in the same cycle.
+// reaches the ports in the same cycle. No valid port reaches the ready
+// register or a clock gate: ready is computed as if every cycle with ready
+// high took a group, and the valid ports reach only the valid bits.
 module pts_hub_intake (
   input  logic clk,
   input  logic rst_n,
@@ -28,12 +30,10 @@ module pts_hub_intake (
   logic ready_flag;
   logic ready_flag_tm;
   logic ready_next;
-  logic accept;
+  logic offered;
   logic spare_valid;
   logic [2:0] spare_stream_valid;
   logic [2:0][127:0] spare_data;
-  logic head_load;
-  logic spare_load;
   logic [2:0] head_clock;
   logic [2:0] spare_clock;
   logic [2:0] head_stream_next;
@@ -43,19 +43,23 @@ module pts_hub_intake (
   // The ready port falls with the reset pin, ahead of the synchronous reset.
   assign in_ready = port_rst_n & ready_flag;
   assign tm_ready = tm_port_rst_n & ready_flag_tm;
-  assign accept = in_ready & (|in_valid);
+  assign offered = |in_valid;
 
   // The head loads from the spare whenever the spare holds a group, because
-  // that group is older than anything at the ports.
-  assign head_load = (pop | ~head_valid) & (spare_valid | accept);
-  assign spare_load = accept & head_valid & (spare_valid | ~pop);
+  // that group is older than anything at the ports. Ready is low while the
+  // spare holds a group, so a cycle with ready high has an empty spare.
   assign head_stream_next = spare_valid ? spare_stream_valid : in_valid;
-  assign ready_next = clear_done & ~spare_load & (~spare_valid | pop);
 
-  // The record banks load whenever their register may take a group, whether
-  // or not a record is offered, so the valid ports reach only the few control
-  // flops and never a clock gate enable. A bank loaded without a record holds
-  // nothing that its stream valid bit lets through.
+  // Ready stays high only if the buffer has room for a group even when this
+  // cycle's ready takes one. With the head held, ready therefore falls for a
+  // cycle after each ready cycle, whether or not a group came, and rises again
+  // once the spare is known to be empty.
+  assign ready_next = clear_done & ~(head_valid & ~pop & (spare_valid | in_ready));
+
+  // The registers load whenever they may take a group, whether or not a
+  // record is offered, so the valid ports reach only the valid bits and never
+  // a clock gate enable or the ready register. A register loaded without a
+  // record holds nothing that its valid bits let through.
   assign head_bank_load = (pop | ~head_valid) & (spare_valid | in_ready);
   assign spare_bank_load = in_ready & head_valid & (spare_valid | ~pop);
 
@@ -68,14 +72,14 @@ module pts_hub_intake (
       ready_flag <= 1'b0;
       ready_flag_tm <= 1'b0;
     end else begin
-      if (head_load) begin
-        head_valid <= 1'b1;
+      if (head_bank_load) begin
+        head_valid <= spare_valid | offered;
         head_stream_valid <= head_stream_next;
       end else if (pop) begin
         head_valid <= 1'b0;
       end
-      if (spare_load) begin
-        spare_valid <= 1'b1;
+      if (spare_bank_load) begin
+        spare_valid <= offered;
         spare_stream_valid <= in_valid;
       end else if (pop) begin
         spare_valid <= 1'b0;

@@ -1,5 +1,10 @@
 // Reset synchronizer, asserted asynchronously and released on clk
-module pts_reset_sync (
+//
+// TEST_BYPASS = 0 leaves out the test-mode bypass, for a copy that only gates
+// a port and resets no register.
+module pts_reset_sync #(
+  parameter bit TEST_BYPASS = 1'b1
+) (
   input  logic clk,
   input  logic rst_async_n,
   input  logic test_mode,
@@ -20,6 +25,10 @@ module pts_reset_sync (
   end
 
   // scan drives the reset pin directly
-  assign rst_sync_n = test_mode ? rst_async_n : stage_second;
+  if (TEST_BYPASS) begin : g_bypass
+    assign rst_sync_n = test_mode ? rst_async_n : stage_second;
+  end else begin : g_no_bypass
+    assign rst_sync_n = stage_second;
+  end
 
 endmodule
