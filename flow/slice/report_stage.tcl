@@ -2,6 +2,7 @@
 # slow corner, hold at the fast one and clock slew at the typical one, each in
 # a session of its own
 
+source [file join [file dirname [info script]] ../../tools/layout_commands.tcl]
 set reports $::env(SLICE_REPORTS)
 file mkdir $reports
 
@@ -22,7 +23,7 @@ set ::clock_tree_built $clocked
 source $::env(PLATFORM_DIR)/setRC.tcl
 proc read_wires {routed} {
   if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    layout_extract $::env(PLATFORM_DIR)/rcx_patterns.rules
   } else {
     estimate_parasitics -placement
   }

@@ -1,6 +1,7 @@
 # Clock arrivals of clk at the registers of the hub and of each slice, at one corner. A slice's
 # registers are its clock pin's arrival plus the clock tree path arcs of its view (least, greatest,
 # and their mean).
+source [file join [file dirname [info script]] ../../tools/layout_commands.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 foreach lib $::env(TOP_LIBS) { read_liberty $lib }
 read_db $::env(TOP_ODB)
@@ -8,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[top_env TOP_ROUTED 0]} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  layout_extract $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -global_routing
 }

@@ -1,6 +1,7 @@
 # Repairs on the routed design with extracted wires: slow edges on long nets that the spine kept from
 # the placement repairs. The router's patches go with extraction, so the route is finished again
 # before the database is written.
+source [file join [file dirname [info script]] ../../tools/layout_commands.tcl]
 source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 define_corners slow fast
 foreach lib $::env(TOP_LIBS) { read_liberty -corner slow $lib }
@@ -36,7 +37,7 @@ proc pin_center {pin} {
 # Two passes: a buffer where a route turns can leave the stretch before it slow too, and that stretch
 # then gets a buffer halfway along.
 for {set pass 1} {$pass <= 2} {incr pass} {
-  extract_parasitics -for_timing -ext_model_file $rules
+  layout_extract $rules
   set slow_nets {}
   foreach net [get_nets *] {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -83,7 +84,7 @@ puts "route_repair: $left markers left"
 if {$left > 0} { error "route_repair: $left router markers left" }
 write_db $::env(TOP_ODB_OUT)
 
-extract_parasitics -for_timing -ext_model_file $rules
+layout_extract $rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
