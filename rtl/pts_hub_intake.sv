@@ -30,7 +30,6 @@ module pts_hub_intake (
   logic ready_flag;
   logic ready_flag_tm;
   logic ready_next;
-  logic offered;
   logic spare_valid;
   logic [2:0] spare_stream_valid;
   logic [2:0][127:0] spare_data;
@@ -43,7 +42,11 @@ module pts_hub_intake (
   // The ready port falls with the reset pin, ahead of the synchronous reset.
   assign in_ready = port_rst_n & ready_flag;
   assign tm_ready = tm_port_rst_n & ready_flag_tm;
-  assign offered = |in_valid;
+
+  // A register holds a group exactly when one of its stream valid bits is set,
+  // so the valid ports reach only those bits, which can sit by their pins.
+  assign head_valid = |head_stream_valid;
+  assign spare_valid = |spare_stream_valid;
 
   // The head loads from the spare whenever the spare holds a group, because
   // that group is older than anything at the ports. Ready is low while the
@@ -57,32 +60,28 @@ module pts_hub_intake (
   assign ready_next = clear_done & ~(head_valid & ~pop & (spare_valid | in_ready));
 
   // The registers load whenever they may take a group, whether or not a
-  // record is offered, so the valid ports reach only the valid bits and never
-  // a clock gate enable or the ready register. A register loaded without a
-  // record holds nothing that its valid bits let through.
+  // record is offered, so the valid ports never reach a clock gate enable or
+  // the ready register. A register loaded without a record holds nothing that
+  // its valid bits let through.
   assign head_bank_load = (pop | ~head_valid) & (spare_valid | in_ready);
   assign spare_bank_load = in_ready & head_valid & (spare_valid | ~pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
       head_stream_valid <= 3'd0;
-      spare_valid <= 1'b0;
       spare_stream_valid <= 3'd0;
       ready_flag <= 1'b0;
       ready_flag_tm <= 1'b0;
     end else begin
       if (head_bank_load) begin
-        head_valid <= spare_valid | offered;
         head_stream_valid <= head_stream_next;
       end else if (pop) begin
-        head_valid <= 1'b0;
+        head_stream_valid <= 3'd0;
       end
       if (spare_bank_load) begin
-        spare_valid <= offered;
         spare_stream_valid <= in_valid;
       end else if (pop) begin
-        spare_valid <= 1'b0;
+        spare_stream_valid <= 3'd0;
       end
       ready_flag <= ready_next;
       ready_flag_tm <= ready_next;
