@@ -28,7 +28,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 TOP_RTL = $(PROJECT_ROOT)/rtl/pts_pkg.sv $(filter-out %/pts_pkg.sv %/pts_slice.sv $(PROJECT_ROOT)/rtl/pts_slice_% \
   $(PROJECT_ROOT)/rtl/pts_sram_%,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-groute top-bumps top-ir top-check top-check-bad top-picture top-picture-routed
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-detail top-route-repair top-final top-views top-timing top-groute top-bumps top-ir top-check top-check-bad top-picture top-picture-routed
 
 top-synth: $(TOP_NETLIST)
 
@@ -56,9 +56,13 @@ top-cts:
 
 # global route with repair on its parasitics, detailed route, repair on the extracted routes, fillers
 TOP_FAST_LIBS = $(subst _SS_,_FF_,$(filter-out $(SLICE_LIB),$(TOP_SYNTH_LIBS))) $(SLICE_FAST_LIB)
-top-route:
+top-route: top-route-detail top-route-repair
+
+top-route-detail:
 	rm -f $(TOP_RESULTS)/[5-6]_*
 	$(top_flow) $(TOP_FLOW_ARGS) do-5_1_grt do-5_2_route
+
+top-route-repair:
 	$(TOP_SCRIPT_ENV) TOP_FAST_LIBS='$(TOP_FAST_LIBS)' TOP_DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*' \
 	  TOP_ODB=$(TOP_RESULTS)/5_2_route.odb TOP_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb \
 	  $(top_script) $(PROJECT_ROOT)/flow/top/route_repair.tcl > $(TOP_BUILD)/route_repair.log 2>&1 || \
@@ -77,8 +81,23 @@ top-final:
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/madtom_pts.v
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/madtom_pts.gds
 
+# Hand-off views of the routed top: Liberty for each corner, one session a corner, then the
+# abstract, parasitics, netlist and constraints with the slow one.
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_TYPICAL_LIBS = $(subst _SS_,_TT_,$(filter-out $(SLICE_LIB),$(TOP_SYNTH_LIBS))) $(SLICE_VIEWS)/pts_slice_typical.lib
+top-views:
+	mkdir -p $(TOP_VIEWS)
+	$(foreach corner,slow typical fast,$(TOP_SCRIPT_ENV) TOP_CORNER=$(corner) TOP_VIEWS=$(TOP_VIEWS) \
+	  TOP_CORNER_LIBS='$(TOP_$(shell echo $(corner) | tr a-z A-Z)_VIEW_LIBS)' TOP_ODB=$(TOP_FINAL)/madtom_pts.odb \
+	  $(top_script) $(PROJECT_ROOT)/flow/top/views.tcl > $(TOP_VIEWS)/$(corner).log 2>&1 || \
+	  { tail -20 $(TOP_VIEWS)/$(corner).log; exit 1; };)
+	cp $(PROJECT_ROOT)/sdc/madtom_pts_func.sdc $(PROJECT_ROOT)/sdc/madtom_pts_shift.sdc $(TOP_VIEWS)/
+TOP_SLOW_VIEW_LIBS = $(TOP_SYNTH_LIBS)
+TOP_TYPICAL_VIEW_LIBS = $(TOP_TYPICAL_LIBS)
+TOP_FAST_VIEW_LIBS = $(TOP_FAST_LIBS)
+
 # the top's own settings from the flow's configuration, for the scripts run outside the flow
-TOP_SETTINGS := $(shell sed -n 's/^export \(TOP_[A-Z_]*\) = \(.*\)/\1=\2/p' $(PROJECT_ROOT)/flow/top/config.mk)
+TOP_SETTINGS := $(shell sed -n "s/^export \(TOP_[A-Z_]*\) = \(.*\)/\1='\2'/p" $(PROJECT_ROOT)/flow/top/config.mk)
 TOP_SCRIPT_ENV = $(TOP_SETTINGS) TOP_LIBS='$(TOP_SYNTH_LIBS)' TOP_SDC=$(PROJECT_ROOT)/sdc/madtom_pts_func.sdc \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 

@@ -40,7 +40,7 @@ export POST_TAPCELL_TCL = $(TOP_FLOW)/lanes.tcl
 # scan: the hub's flops become scan flops after the floorplan and are stitched by place after global
 # placement, five chains on clk and one on ring_clk, in the order of scan_in[0] to scan_in[5]
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_done.tcl
 export SCAN_CHAIN_CLOCKS = clk clk clk clk clk ring_clk
 export SCAN_CHAIN_MAX_FLOPS = 1000
 
@@ -51,6 +51,7 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export TOP_TM_BOX = 2 140 50 182
 export TOP_SPINE_REPEATER = BUFx12f_ASAP7_75t_L
 export TOP_SPINE_REACH = 40
 export TOP_LONG_NET = 60

@@ -5,4 +5,9 @@
 source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 set left [top_finish_route]
 puts "route_detail: $left markers left after the finishing pass"
-if {$left > 0} { error "route_detail: $left router markers left" }
+
+# The database with markers is kept for a repair on the routed layout.
+if {$left > 0} {
+  write_db $::env(RESULTS_DIR)/5_2_route_markers.odb
+  error "route_detail: $left router markers left"
+}
