@@ -65,12 +65,12 @@ slice-legal-bad: $(SLICE_BUILD)/place.def
 bench-short-lags:
 	scripts/bench_short_lags.sh
 
-# Checks of every landing: the bench at both levels, the slice through
-# placement with its floorplan check and equivalence, the four-state run, and
-# the early sign-off of both levels.
+# Checks of every landing: the bench and its coverage at both levels, the
+# slice through placement with its floorplan check and equivalence, the
+# four-state run, and the early sign-off of both levels.
 ci-checks: model-test
-	$(SIGNOFF) run signoff/madtom_pts.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/bench_top
-	$(SIGNOFF) run signoff/pts_slice.toml --only lock,design,bench --out $(BUILD)/ci/bench_slice
+	$(SIGNOFF) run signoff/madtom_pts.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/bench_top
+	$(SIGNOFF) run signoff/pts_slice.toml --only lock,design,bench,coverage --out $(BUILD)/ci/bench_slice
 	$(MAKE) --no-print-directory xcheck xcheck-bad
 	$(MAKE) --no-print-directory slice-place slice-check slice-check-bad slice-legal slice-legal-bad
 	$(MAKE) --no-print-directory slice-equiv slice-equiv-bad
