@@ -20,7 +20,7 @@ module pts_hub_arbiter
   logic [SLICES-1:0] grant_previous;
   logic [SLICES-1:0] eligible;
   logic [SLICES-1:0] after_last;
-  logic [SLICES-1:0] eligible_after;
+  logic [SLICES-1:0][SLICES-1:0] ahead;
   logic [SLICES-1:0] pick;
   logic [SLICES-1:0] after_grant;
   logic [SLICES-1:0] search_mask;
@@ -34,23 +34,22 @@ module pts_hub_arbiter
     assign eligible[slice] = count[slice] > in_flight;
   end
 
-  // first eligible slice after the last grant, else the first overall
-  assign eligible_after = eligible & search_mask;
+  // The search takes the slices after the last grant first, then all of them,
+  // each part in index order. Whether one slice comes ahead of another
+  // depends on registers alone, so a report that arrives late from the far
+  // end of an arm passes only the eligibility compare and one AND-OR level.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_pick
+    for (genvar other = 0; other < SLICES; other++) begin : g_ahead
+      if (other < slice) begin : g_below
+        assign ahead[slice][other] = search_mask[other] | ~search_mask[slice];
+      end else if (other > slice) begin : g_above
+        assign ahead[slice][other] = search_mask[other] & ~search_mask[slice];
+      end else begin : g_self
+        assign ahead[slice][other] = 1'b0;
+      end
+    end
 
-  always_comb begin
-    pick = '0;
-    for (int slice = SLICES - 1; slice >= 0; slice--) begin
-      if (eligible[slice]) begin
-        pick = '0;
-        pick[slice] = 1'b1;
-      end
-    end
-    for (int slice = SLICES - 1; slice >= 0; slice--) begin
-      if (eligible_after[slice]) begin
-        pick = '0;
-        pick[slice] = 1'b1;
-      end
-    end
+    assign pick[slice] = eligible[slice] & ~|(eligible & ahead[slice]);
   end
 
   // Slices above the last grant, taken from the grant register rather than
