@@ -51,7 +51,7 @@ foreach arm {{3 2 1 0} {7 6 5 4}} {
       if {$index == [lindex $arm end]} {
         set chain $output
       } else {
-        set chain [odb::dbNet_create $block "merge_${bit}_slice$index"]
+        set chain [odb::dbNet_create $block "merge_${bit}_chain$index"]
       }
       [$cell findITerm Y] connect $chain
     }

@@ -14,8 +14,19 @@ proc enable_level {pins size name} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     dict lappend groups "[expr {int($x / $size)}],[expr {int($y / $size)}]" [list $pin $x $y]
   }
-  set buffers {}
+
+  # A dense block of registers would put too many pins under one buffer, so a group is cut into
+  # runs of at most 32 pins along x.
+  set chunks {}
   dict for {key members} $groups {
+    set members [lsort -real -index 1 $members]
+    for {set first 0} {$first < [llength $members]} {incr first 32} {
+      lappend chunks [lrange $members $first [expr {$first + 31}]]
+    }
+  }
+
+  set buffers {}
+  foreach members $chunks {
     set sum_x 0.0
     set sum_y 0.0
     foreach member $members {
