@@ -6,6 +6,8 @@ PROJECT_ROOT := $(PROJECT_DIR)
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
+include flow/own_checks.mk
+include flow/top_scan.mk
 include tools/checks.mk
 -include model/model.mk
 
@@ -44,7 +46,8 @@ signoff-slice:
 	$(SIGNOFF) run signoff/pts_slice.toml -j 6 --out $(BUILD)/signoff/pts_slice
 
 signoff-top: signoff-slice
-	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final top-check top-ir
+	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final top-views top-check
+	$(MAKE) --no-print-directory top-scan top-scan-bad vt-share vt-share-bad ir-check ir-check-bad
 	$(SIGNOFF) run signoff/madtom_pts.toml -j 4 --out $(BUILD)/signoff/madtom_pts
 
 # legality of the placed slice, and the same check on damaged copies

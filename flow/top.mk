@@ -28,7 +28,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 TOP_RTL = $(PROJECT_ROOT)/rtl/pts_pkg.sv $(filter-out %/pts_pkg.sv %/pts_slice.sv $(PROJECT_ROOT)/rtl/pts_slice_% \
   $(PROJECT_ROOT)/rtl/pts_sram_%,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-detail top-route-repair top-final top-views top-timing top-groute top-bumps top-ir top-check top-check-bad top-picture top-picture-routed
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-detail top-route-repair top-final top-views top-clocks top-timing top-groute top-bumps top-check top-check-bad top-picture top-picture-routed
 
 top-synth: $(TOP_NETLIST)
 
@@ -101,6 +101,13 @@ TOP_SETTINGS := $(shell sed -n "s/^export \(TOP_[A-Z_]*\) = \(.*\)/\1='\2'/p" $(
 TOP_SCRIPT_ENV = $(TOP_SETTINGS) TOP_LIBS='$(TOP_SYNTH_LIBS)' TOP_SDC=$(PROJECT_ROOT)/sdc/madtom_pts_func.sdc \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
+# clock arrivals at the hub's registers and each slice's, on the final layout's extracted wires
+top-clocks:
+	$(TOP_SCRIPT_ENV) TOP_ROUTED=1 SLICE_LIB=$(SLICE_LIB) TOP_ODB=$(TOP_FINAL)/madtom_pts.odb \
+	  $(top_script) $(PROJECT_ROOT)/flow/top/report_clocks.tcl > $(TOP_BUILD)/clocks.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/clocks.log; exit 1; }
+	sed -n '/^clk arrivals/,$$p' $(TOP_BUILD)/clocks.log
+
 top-timing:
 	mkdir -p $(TOP_BUILD)/timing
 	$(TOP_SCRIPT_ENV) TOP_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb TOP_REPORT=$(TOP_BUILD)/timing \
@@ -118,11 +125,6 @@ top-bumps:
 	mkdir -p $(TOP_BUILD)/bumps
 	$(TOP_SCRIPT_ENV) TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_REPORT=$(TOP_BUILD)/bumps \
 	  $(top_script) $(PROJECT_ROOT)/flow/top/bumps.tcl
-
-top-ir: top-bumps
-	$(TOP_SCRIPT_ENV) TOP_SUPPLY=0.7 TOP_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb TOP_REPORT=$(TOP_BUILD)/bumps \
-	  $(top_script) $(PROJECT_ROOT)/flow/top/ir.tcl > $(TOP_BUILD)/bumps/ir.log 2>&1
-	grep -i "drop\|worst\|average" $(TOP_BUILD)/bumps/ir.log
 
 TOP_CHECK = $(PYTHON) $(PROJECT_ROOT)/scripts/check_top_floorplan.py --config $(PROJECT_ROOT)/flow/top/config.mk \
   --slice-lef $(SLICE_LEF)
