@@ -72,7 +72,8 @@ slice_orfs_step = $(SLICE_ORFS) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESUL
 
 slice-floorplan: $(SLICE_BUILD)/floorplan.def
 
-SLICE_FLOORPLAN_HOOKS := $(addprefix $(PROJECT_DIR)/flow/slice/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl fastroute.tcl)
+SLICE_FLOORPLAN_HOOKS := $(addprefix $(PROJECT_DIR)/flow/slice/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl fastroute.tcl) \
+  $(PROJECT_DIR)/flow/reset_bypass.tcl
 SLICE_PLACE_HOOKS := $(addprefix $(PROJECT_DIR)/flow/slice/,scan_stitch.tcl place.tcl)
 
 $(SLICE_BUILD)/floorplan.def: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOORPLAN_HOOKS)
