@@ -123,7 +123,9 @@ proc first_stage {inst} {
 }
 
 # The scan outputs leave synthesis tied low on one shared net, so each gets a
-# net of its own, driven by a buffer from the last flop of its chain.
+# net of its own, driven through an AND with scan_en and a buffer from the
+# last flop of its chain. The AND keeps the outputs low in the functional
+# mode, as the RTL ties them, which the slices' chains do as well.
 set tied_nets {}
 foreach port $scan_out_ports {
   set net [$port getNet]
@@ -149,6 +151,8 @@ foreach port $scan_out_ports {
 
 # stitching
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
   set order [dict get $chains $index]
@@ -176,13 +180,20 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
   }
 
   set out_net [$block findNet "scan_out\[$index\]"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $previous
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $out_net
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  $buffer setLocation {*}[[lindex $order end] getLocation]
-  $buffer setPlacementStatus PLACED
+  foreach cell [list $gate $buffer] {
+    [$cell findITerm VDD] connect [$block findNet VDD]
+    [$cell findITerm VSS] connect [$block findNet VSS]
+    $cell setLocation {*}[[lindex $order end] getLocation]
+    $cell setPlacementStatus PLACED
+  }
 
   set parity [expr {[llength $order] % 2 ? "inverted" : "true"}]
   puts "scan_stitch: chain $index on [lindex $chain_clocks $index], [llength $order] flops, $parity"
