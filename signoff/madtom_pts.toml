@@ -46,6 +46,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains are stitched in the layout"
 
+# Crossings, named as in the final netlist. Each reset pin asserts its
+# domain's two-flop synchronizers asynchronously and is released through them;
+# in test_mode the bypass muxes pass the pin instead, which only the shift
+# mode uses, and shift is not searched for crossings.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["g_slice[*].u_slice.rst_n", "g_slice[*].u_slice.ring_rst_n"]
+modes = ["func"]
+reason = "each slice releases its reset pins through its own two-flop synchronizers, which the slice's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_hub.u_reset_sync.stage_first", "u_hub.u_reset_sync.stage_second", "u_hub.u_port_reset_sync.stage_first", "u_hub.u_port_reset_sync.stage_second", "u_hub.u_tm_port_reset_sync.stage_first", "u_hub.u_tm_port_reset_sync.stage_second", "u_hub.u_snapshot_reset_sync.stage_first", "u_hub.u_snapshot_reset_sync.stage_second"]
+modes = ["func"]
+reason = "rst_n is released into clk through u_reset_sync and the two port copies, into ring_clk through u_snapshot_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_hub.u_ring_reset_sync.stage_first", "u_hub.u_ring_reset_sync.stage_second", "u_hub.u_ring_port_reset_sync.stage_first", "u_hub.u_ring_port_reset_sync.stage_second"]
+modes = ["func"]
+reason = "ring_rst_n is released into ring_clk through u_ring_reset_sync and its port copy"
+
+# Status snapshots (clk to ring_clk) cross by a toggle handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hub.u_registers.u_snapshot.request", "u_hub.u_registers.u_snapshot.acknowledge"]
+reason = "handshake toggles, each synchronized by a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hub.u_registers.u_snapshot.hold"]
+to = ["u_hub.u_registers.u_snapshot.dst_data"]
+reason = "held data: the source loads it only with a request toggle, and the destination copies it only once the synchronized request differs from its acknowledge"
+
 # Scan ports carry no traffic in func; in shift every port gets a budget of
 # 40% of the shift period. Every port is driven and loaded alike.
 [[timing.port]]
