@@ -541,6 +541,70 @@ is the standard-cell area of the placed top without taps and slices.
      - 8
      - n/a
      - `Routing <top_route.rst>`_
+   * - TR6
+     - ready without the valid ports; detailed route failed
+     - -33.5 after the tree (flow's estimate)
+     - n/a
+     - +10.0 after the tree
+     - 0
+     - 23,324
+     - n/a
+     - `Routing <top_route.rst>`_
+   * - TR7
+     - TM intake seeded at the hub's corner; sign-off timing, whole run
+       stopped in DRC
+     - -157.1
+     - n/a
+     - met
+     - 0
+     - 0
+     - n/a
+     - `Routing <top_route.rst>`_
+   * - TR8
+     - spacing rule on 806 TM and merge-count nets; detailed route failed
+     - -494 on global routes (flow's estimate)
+     - n/a
+     - n/a
+     - 0
+     - 32,440
+     - n/a
+     - `Routing <top_route.rst>`_
+   * - TR9
+     - VDD-first M7 pattern; detailed route diverged, stopped
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - about 66,000
+     - n/a
+     - `Routing <top_route.rst>`_
+   * - TR10
+     - original M7 pattern, TM box off the west edge; sign-off but DRC
+     - -126.6
+     - n/a
+     - met
+     - 0
+     - 0
+     - 4,546
+     - `Routing <top_route.rst>`_
+   * - TR11
+     - reset bypass rewrite; stopped in detailed route for the next fix
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - not finished
+     - n/a
+     - `Routing <top_route.rst>`_
+   * - TR12
+     - hub chains gated by scan_en; sign-off
+     - -77.7
+     - -2,249
+     - +10.5
+     - 0
+     - 0
+     - see the record
+     - `Routing <top_route.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on

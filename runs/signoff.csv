@@ -13,7 +13,7 @@ pts_slice,exceptions,14
 pts_slice,hold_slack_ns,0.009544
 pts_slice,max_delays_ns,5.888
 pts_slice,period_ns,0.888
-pts_slice,power_mw,25.913
+pts_slice,power_mw,26.2734
 pts_slice,setup_slack_ns,0.015415
 pts_slice,synth_cells,15894
 pts_slice,timed_endpoints,23438
