@@ -8,6 +8,7 @@ include flow/slice.mk
 include flow/top.mk
 include flow/own_checks.mk
 include flow/top_scan.mk
+include flow/flat_timing.mk
 include tools/checks.mk
 -include model/model.mk
 
@@ -47,8 +48,11 @@ signoff-slice:
 
 signoff-top: signoff-slice
 	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final top-views top-check
-	$(MAKE) --no-print-directory top-scan top-scan-bad vt-share vt-share-bad ir-check ir-check-bad
-	$(SIGNOFF) run signoff/madtom_pts.toml -j 4 --out $(BUILD)/signoff/madtom_pts
+	status=0; \
+	$(MAKE) --no-print-directory -k top-scan top-scan-bad vt-share vt-share-bad ir-check ir-check-bad \
+	  flat-timing flat-timing-bad || status=1; \
+	$(SIGNOFF) run signoff/madtom_pts.toml -j 4 --out $(BUILD)/signoff/madtom_pts || status=1; \
+	exit $$status
 
 # legality of the placed slice, and the same check on damaged copies
 slice-legal: $(SLICE_BUILD)/place.def

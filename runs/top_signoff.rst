@@ -1,0 +1,94 @@
+Sign-off of the top level
+=========================
+
+The top level was judged by the sign-off command on three layouts. DRC is run
+on its own, since at the top it is split into 917 windows and takes some
+four hours on six cores; the other checks take about 18 minutes on four.
+
+TR7 (whole run, stopped in DRC)
+-------------------------------
+
+``signoff run signoff/madtom_pts.toml --out build/signoff_top_whole -j 4``
+was stopped after 96 of 917 DRC windows in 23 minutes. Its final netlist
+had a cell and a net of one name for every merge OR gate, which the
+command's netlist reader refuses, so rtl, structure, crossings, equiv,
+power, IR and gate-level simulation could not run and 1,028 nets had no
+parasitics. The merge chain's nets are now named apart (commit 273bb63).
+
+TR10 (everything but DRC)
+-------------------------
+
+Twenty checks passed. The failures and what followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Change
+   * - crossings
+     - 244 unlisted crossings; with the reset and snapshot crossings
+       listed, 86 remain, from rst_n and ring_rst_n through the
+       glitch-covered OA222 bypass gates of three port synchronizers
+     - bypass rewrite at the top too (5b05c68), crossings listed (d4b5f65)
+   * - gatesim, power, IR
+     - every gate-level run fails at cycle 1: the hub's chains drive
+       ``scan_out`` from their last flops, and the bench checks it low
+     - hub chains end in an AND with ``scan_en`` (34f113a)
+   * - slack
+     - -126.6 ps at SS, grants of slice 3's reports, TM data
+     - none in this round
+   * - lvs
+     - 2,448 n-wells without a tap, all inside the slices
+     - listed as a tool limitation
+   * - levels, record
+     - no slice run on the current RTL, no row in the run table
+     - slice rerun, ``--record``
+
+TR12 (everything but DRC), commit d4b5f65
+-----------------------------------------
+
+``signoff run signoff/madtom_pts.toml --only <all but drc> --record --out
+build/signoff/madtom_pts -j 4``, 18.5 minutes::
+
+  PASS  lock, design, size, structure, placement, crossings, equiv, rtl,
+        grid, macros, electrical, parasitics, corners, bench, coverage,
+        power, constrained, exceptions, sdc, routing, gatesim, mutants, goals
+  FAIL  lvs     fail wells: 2448 n-wells reach no tap (fill every row):
+                292.842,81.27 um, ...
+  FAIL  slack   fail setup/func/SS: -0.077696 ns (at least 0), tm_data[101] to
+                u_hub.u_intake.g_stream[1].head_record[101]$_DFF_P_/D; 90 of
+                10922 endpoints miss, by 2.249 ns in all
+  FAIL  clocks  fail port_skew/func/SS/clk: 0.066551 ns (at most 0.0444),
+                u_hub.u_intake.g_stream[0].spare_record[36]$_DFF_P_/CLK at
+                0.5978, mean 0.5313; 256 of 1051 port registers over
+  FAIL  ir      fail drop/VDD: 2.3979 % (at most 2), 16.8 mV at
+                spine_repeater2061 (51.03, 336.69)
+                fail drop/VSS: 3.5813 % (at most 2), 25.1 mV at
+                load_slew12254 (111.078, 337.5)
+  FAIL  levels  fail pts_slice: no run of its own has judged this GDS
+
+The levels check ran while the slice's own run on the same GDS was being
+written; ``--only levels`` on the same files passes. Figures of the run:
+setup slack -77.7 ps at SS, +21.4 ps at TT, +80.3 ps at FF; hold +10.5 ps
+(FF); clock latency 531 ps, skew 87 ps, clock-pin slew 26.0 ps; 28,347
+placed cells (10,696 logic cells); power 28.7 mW for the hub alone;
+coverage 99.6% of lines and branches; mutants 100% and 100%.
+
+Sign-off's IR drop is worse than the project's own check (VDD 1.95%, VSS
+1.51%): its worst points are spine repeaters and buffers in channel 1 of the
+vertical arm, the VSS one at the arm's east edge, 18 um from the nearest VSS
+strap on M7. The own check gives each slice its signed-off 26.3 mW; sign-off
+takes the slices' power from their views, which carry none, and the hub's
+from its own workload. Where the two differ beyond that was not looked into;
+the fix is a VSS strap by the arm's east edge, which TR9 showed must stay
+out of the routing lane there.
+
+Sign-off of the slice, commit d4b5f65
+-------------------------------------
+
+``signoff run signoff/pts_slice.toml -j 6 --record --out
+build/signoff/pts_slice``, on run R9's layout rebuilt bit for bit from the
+frozen RTL: SIGNOFF PASS, 27 checks passed, 16.5 minutes. Setup +15.4 ps at
+SS, hold +9.5 ps at FF, clock skew 35.6 ps, latency 255 ps, IR 0.34%,
+power 26.3 mW, coverage 100% and 100%.

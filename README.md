@@ -8,7 +8,7 @@ exporter. The block is a hierarchical ASAP7 design at 1.125 GHz: the top level
 and eight hardened `pts_slice` partitions, each with a two-way, 256-set join
 table in five SRAM macros.
 
-![routed top level, run TR3](doc/images/madtom_pts_routed.png)
+![routed top level, run TR12](doc/images/madtom_pts_routed.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -17,39 +17,66 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 Figures come from the commits named in each row; the run names refer to the
-run table in [runs/README.rst](runs/README.rst). `pts_slice` is signed off: a
-whole sign-off run on its routed layout (run R9) gives SIGNOFF PASS at commit
-d0ff745 ([runs/signoff_pts_slice.txt](runs/signoff_pts_slice.txt)). The top
-level `madtom_pts` is not signed off: it is routed with timing still open,
-and the ECO revision is not started.
+run table in [runs/README.rst](runs/README.rst). The RTL is frozen at commit
+866630a: a later RTL change needs its reason from a report, a review or a
+failing test, written in its commit.
+
+`pts_slice` is signed off. A whole sign-off run on its routed layout gives
+SIGNOFF PASS on the frozen RTL (run R9's layout, rebuilt bit for bit, commit
+d4b5f65, 16.5 minutes on six cores).
+
+The top level `madtom_pts` is not signed off. Its layout of record is run
+TR12 (commit d4b5f65): routed with no router marker, merged with the slices'
+GDS. A whole sign-off run on it, DRC left out, fails four checks, each on
+the pending list [signoff/pending](signoff/pending)
+([runs/top_signoff.rst](runs/top_signoff.rst)):
+
+- slack: setup at SS misses by 77.7 ps on 90 of 10,922 endpoints. Most are
+  the TM data registers: the TM bus crosses 600 um of M7 over the vertical
+  arm, which sign-off's extraction reads at about 440 ps, more than the 356 ps
+  budget leaves. The rest (grants, merge captures and the steering of slice
+  3) cross the same arm and miss by up to 54 ps.
+- clocks: the ingress stream's intake registers are clocked up to 66.6 ps
+  after the mean arrival, against 44.4 ps.
+- ir: 2.40% on VDD and 3.58% on VSS at cells in a channel of the vertical
+  arm, at the arm's east edge, 18 um from the nearest VSS strap on M7.
+- lvs: the wells check counts 2,448 n-wells inside the slices as untapped,
+  since it does not see the taps inside a hardened block; the slice's own
+  run passes it. This row is marked as a tool limitation.
+
+DRC of the top takes some four hours on six cores (917 windows) and is run on
+its own; its state is in [runs/top_signoff.rst](runs/top_signoff.rst). The ECO
+revision is not started.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Input rate, workload | at least 99.9% | 100.000% | bench `workload`, 1afbe30 |
-| Output rate, workload | at least 99.9% | 99.975% | bench `workload`, 1afbe30 |
-| Latency without contention | at most 14 cycles | 11 cycles | bench `latency`, 1afbe30 |
-| Input rate, records of a packet 12 and 10 cycles apart | at least 99.9% (outside the stated traffic) | 98.72%, open | `make bench-short-lags`, 8608e22 |
-| Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice R9 sign-off, d0ff745 |
-| Slice hold at FF | slack at least 0 | +9.5 ps | slice R9 sign-off, d0ff745 |
-| Top setup at SS, placed | within 44 ps of the period | -32.8 ps | top TP15, 7155833 |
-| Top setup at SS, routed | slack at least 0 | -194 ps (TM intake and `tm_ready`), open | top TR3, on the netlist of 7155833 |
+| Input rate, workload | at least 99.9% | 100.000% | bench `workload`, 866630a |
+| Output rate, workload | at least 99.9% | 99.975% | bench `workload`, 866630a |
+| Latency without contention | at most 14 cycles | 11 cycles | bench `latency`, 866630a |
+| Input rate, records of a packet 12 and 10 cycles apart | at least 99.9% (outside the stated traffic) | 98.72%, open | `make bench-short-lags`, 4340feb |
+| Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, d4b5f65 |
+| Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, d4b5f65 |
+| Top setup at SS, routed | slack at least 0 | -77.7 ps, open | top TR12 sign-off, d4b5f65 |
+| Top setup at TT and FF, routed | slack at least 0 | +21.4 ps, +80.3 ps | top TR12 sign-off |
+| Top hold, routed | slack at least 0 | +10.5 ps (FF) | top TR12 sign-off |
+| Top clock latency, skew, clock-pin slew | port registers within 44.4 ps of the mean | 531 ps, 87 ps, 26 ps; port skew 66.6 ps, open | top TR12 sign-off |
 | Slice cells | at most 44,000 | 23,529 placed | slice R9 |
-| Top's own cells | at most 28,000 | 10,614 synthesized, 27,069 after routing | top TR1 |
-| SLVT share | at most 25% a level | slice 5.9%, top 0% | slice R9, top TR1 |
+| Top's own cells | at most 28,000 | 10,705 synthesized | top TR12 sign-off |
+| SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, slice R9, top TR12 |
 | Slice outline and starting utilization | 1:1.3, 52% | 104.436 x 135.810 um, 52.0% | slice P10 |
-| Channels between slices | at most 12 um | 11.61 to 11.88 um | top floorplan F1 |
-| Static IR drop | slice 1%, top 2% | slice 0.34%; top 0.90% by our own estimate | slice R9 sign-off; top `make top-ir` |
-| Slice DRC and LVS | clean | clean | slice R9 sign-off |
-| Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 90% | top ed8c8ef, slice R9 sign-off |
-| Coverage of lines and branches | 90% | 100% and 100% at the slice level | slice R9 sign-off |
+| Top die | L of 579.744 x 780.300 um, inner corner at (112.752, 183.6) | as placed | `make top-check`, TR12 |
+| Channels between slices | at most 12 um | 11.61 to 11.88 um | `make top-check`, TR12 |
+| Static IR drop | slice 1%, top 2% | slice 0.34%; top 2.40% (VDD) and 3.58% (VSS), open; 1.95% and 1.51% with the slices' power by our own check | slice and TR12 sign-off; `make ir-check`, TR12 |
+| Scan chains shift | every chain | 62 chains at the top, 7 in the slice | `make top-scan`, `make slice-scan`, TR12 |
+| Slice DRC and LVS | clean | clean | slice sign-off, d4b5f65 |
+| Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 90% | sign-off of both levels |
+| Coverage of lines and branches | 90% | slice 100% and 100%; top 99.6% and 99.6% | sign-off of both levels |
 
-Open work: the top level's timing after routing (the TM intake and `tm_ready`
-over 600 um: the RTL now keeps the valid ports off the intake clock gates and
-gives `tm_ready` its own flag; run TR5 on that RTL places at -9.6 ps but its
-detailed route stopped with eight markers),
-slews on the far merge outputs, the slices' timing views lacking arcs to
-`scan_out`, and a whole sign-off run of the top. The RTL is not frozen. The ECO revision is not started. The list of
-what stands open at sign-off is [signoff/pending](signoff/pending).
+Open work: the TM data over the vertical arm needs a decision (a pin-side
+staging register in the RTL, a lane of its own for the TM bus, or the ECO's
+pin move), the grants, merge captures and steering of the far slices need
+some 55 ps more, the clock taps need matching on the routed tree, and the
+vertical arm's east edge needs a VSS strap outside its routing lane.
 
 ## Layout
 
@@ -76,14 +103,21 @@ which CI runs, is
 
     make test
 
-It runs the model tests, the bench at both levels through `signoff run --only
-lock,design,bench` with the mutant check at the top, the four-state check,
+It runs the model tests, the bench and its coverage at both levels through
+`signoff run --only` with the mutant check at the top, the four-state check,
 the slice flow through global placement with its floorplan, legality and
 equivalence checks (each also shown failing on a damaged input), and the early
-sign-off of both levels. It took 11.6 minutes in a fresh clone (commit
-bda09dc). `make help` lists the other targets. `make model`
-runs the Murphi models (outside CI). `make signoff` rebuilds every level from
-a clean checkout and runs the sign-off command.
+sign-off of both levels. It took 13.0 minutes in a fresh clone (commit
+495b95a). `make help` lists the other targets. `make model` runs the Murphi
+models (outside CI).
+
+`make signoff` rebuilds every level from a clean checkout: the slice's flow
+and views, its scan shift simulation and the sign-off command on it, then the
+top's flow, hand-off views and floorplan check, the project's own checks
+(scan shift through all 62 chains, SLVT share, IR drop with the slices'
+power, flat timing across the hierarchy, each with its bad input) and the
+sign-off command on the top. The command's DRC of the top alone takes some
+four hours on six cores.
 
 Make `build/` a link to a folder with room (for example under `/var/cache`)
 before the first run.
