@@ -84,6 +84,35 @@ from its own workload. Where the two differ beyond that was not looked into;
 the fix is a VSS strap by the arm's east edge, which TR9 showed must stay
 out of the routing lane there.
 
+DRC of TR12
+-----------
+
+``signoff run signoff/madtom_pts.toml --only drc --out build/signoff_top_drc
+-j 8``, 51 minutes on nine cores. The deck ran on 917 of the die's 4,582
+windows. Three of the four items pass; one rule fails::
+
+  fail rule/V6.S.1-2-3: 45084 of 'Min. spacing between V6 : 45nm' at
+  (405.73, 39.15) in madtom_pts, ...; stock blocks have none (in the grid's
+  via arrays, give add_pdn_connect a wider -cut_pitch)
+  note: 420256 markers lie in 16 rules that stock blocks break too, and are
+  not judged
+
+The markers stand under the M7 straps, in the V6 arrays of the stacks from
+the M2 rails to M7, in the hub, the strip and the channels; none lies over a
+slice, whose M6 to M7 arrays already keep a pitch of 0.078 um. The core
+grid's M2 to M7 stacks now keep the same pitch (TR13).
+
+A clean checkout
+----------------
+
+``make signoff`` in a fresh clone of commit 0653df2 (own build folder, six
+cores) rebuilt the slice and ran its whole sign-off: SIGNOFF PASS, 28 checks,
+the run table's record among them. It then rebuilt the top through the
+final GDS, whose DEF is the same file as TR12's (equal SHA-256), and passed
+the top's scan shift, SLVT and IR checks with their bad inputs. It was
+stopped in the flat timing check, 42 minutes in, before the sign-off
+command on the top, for the time its DRC takes.
+
 Sign-off of the slice, commit d4b5f65
 -------------------------------------
 

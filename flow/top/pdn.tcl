@@ -16,7 +16,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -spacing [expr {21.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 8.64 -spacing [expr {8.64 / 2 - 1.6}] -offset 1.36
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 8.64 -spacing [expr {8.64 / 2 - 1.6}] -offset 1.36
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks' V6 arrays under the wide M7 straps stand closer than the kit's 45 nm cut spacing (TR12:
+# 45,084 V6.S markers in a sample of the die); the slices' M6 to M7 arrays already keep this pitch.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # The kit's rules want these vias further apart than pdngen places them by default.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
