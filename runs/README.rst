@@ -603,8 +603,17 @@ is the standard-cell area of the placed top without taps and slices.
      - +10.5
      - 0
      - 0
-     - see the record
+     - 4,808
      - `Routing <top_route.rst>`_
+   * - TR13
+     - V6 arrays of the grid's stacks at the kit's pitch; sign-off
+     - -101.4
+     - -2,595
+     - +8.5
+     - 0
+     - 0
+     - 4,536
+     - `Sign-off of the top <top_signoff.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on

@@ -142,3 +142,17 @@ Setup at FF, hold at SS and the typical corner were not run, nor slew,
 capacitance and pulse width. One SPEF serves both corners, since ASAP7 has one
 set of RC rules. The SRAM macros are timed by their typical view with the
 10% derate. Sign-off itself was not run.
+
+TR13
+----
+
+``make -j2 flat-timing`` on TR13 (commit 7180146), 19 minutes::
+
+  func   slow   setup    -131.86    -5655.11      155  tm_data[125] -> u_hub.u_intake.g_stream[1].head_record[125]
+  func   fast   hold       10.21        0.00        0
+  shift  slow   setup    5020.38        0.00        0
+  shift  fast   hold       10.21        0.00        0
+
+Inside the slices setup keeps 17.0 ps and hold 10.2 ps. The top's own run
+reads -101.4 ps on the same layout; the flat check's mean clock arrival also
+counts the slices' registers, which gives every input path less time.

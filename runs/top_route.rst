@@ -307,6 +307,11 @@ Hold is met at every corner.
      - -77.7 (sign-off)
      - 90
      - 0
+   * - TR13
+     - V6 arrays of the grid's M2 to M7 stacks at a 0.078 um pitch
+     - -101.4 (sign-off)
+     - 100
+     - 0
 
 What cannot close in this floorplan is the TM data: 600 um of M7 over the
 vertical arm takes about 440 ps by sign-off's extraction, and 888 ps less the

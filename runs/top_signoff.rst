@@ -102,6 +102,34 @@ the M2 rails to M7, in the hub, the strip and the channels; none lies over a
 slice, whose M6 to M7 arrays already keep a pitch of 0.078 um. The core
 grid's M2 to M7 stacks now keep the same pitch (TR13).
 
+TR13 (everything but DRC), commit 7180146
+-----------------------------------------
+
+TR13 is TR12 with the grid's M2 to M7 stacks at a V6 pitch of 0.078 um.
+``signoff run signoff/madtom_pts.toml --only <all but drc> --record --out
+build/signoff/madtom_pts -j 4``, 19.2 minutes: 24 checks pass, clocks among
+them (port skew 13.5 ps, skew 30 ps, latency 527 ps at SS, clock-pin slew
+24.6 ps). Fails::
+
+  FAIL  slack   fail setup/func/SS: -0.10138 ns (at least 0), tm_data[125] to
+                u_hub.u_intake.g_stream[1].head_record[125]$_DFF_P_/D; 100 of
+                10922 endpoints miss, by 2.595 ns in all
+                fail setup/func/TT: -0.006414 ns (at least 0), tm_data[125] ...;
+                1 of 10922 endpoints miss
+  OPEN  ir      fail drop/VDD: 3.4617 % (at most 2), 24.2 mV at
+                clock_trunk_stop_slice17987 (51.894, 337.77)
+                fail drop/VSS: 4.7683 % (at most 2), 33.4 mV at load_slew11302
+                (110.754, 337.5)
+  OPEN  lvs     fail wells: 2448 n-wells reach no tap (fill every row)
+
+The clocks item failed only because the pending row of TR12's port skew had
+nothing left under it; the row is gone. Setup +50.3 ps at FF, hold +8.5 ps
+at FF, shift setup +4.95 ns; 26,617 placed cells (10,696 logic cells);
+power 237.7 mW with each slice at its own run's power; coverage 99.6% of
+lines and branches; mutants 100% and 100%. The coarser V6 arrays raised the
+drop in channel 1 from 2.40% and 3.58% (TR12) to 3.46% and 4.77%: the
+channels take their supply from the M2 rails through those stacks.
+
 A clean checkout
 ----------------
 

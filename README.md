@@ -8,7 +8,7 @@ exporter. The block is a hierarchical ASAP7 design at 1.125 GHz: the top level
 and eight hardened `pts_slice` partitions, each with a two-way, 256-set join
 table in five SRAM macros.
 
-![routed top level, run TR12](doc/images/madtom_pts_routed.png)
+![routed top level, run TR13](doc/images/madtom_pts_routed.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -26,27 +26,25 @@ SIGNOFF PASS on the frozen RTL (run R9's layout, rebuilt bit for bit, commit
 d4b5f65, 16.5 minutes on six cores).
 
 The top level `madtom_pts` is not signed off. Its layout of record is run
-TR12 (commit d4b5f65): routed with no router marker, merged with the slices'
-GDS. A whole sign-off run on it, DRC left out, fails four checks, each on
-the pending list [signoff/pending](signoff/pending)
+TR13 (commit 7180146): routed with no router marker, merged with the slices'
+GDS. A whole sign-off run on it (DRC run on its own, see below) leaves these
+items, each on the pending list [signoff/pending](signoff/pending)
 ([runs/top_signoff.rst](runs/top_signoff.rst)):
 
-- slack: setup at SS misses by 77.7 ps on 90 of 10,922 endpoints. Most are
-  the TM data registers: the TM bus crosses 600 um of M7 over the vertical
-  arm, which sign-off's extraction reads at about 440 ps, more than the 356 ps
-  budget leaves. The rest (grants, merge captures and the steering of slice
-  3) cross the same arm and miss by up to 54 ps.
-- clocks: the ingress stream's intake registers are clocked up to 66.6 ps
-  after the mean arrival, against 44.4 ps.
-- ir: 2.40% on VDD and 3.58% on VSS at cells in a channel of the vertical
-  arm, at the arm's east edge, 18 um from the nearest VSS strap on M7.
+- slack: setup at SS misses by 101.4 ps on 100 of 10,922 endpoints, and by
+  6.4 ps at TT on one. Most are the TM data registers: the TM bus crosses
+  600 um of M7 over the vertical arm, which sign-off's extraction reads at
+  about 440 ps, more than the 356 ps budget leaves. The rest (grants, merge
+  captures and the steering of the far slices) cross the same arm.
+- ir: 3.46% on VDD and 4.77% on VSS in a channel of the vertical arm, whose
+  cells take their supply from the M2 rails through the grid's stacks.
 - lvs: the wells check counts 2,448 n-wells inside the slices as untapped,
   since it does not see the taps inside a hardened block; the slice's own
   run passes it. This row is marked as a tool limitation.
 
-DRC of the top takes some four hours on six cores (917 windows) and is run on
-its own; its state is in [runs/top_signoff.rst](runs/top_signoff.rst). The ECO
-revision is not started.
+DRC of the top is split into 917 windows and takes some 50 minutes on nine
+cores. On TR12 it failed one rule, the V6 spacing in the grid's via arrays,
+which TR13 mends; DRC_TR13_STATE. The ECO revision is not started.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -56,18 +54,19 @@ revision is not started.
 | Input rate, records of a packet 12 and 10 cycles apart | at least 99.9% (outside the stated traffic) | 98.72%, open | `make bench-short-lags`, 4340feb |
 | Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, d4b5f65 |
 | Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, d4b5f65 |
-| Top setup at SS, routed | slack at least 0 | -77.7 ps, open | top TR12 sign-off, d4b5f65 |
-| Top setup at TT and FF, routed | slack at least 0 | +21.4 ps, +80.3 ps | top TR12 sign-off |
-| Top hold, routed | slack at least 0 | +10.5 ps (FF) | top TR12 sign-off |
-| Top clock latency, skew, clock-pin slew | port registers within 44.4 ps of the mean | 531 ps, 87 ps, 26 ps; port skew 66.6 ps, open | top TR12 sign-off |
+| Top setup at SS, routed | slack at least 0 | -101.4 ps, open | top TR13 sign-off, 7180146 |
+| Top setup at TT and FF, routed | slack at least 0 | -6.4 ps (open), +50.3 ps | top TR13 sign-off |
+| Top hold, routed | slack at least 0 | +8.5 ps (FF) | top TR13 sign-off |
+| Top clock latency, skew, clock-pin slew | port registers within 44.4 ps of the mean | 527 ps, 30 ps, 24.6 ps; port skew 13.5 ps | top TR13 sign-off |
+| Flat timing across the hierarchy | slack at least 0 | func setup at SS -131.9 ps (155 endpoints), open; hold +10.2 ps; shift met | `make flat-timing`, TR13 |
 | Slice cells | at most 44,000 | 23,529 placed | slice R9 |
-| Top's own cells | at most 28,000 | 10,705 synthesized | top TR12 sign-off |
-| SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, slice R9, top TR12 |
+| Top's own cells | at most 28,000 | 10,696 logic cells, 26,617 placed | top TR13 sign-off |
+| SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, slice R9, top TR13 |
 | Slice outline and starting utilization | 1:1.3, 52% | 104.436 x 135.810 um, 52.0% | slice P10 |
-| Top die | L of 579.744 x 780.300 um, inner corner at (112.752, 183.6) | as placed | `make top-check`, TR12 |
-| Channels between slices | at most 12 um | 11.61 to 11.88 um | `make top-check`, TR12 |
-| Static IR drop | slice 1%, top 2% | slice 0.34%; top 2.40% (VDD) and 3.58% (VSS), open; 1.95% and 1.51% with the slices' power by our own check | slice and TR12 sign-off; `make ir-check`, TR12 |
-| Scan chains shift | every chain | 62 chains at the top, 7 in the slice | `make top-scan`, `make slice-scan`, TR12 |
+| Top die | L of 579.744 x 780.300 um, inner corner at (112.752, 183.6) | as placed | `make top-check`, TR13 |
+| Channels between slices | at most 12 um | 11.61 to 11.88 um | `make top-check`, TR13 |
+| Static IR drop | slice 1%, top 2% | slice 0.34%; top 3.46% (VDD) and 4.77% (VSS), open; 1.88% and 1.54% with the slices' power by our own check | slice and TR13 sign-off; `make ir-check`, TR13 |
+| Scan chains shift | every chain | 62 chains at the top, 7 in the slice | `make top-scan`, `make slice-scan`, TR13 |
 | Slice DRC and LVS | clean | clean | slice sign-off, d4b5f65 |
 | Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 90% | sign-off of both levels |
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 99.6% and 99.6% | sign-off of both levels |
@@ -75,8 +74,8 @@ revision is not started.
 Open work: the TM data over the vertical arm needs a decision (a pin-side
 staging register in the RTL, a lane of its own for the TM bus, or the ECO's
 pin move), the grants, merge captures and steering of the far slices need
-some 55 ps more, the clock taps need matching on the routed tree, and the
-vertical arm's east edge needs a VSS strap outside its routing lane.
+some 55 ps more, and the vertical arm's channels need a stronger supply
+(straps in the channels, or more M7 straps outside the arm's routing lane).
 
 ## Layout
 
