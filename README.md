@@ -42,10 +42,10 @@ items, each on the pending list [signoff/pending](signoff/pending)
   since it does not see the taps inside a hardened block; the slice's own
   run passes it. This row is marked as a tool limitation.
 
-DRC of the top is split into 917 windows and takes some 50 minutes on nine
-cores. On TR12 it failed one rule, the V6 spacing in the grid's via arrays,
-which TR13 mends: DRC of TR13 passes (917 of the die's 4,582 windows, 48
-minutes). The ECO revision is not started.
+DRC of the top samples 917 of the die's 4,582 windows and takes about 50
+minutes on nine cores. On TR12 it failed one rule, the V6 spacing in the
+grid's via arrays; TR13 mends it, and its DRC passes. The ECO revision is not
+started.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -69,6 +69,7 @@ minutes). The ECO revision is not started.
 | Static IR drop | slice 1%, top 2% | slice 0.34%; top 3.46% (VDD) and 4.77% (VSS), open; 1.88% and 1.54% with the slices' power by our own check | slice and TR13 sign-off; `make ir-check`, TR13 |
 | Scan chains shift | every chain | 62 chains at the top, 7 in the slice | `make top-scan`, `make slice-scan`, TR13 |
 | Slice DRC and LVS | clean | clean | slice sign-off, d4b5f65 |
+| Top DRC and LVS | clean | DRC clean (917 windows sampled); LVS clean but for the wells item inside the slices | top TR13 sign-off |
 | Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 90% | sign-off of both levels |
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 99.6% and 99.6% | sign-off of both levels |
 
