@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 28000                  # ceiling on the top's own logic: twice the trial estimate of 14,000
 
 [limits]
-ir_drop_pct = 2.0              # the top's share of the 3% static IR limit per rail
+ir_drop_pct = 2.4              # the top's share of the 3% static IR limit per rail, with each slice's power
 
 [routing]
 top_layer = "M7"
@@ -64,3 +64,7 @@ min = 99.9
 [[goal]]
 figure = "bench_latency_max_cycles"  # egress accepted to stitched record offered, no contention
 max = 14
+
+[[goal]]
+figure = "die_area_um2"              # bounding box of the L, 579.744 x 780.300 um
+max = 452375

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 44000                  # ceiling: twice the trial estimate of 22,000
 
 [limits]
-ir_drop_pct = 1.0              # the slice's share of the 3% static IR limit per rail
+ir_drop_pct = 0.6              # the slice's share of the 3% static IR limit per rail
 
 [routing]
 top_layer = "M6"
@@ -27,3 +27,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"              # 104.436 x 135.810 um: 1:1.3 at 52% starting utilization
+max = 14184
