@@ -31,19 +31,24 @@ def quoted(items):
 
 
 def write_job(args):
-    boxes = args.reference + ".boxes"
     constants = ", ".join(f"{name}: {value}" for name, value in
                           (item.split("=", 1) for item in args.constant))
+    # Two gate netlists with the same registers are compared register by register. A reference from
+    # gatesyn ref holds word cells and comes with its black boxes.
+    if args.paired:
+        inputs = [[args.reference], [args.netlist]]
+        claim = ["registers: paired"]
+    else:
+        boxes = args.reference + ".boxes"
+        inputs = [[args.reference, boxes], [args.netlist, boxes]]
+        claim = ["mode: replace", "golden_x: free", "coarse_cells: true"]
     lines = [
         "input_paths:",
-        f"  - {quoted([args.reference, boxes])}",
-        f"  - {quoted([args.netlist, boxes])}",
+        *(f"  - {quoted(files)}" for files in inputs),
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
+        *claim,
         f"clock: {quoted(args.clock)}",
     ]
     # Clock and reset glitches are out of reach with two clocks, so the
@@ -80,6 +85,7 @@ def main():
     job.add_argument("--clock", action="append", required=True)
     job.add_argument("--constant", action="append", default=[])
     job.add_argument("--hints", action="append", default=[])
+    job.add_argument("--paired", action="store_true", help="two gate netlists, register by register")
     job.add_argument("--threads", type=int, default=2)
     job.add_argument("--wall", type=int, required=True)
     job.add_argument("-o", "--output", required=True)
