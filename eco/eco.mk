@@ -72,7 +72,7 @@ eco-check: $(ECO_CHECK)/start.tsv $(ECO_CHECK)/eco.tsv
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/eco/eco.mk eco-equiv || status=1; \
 	exit $$status
 
-# Each check must fail on a damaged copy of the ECO's database: one clock buffer moved by a site, and
+# Each check must fail on a damaged copy of the ECO's database: one clock cell moved by a site, and
 # one cell more than the limit moved by a site. The equivalence check must find a port buffer that
 # became an inverter.
 # $(call eco_damage,DAMAGE,DATABASE)
