@@ -382,29 +382,9 @@ foreach port $tm_ports {
   incr index
 }
 
-# new cells: each input's buffer at the placeable spot nearest its pin, each output's beside its
-# driver. Every other cell stays where it is, and only the resized cells may move.
-
-set outline [top_outline]
-set pin_field 1.35
-set spots [list [dict get $outline hub]]
-foreach channel [lrange [dict get $outline channels] 0 3] {
-  lassign $channel x0 y0 x1 y1
-  lappend spots [list $x0 $y0 $x1 [expr {$y1 - $pin_field}]]
-}
-
-proc nearest_spot {x y} {
-  global spots
-  set best {}
-  foreach spot $spots {
-    lassign $spot x0 y0 x1 y1
-    set px [expr {min(max($x, $x0 + 1.0), $x1 - 1.0)}]
-    set py [expr {min(max($y, $y0 + 0.5), $y1 - 0.5)}]
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
-  }
-  lrange $best 1 2
-}
+# new cells: each input's buffer amid the cells it drives and each output's beside its driver, so
+# that the long wire from the pin is driven from outside. Port buffers by the pins drew the wire's
+# current from the vertical arm's channels, whose supply is the weakest of the die.
 
 proc box_center {box} {
   global dbu
@@ -417,19 +397,24 @@ proc set_place {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-set spread 0
-foreach inst $new_cells {
+proc drives_port {inst} {
+  llength [[[lindex [signal_iterms $inst output] 0] getNet] getBTerms]
+}
+
+# Cells that drive a port go first, so that a cell that feeds one finds it placed.
+set first [lmap inst $new_cells { if {[drives_port $inst]} { set inst } else continue }]
+set rest [lmap inst $new_cells { if {![drives_port $inst]} { set inst } else continue }]
+foreach inst [concat $first $rest] {
   set input [lindex [signal_iterms $inst input] 0]
   set output [lindex [signal_iterms $inst output] 0]
-  set port [lindex [concat [[$input getNet] getBTerms] [[$output getNet] getBTerms]] 0]
-  if {$port ne "" && [$port getIoType] eq "INPUT"} {
-    lassign [nearest_spot {*}[box_center [[lindex [$port getBPins] 0] getBBox]]] x y
-    set x [expr {$x + 1.5 * ($spread % 12)}]
-    incr spread
+  if {[drives_port $inst]} {
+    set neighbours [lmap iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
   } else {
-    set driver [lindex [lmap iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-    lassign [box_center [[$driver getInst] getBBox]] x y
+    set neighbours [lmap iterm [[$output getNet] getITerms] { if {[$iterm getInst] ne $inst} { set iterm } else continue }]
   }
+  set points [lmap iterm $neighbours { box_center [[$iterm getInst] getBBox] }]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
   set_place $inst $x $y
 }
 
@@ -450,7 +435,8 @@ proc legalize {cells} {
   global_connect
 }
 
-# Routes the given nets anew. Long ones keep off M2 and M3, as in the flow.
+# Routes the given nets anew. Long ones keep off M2 and M3, as in the flow, but for the port nets:
+# these run down the lane beside the vertical arm's first slice, where M3 gives a third of the tracks.
 proc route_nets {nets} {
   global dbu
   set nets [lsort -unique $nets]
@@ -460,7 +446,7 @@ proc route_nets {nets} {
   set long [expr {round([top_env TOP_LONG_NET 60] * $dbu)}]
   set long_nets [lmap net $nets {
     set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] >= $long} { $net getName } else continue
+    if {[$box dx] + [$box dy] >= $long && ![llength [$net getBTerms]]} { $net getName } else continue
   }]
   if {[llength $long_nets]} { top_net_layers M4-M7 [get_nets $long_nets] }
   puts "eco: [llength $nets] nets to route, [llength $long_nets] of them on M4 to M7"
@@ -487,6 +473,52 @@ proc cell_nets {cells} {
 set movable [concat $new_cells [dict values $resized]]
 legalize $movable
 route_nets [concat $touched_nets [cell_nets [dict values $resized]]]
+
+# Slow edges: a pin whose wire detours round the first slice can reach its buffer with too slow an
+# edge. That buffer moves to the placeable spot nearest the pin, in the hub or a channel of the
+# vertical arm, and drives the rest of the wire.
+
+set outline [top_outline]
+set pin_field 1.35
+set spots [list [dict get $outline hub]]
+foreach channel [lrange [dict get $outline channels] 0 3] {
+  lassign $channel x0 y0 x1 y1
+  lappend spots [list $x0 $y0 $x1 [expr {$y1 - $pin_field}]]
+}
+
+proc nearest_spot {x y} {
+  global spots
+  set best {}
+  foreach spot $spots {
+    lassign $spot x0 y0 x1 y1
+    set px [expr {min(max($x, $x0 + 1.0), $x1 - 1.0)}]
+    set py [expr {min(max($y, $y0 + 0.5), $y1 - 0.5)}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+  }
+  lrange $best 1 2
+}
+
+layout_extract $rules
+set slow {}
+set slow_log [open $report_dir/slow_edges.txt w]
+foreach inst $new_cells {
+  set input [lindex [signal_iterms $inst input] 0]
+  set port [lindex [[$input getNet] getBTerms] 0]
+  if {$port eq ""} continue
+  set slew [get_property [top_sta_pin $input] slew_max]
+  if {$slew <= $::env(ECO_SLEW_LIMIT)} continue
+  set_place $inst {*}[nearest_spot {*}[box_center [[lindex [$port getBPins] 0] getBBox]]]
+  lappend slow $inst
+  puts $slow_log [format "%s %.1f ps" [$inst getName] $slew]
+}
+close $slow_log
+if {[llength $slow]} {
+  global_route -start_incremental
+  legalize $slow
+  route_nets [cell_nets $slow]
+}
+puts "eco: [llength $slow] port buffers moved to their pins for slow edges"
 
 # Hold: the old run's delay is gone, and where the TM's first cells are clocked late a pin path
 # can now miss hold at the fast corner. Each such pin gets delay cells beside it, as few and as
@@ -574,6 +606,15 @@ if {[llength $short]} {
 }
 close $delay_log
 puts "eco: [llength $delay_cells] delay cells for hold"
+
+set listing [open $report_dir/cells.txt w]
+foreach inst [concat $new_cells [dict values $resized]] {
+  lassign [$inst getLocation] x y
+  set change [expr {[dict exists $resized [$inst getName]] ? "resized" : "added"}]
+  puts $listing [format "%s %s %s %.3f %.3f" $change [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $listing
 
 filler_placement $fill_masters
 global_connect
