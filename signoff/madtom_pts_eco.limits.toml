@@ -1,0 +1,70 @@
+# madtom_pts after the I/O ECO: the base revision's limits, with only the TM and exporter budgets revised
+kind = "block"
+kit = "asap7"
+cells = 28000                  # ceiling on the top's own logic: twice the trial estimate of 14,000
+
+[limits]
+ir_drop_pct = 2.4              # the top's share of the 3% static IR limit per rail, with each slice's power
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.888              # 1.125 GHz, rounded down to the ps
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 5.0                # 200 MHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.027]
+
+# Interface budgets apply to both directions of each interface.
+[[timing.port]]
+name = ["ig_*", "eg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["tm_*"]
+modes = ["func"]
+input_ns = [0.0, 0.462]
+output_ns = [0.0, 0.462]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[goal]]
+figure = "bench_input_rate_pct"      # lowest of the three inputs, workload run
+min = 99.9
+
+[[goal]]
+figure = "bench_output_rate_pct"     # stitched records per cycle, workload run
+min = 99.9
+
+[[goal]]
+figure = "bench_latency_max_cycles"  # egress accepted to stitched record offered, no contention
+max = 14
+
+[[goal]]
+figure = "die_area_um2"              # bounding box of the L, 579.744 x 780.300 um
+max = 452375
