@@ -20,17 +20,12 @@ set dbu [$block getDbUnitsPerMicron]
 set report_dir $::env(ECO_REPORT)
 file mkdir $report_dir
 
-# Ports by interface, each bus in bit order
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set found [lmap port [get_ports $pattern] { get_name $port }]
-    if {![llength $found]} { error "eco: no port matches $pattern" }
-    lappend names {*}[lsort -dictionary $found]
-  }
-  return $names
-}
-set tm_ports [port_names $::env(ECO_TM_PORTS)]
+# TM ports in the order of the patterns, each bus in bit order
+set tm_ports [concat {*}[lmap pattern $::env(ECO_TM_PORTS) {
+  set found [lmap port [get_ports -quiet $pattern] { get_name $port }]
+  if {![llength $found]} { error "eco: no port matches $pattern" }
+  lsort -dictionary $found
+}]]
 set tm_inputs [lmap name $tm_ports { if {[get_property [get_ports $name] direction] eq "input"} { set name } else continue }]
 set tm_outputs [lmap name $tm_ports { if {[get_property [get_ports $name] direction] eq "output"} { set name } else continue }]
 set exporter_inputs [get_ports -quiet $::env(ECO_EXPORTER_INPUTS)]
