@@ -149,7 +149,16 @@ proc trace_output {bterm} {
   list $repeaters $net $parity
 }
 
-# exporter: cells on the failing paths grow a size
+# The fillers come out for the new cells and go back once they are placed. Filling is
+# deterministic, so every row that the ECO leaves alone gets its fillers back as they were.
+set fill_masters [lsort -unique [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { [$inst getMaster] getName } else continue
+}]]
+remove_fillers
+global_route -start_incremental
+
+# exporter: the cells on the failing paths take other sizes or thresholds, swap like pins or are
+# copied for the critical load
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -157,8 +166,9 @@ set dont_use [get_lib_cells $::env(TOP_DONT_USE_CELLS)]
 set_dont_use $dont_use
 set dont_use_names [lsort -unique [lmap cell $dont_use { get_name $cell }]]
 
-# Larger cells of the same function, smallest first
-proc larger_cells {inst} {
+# Cells of the same function and no smaller, smallest first, so that the other threshold of the
+# same size comes before a larger size
+proc alternatives {inst} {
   global dont_use_names
   set master [$inst getMaster]
   set cell [lindex [get_lib_cells [$master getName]] 0]
@@ -166,11 +176,11 @@ proc larger_cells {inst} {
   set choices {}
   foreach other [sta::find_equiv_cells $cell] {
     set name [get_name $other]
-    if {$name in $dont_use_names || [get_property $other area] <= $area} continue
+    if {$name eq [$master getName] || $name in $dont_use_names || [get_property $other area] < $area} continue
     if {[[ord::get_db] findMaster $name] eq "NULL"} continue
     lappend choices [list [get_property $other area] $name]
   }
-  lmap choice [lsort -unique -real -index 0 $choices] { lindex $choice 1 }
+  lrange [lmap choice [lsort -real -index 0 $choices] { lindex $choice 1 }] 0 5
 }
 
 proc exporter_worst {} {
@@ -193,12 +203,130 @@ proc exporter_failing {} {
   lsort -real -command {apply {{a b} { expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1} }}} $found
 }
 
-# One cell at a time: of the cells on the worst path below the margin, the one whose next size
-# gains most on that path, without losing on the others, takes it. A path on which no size gains is
+# Pairs of input pins that the cell's function takes alike, from its truth table
+proc like_pins {master} {
+  global like_pin_cache
+  if {[info exists like_pin_cache($master)]} { return $like_pin_cache($master) }
+  set cell [lindex [get_lib_cells $master] 0]
+  set inputs [lmap pin [get_lib_pins -of_objects $cell] { if {[get_property $pin direction] eq "input"} { get_name $pin } else continue }]
+  set outputs [lmap pin [get_lib_pins -of_objects $cell] { if {[get_property $pin direction] eq "output"} { set pin } else continue }]
+  set pairs {}
+  if {[llength $outputs] == 1 && [llength $inputs] <= 6 && [get_property [lindex $outputs 0] function] ne ""} {
+    set function [string map {* && + ||} [get_property [lindex $outputs 0] function]]
+    set function [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$v(&)}]
+    foreach a $inputs {
+      foreach b $inputs {
+        if {[string compare $a $b] >= 0} continue
+        set alike 1
+        for {set row 0} {$row < (1 << [llength $inputs]) && $alike} {incr row} {
+          set index 0
+          foreach name $inputs { set v($name) [expr {($row >> $index) & 1}]; incr index }
+          set straight [expr $function]
+          lassign [list $v($a) $v($b)] v($b) v($a)
+          if {[expr $function] != $straight} { set alike 0 }
+        }
+        if {$alike} { lappend pairs [list $a $b] }
+      }
+    }
+  }
+  set like_pin_cache($master) $pairs
+}
+
+proc swap_pins {inst a b} {
+  set first [$inst findITerm $a]
+  set second [$inst findITerm $b]
+  set first_net [$first getNet]
+  set second_net [$second getNet]
+  $first disconnect
+  $second disconnect
+  $first connect $second_net
+  $second connect $first_net
+}
+
+# A copy of a cell on the same inputs that drives the given load pin alone
+proc clone_for {inst load} {
+  global block
+  set index 0
+  while {[$block findInst [$inst getName]_clone$index] ne "NULL"} { incr index }
+  set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$index]
+  set net [odb::dbNet_create $block [$inst getName]_clone${index}_net]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  $load disconnect
+  $load connect $net
+  lassign [$inst getLocation] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  return $clone
+}
+
+proc unclone {clone load original_net} {
+  set net [$load getNet]
+  $load disconnect
+  $load connect $original_net
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $net
+}
+
+# Moves on one cell of a path, each tried and taken back: another size or threshold, a swap of the
+# path's input pin with a like pin, and a copy of the cell for the path's next pin alone
+proc try_moves {inst input load endpoint worst} {
+  global setup_margin
+  set best {}
+  set best_slack [get_property $endpoint slack_max]
+  set master [[$inst getMaster] getName]
+  foreach other [alternatives $inst] {
+    replace_cell [top_sta_inst $inst] $other
+    set slack [get_property $endpoint slack_max]
+    set others [exporter_worst]
+    replace_cell [top_sta_inst $inst] $master
+    if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin)} {
+      set best [list size $other]
+      set best_slack $slack
+    }
+  }
+  if {$input ne ""} {
+    foreach pair [like_pins $master] {
+      set pin [[$input getMTerm] getName]
+      if {$pin ni $pair} continue
+      set partner [lindex [lsearch -all -inline -not -exact $pair $pin] 0]
+      swap_pins $inst $pin $partner
+      set slack [get_property $endpoint slack_max]
+      set others [exporter_worst]
+      swap_pins $inst $pin $partner
+      if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin)} {
+        set best [list swap $pin $partner]
+        set best_slack $slack
+      }
+    }
+  }
+  if {$load ne "" && [llength [[$load getNet] getITerms]] > 2} {
+    set net [$load getNet]
+    set clone [clone_for $inst $load]
+    set slack [get_property $endpoint slack_max]
+    set others [exporter_worst]
+    unclone $clone $load $net
+    if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin)} {
+      set best [list clone]
+      set best_slack $slack
+    }
+  }
+  list $best $best_slack
+}
+
+# One move at a time: of the moves on the cells of the worst path below the margin, the one that
+# gains most on that path, without losing on the others, is made. A path on which nothing gains is
 # left, and the next one is taken.
 set resized {}
+set clones {}
+set swapped {}
 set left_alone {}
-for {set step 1} {$step <= $::env(ECO_SIZING_STEPS)} {incr step} {
+for {set step 1} {$step <= $::env(ECO_EXPORTER_STEPS)} {incr step} {
   set path {}
   foreach candidate [exporter_failing] {
     set endpoint [get_property $candidate endpoint]
@@ -212,44 +340,51 @@ for {set step 1} {$step <= $::env(ECO_SIZING_STEPS)} {incr step} {
   set worst [exporter_worst]
   set best {}
   set best_slack $before
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
+  set pins [lmap point [get_property $path points] { get_property $point pin }]
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    set pin [lindex $pins $index]
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
     if {[get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_sequential]} continue
-    set master [[$inst getMaster] getName]
-    set larger [lindex [larger_cells $inst] 0]
-    if {$larger eq ""} continue
-    replace_cell [top_sta_inst $inst] $larger
-    set slack [get_property $endpoint slack_max]
-    set others [exporter_worst]
-    replace_cell [top_sta_inst $inst] $master
-    if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin)} {
-      set best [list $inst $master $larger]
+    set input ""
+    set load ""
+    if {$index > 0 && ![get_property [lindex $pins $index-1] is_port]} { set input [sta::sta_to_db_pin [lindex $pins $index-1]] }
+    if {$index + 1 < [llength $pins] && ![get_property [lindex $pins $index+1] is_port]} { set load [sta::sta_to_db_pin [lindex $pins $index+1]] }
+    lassign [try_moves $inst $input $load $endpoint $worst] move slack
+    if {[llength $move] && $slack > $best_slack} {
+      set best [list $inst $input $load $move]
       set best_slack $slack
     }
   }
   if {![llength $best]} {
     lappend left_alone [get_full_name $endpoint]
-    puts [format "eco: no size gains to %s (%.1f ps)" [get_full_name $endpoint] $before]
+    puts [format "eco: nothing gains on the path to %s (%.1f ps)" [get_full_name $endpoint] $before]
     continue
   }
-  lassign $best inst master larger
-  replace_cell [top_sta_inst $inst] $larger
-  dict set resized [$inst getName] $inst
-  puts [format "eco: %s %s -> %s, %s %.1f -> %.1f ps" [$inst getName] $master $larger [get_full_name $endpoint] $before $best_slack]
+  lassign $best inst input load move
+  set master [[$inst getMaster] getName]
+  switch [lindex $move 0] {
+    size {
+      replace_cell [top_sta_inst $inst] [lindex $move 1]
+      dict set resized [$inst getName] $inst
+      set done "$master -> [lindex $move 1]"
+    }
+    swap {
+      swap_pins $inst {*}[lrange $move 1 2]
+      dict set swapped [$inst getName] $inst
+      set done "pins [join [lrange $move 1 2] /] swapped"
+    }
+    clone {
+      set clone [clone_for $inst $load]
+      lappend clones $clone
+      set done "copied as [$clone getName]"
+    }
+  }
+  puts [format "eco: %s %s, %s %.1f -> %.1f ps" [$inst getName] $done [get_full_name $endpoint] $before $best_slack]
 }
 
 # TM ports: trace, then one port buffer at each port in place of the old run
-
-# The fillers come out for the new cells and go back once they are placed. Filling is
-# deterministic, so every row that the ECO leaves alone gets its fillers back as they were.
-set fill_masters [lsort -unique [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { [$inst getMaster] getName } else continue
-}]]
-remove_fillers
-global_route -start_incremental
 
 set new_cells {}
 set touched_nets {}
@@ -465,9 +600,9 @@ proc cell_nets {cells} {
   return $nets
 }
 
-set movable [concat $new_cells [dict values $resized]]
-legalize $movable
-route_nets [concat $touched_nets [cell_nets [dict values $resized]]]
+set exporter_cells [concat [dict values $resized] $clones [dict values $swapped]]
+legalize [concat $new_cells [dict values $resized] $clones]
+route_nets [concat $touched_nets [cell_nets $exporter_cells]]
 
 # Slow edges: a pin whose wire detours round the first slice can reach its buffer with too slow an
 # edge. That buffer moves to the placeable spot nearest the pin, in the hub or a channel of the
@@ -603,9 +738,9 @@ close $delay_log
 puts "eco: [llength $delay_cells] delay cells for hold"
 
 set listing [open $report_dir/cells.txt w]
-foreach inst [concat $new_cells [dict values $resized]] {
+foreach inst [concat $new_cells $clones [dict values $resized] [dict values $swapped]] {
   lassign [$inst getLocation] x y
-  set change [expr {[dict exists $resized [$inst getName]] ? "resized" : "added"}]
+  set change [expr {[dict exists $resized [$inst getName]] ? "resized" : [dict exists $swapped [$inst getName]] ? "swapped" : "added"}]
   puts $listing [format "%s %s %s %.3f %.3f" $change [$inst getName] [[$inst getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
