@@ -629,8 +629,11 @@ proc nearest_spot {x y} {
   lrange $best 1 2
 }
 
+# Buffers that share a spot stand ECO_SPOT_PITCH apart along it, so that they draw on more of the
+# channel's rails.
 layout_extract $rules
 set slow {}
+set taken {}
 set slow_log [open $report_dir/slow_edges.txt w]
 foreach inst $new_cells {
   set input [lindex [signal_iterms $inst input] 0]
@@ -638,7 +641,10 @@ foreach inst $new_cells {
   if {$port eq ""} continue
   set slew [get_property [top_sta_pin $input] slew_max]
   if {$slew <= $::env(ECO_SLEW_LIMIT)} continue
-  set_place $inst {*}[nearest_spot {*}[box_center [[lindex [$port getBPins] 0] getBBox]]]
+  lassign [nearest_spot {*}[box_center [[lindex [$port getBPins] 0] getBBox]]] x y
+  set key [format "%.3f %.3f" $x $y]
+  dict incr taken $key
+  set_place $inst [expr {$x + $::env(ECO_SPOT_PITCH) * ([dict get $taken $key] - 1)}] $y
   lappend slow $inst
   puts $slow_log [format "%s %.1f ps" [$inst getName] $slew]
 }
@@ -738,10 +744,17 @@ close $delay_log
 puts "eco: [llength $delay_cells] delay cells for hold"
 
 set listing [open $report_dir/cells.txt w]
-foreach inst [concat $new_cells $clones [dict values $resized] [dict values $swapped]] {
+set listed {}
+foreach inst [concat $new_cells $clones] { dict set listed [$inst getName] [list added $inst] }
+foreach {kind cells} [list resized $resized swapped $swapped] {
+  dict for {name inst} $cells {
+    if {![dict exists $listed $name]} { dict set listed $name [list $kind $inst] }
+  }
+}
+dict for {name entry} $listed {
+  lassign $entry change inst
   lassign [$inst getLocation] x y
-  set change [expr {[dict exists $resized [$inst getName]] ? "resized" : [dict exists $swapped [$inst getName]] ? "swapped" : "added"}]
-  puts $listing [format "%s %s %s %.3f %.3f" $change [$inst getName] [[$inst getMaster] getName] \
+  puts $listing [format "%s %s %s %.3f %.3f" $change $name [[$inst getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $listing
