@@ -91,10 +91,12 @@ to output time.
 
 The ready ports are the output paths of the input interfaces, and
 ``out_ready`` is the input path of the exporter. In the base layout the TM
-pins are at the north end of the vertical arm, so ``tm_data`` and ``tm_ready``
-cross about 600 um between the pins and the hub within 480 and 430 ps. The
-tightest port path is ``out_ready``, because it feeds the output buffer and the
-grant decision in the same cycle.
+pins are at the north end of the vertical arm, about 600 um from the hub, and
+after the ECO they sit on the west edge beside the elbow. The TM stream
+therefore has a port stage of its own in the vertical arm, placed so that both
+pin positions reach it (see TM stage). The tightest port path inside the hub
+is ``out_ready``, because it feeds the output buffer and the grant decision in
+the same cycle.
 
 A spine transfer between a hub register and a slice register takes one cycle
 over up to 500 um of repeated wire, which costs about 35 ps per 100 um at the
@@ -870,12 +872,12 @@ It is blocked for placement and on every layer from M1 to M9.
      - rectangle, 1:1.3
      - M1 to M6
      - 52%
-     - 1%
+     - 0.6%
    * - ``madtom_pts``
      - L, channels no wider than 12 um
      - M1 to M7 for signals, M8 and M9 for power
      - none
-     - 2%
+     - 2.4%
 
 SLVT cells are at most 25% of the cells at each level, and LVT is not limited.
 
@@ -925,6 +927,49 @@ port buffers.
      - the notch's two inner edges
      - within 40 um of the inner corner
 
+TM stage
+--------
+
+Over the vertical arm the top can place cells only in the 12 um channels,
+which are 147.7 um apart, so a wire there is repeated once a channel. Sign-off
+of run TR13 read each such hop of M7 at 89 to 113 ps with a 12-drive buffer
+(about 40 fF, most of it to the neighbouring spine wires), or about 0.76 ps/um
+with the repeater. From the input path of the table above, a TM register
+clocked at the mean arrival leaves for the wire and its repeaters the input
+path less the port buffer (about 30 ps) and the 5% early derate of the capture
+clock (about 28 ps), all of it late-derated by 5%.
+
+.. list-table:: Reach of the TM pins (TR13's 0.76 ps/um)
+   :header-rows: 1
+
+   * - Pins
+     - Input path (ps)
+     - For the wire (ps)
+     - Reach (um)
+   * - north end of the vertical arm (base)
+     - 480
+     - about 400
+     - about 520
+   * - west edge beside the elbow, y = 188 to 330 um (ECO)
+     - 374
+     - about 300
+     - about 400
+
+The stage stands in the channel between slices 0 and 1 (y = 331 to 343 um).
+From the north pins that is three hops, about 440 um and 335 ps, and from the
+ECO's pins at most 150 um up the edge and 110 um across the channel. The
+channel below slice 0 is 590 um from the north pins, and the one above slice 1
+is up to 410 um from the ECO's pins, so neither serves both. The output path
+of ``tm_ready`` is the tighter one in the base: 430 ps for the ready register's
+gate, three hops and the port buffer (about 390 ps, 410 ps derated). The stage's
+first registers take ``tm_valid`` and ``tm_data`` straight from the pins, with
+no logic between, and its cells are fenced in that channel. The ECO then
+reroutes the bus to the same registers and moves no register or clock sink.
+
+The stage's clock comes from the trunk's stop in that channel through a root
+of its own, which the delay matching brings to the hub's arrival like any
+other group.
+
 Spine wiring
 ------------
 
@@ -935,7 +980,8 @@ That is about 110 wires a stream and about 340 an arm. The merge bus of an arm
 is 257 wires (the record and its valid bit), and each slice adds its grant,
 count, credit and clear-done wires, its ring hop and its scan chains. About
 700 wires run along each arm, and the vertical arm also carries the TM bus of
-130 wires from the north edge to the hub, about 830 in all.
+130 wires from the north edge to the TM stage between slices 0 and 1, and the
+stage's 130 outputs on to the hub, about 830 wires over any one slice.
 
 .. list-table:: Spine tracks
    :header-rows: 1
@@ -961,7 +1007,10 @@ layer free there, and drops into each channel. If the first top-level global
 route overflows on M7, the ring and scan wires move to a narrow strip on the
 vertical arm's west edge. The merge OR gates and the spine repeaters sit in the
 channels and the strip. The spine has no flops, because each transfer is one
-cycle (see Timing budgets).
+cycle (see Timing budgets). The grant and arm capture registers in the hub
+read the far slices over the arm, and the paths that leave them have over
+100 ps to spare (run TR13), so their clock comes a few buffers after the hub's
+(useful skew, set by the delay matching).
 
 Clock tree
 ----------
@@ -1011,8 +1060,8 @@ of its net under it, and only bumps whose pad lies wholly inside the L are
 used.
 
 Static IR drop must stay within 3% of 0.63 V per rail (18.9 mV). The drops of
-the two levels add, so the limit is split as 1% (6.3 mV) inside a slice and 2%
-(12.6 mV) at the top. Each SRAM macro counts 4 mW. The sign-off configuration
+the two levels add, so the limit is split as 0.6% (3.8 mV) inside a slice and
+2.4% (15.1 mV) at the top, with each slice drawing its own run's power. Each SRAM macro counts 4 mW. The sign-off configuration
 adds to each macro the difference between 4 mW and the power that its Liberty
 gives in the workload run. A slice's five macros alone draw 20 mW over
 13,000 um2, about 1.5 W/mm2 or 2.4 A/mm2, so the bump pattern and the strap
@@ -1054,10 +1103,10 @@ The ECO follows the traffic manager's revised floorplan. It moves
 arm beside the elbow. The TM budget becomes 462 ps and the exporter's 400 ps,
 in both directions (see Timing budgets for what that leaves inside).
 
-In the base layout the TM intake registers sit in the hub, and the TM bus runs
-about 600 um from the north edge to them. The ECO deletes the repeaters of
-that run (about 650) and adds port buffers and wire from the new pins to the
-same registers (about 260 cells). The registers, the clock tree and the slices
+In the base layout the TM bus runs about 440 um from the north edge to the TM
+stage between slices 0 and 1. The ECO deletes the repeaters of that run (three
+a wire, about 400) and adds port buffers and wire from the new pins to the
+same registers (about 130 cells). The registers, the clock tree and the slices
 stay as they are. The output register sits by the output pins, so the
 exporter's 400 ps (386 ps left for the register to pin path) needs no new
 cells.
@@ -1067,8 +1116,8 @@ The ECO must meet these rules:
 - It is a script on the routed top database of the base revision.
 - The slices and the entire clock tree are frozen. No clock cell is added,
   moved or resized.
-- At most 1,500 top cells are added or moved. We expect about 260 added,
-  and about 910 touched when the removals are counted.
+- At most 1,500 top cells are added or moved. We expect about 130 added,
+  and about 530 touched when the removals are counted.
 - The result is proved equivalent to the frozen netlist.
 - The run reports the clock network unchanged and gives the count of
   disturbed cells.

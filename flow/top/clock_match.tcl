@@ -124,14 +124,16 @@ proc group_mean {sinks} {
   foreach pin $sinks { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
   expr {$sum / [llength $sinks]}
 }
-proc hub_groups {clock prefix} {
+# The part is hub (below the hub root) or stage (the TM stage, below its own root in channel 1).
+proc hub_groups {clock prefix {part hub}} {
   set groups {}
-  foreach free [get_cells ${prefix}_hub_free*] {
+  foreach free [get_cells -quiet ${prefix}_${part}_free*] {
     lappend groups [get_pins -of_objects $free -filter "direction == input"] \
       [tree_sinks [[[sta::sta_to_db_inst $free] findITerm Y] getNet]]
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match u_hub.u_tm_stage.* [$inst getName]] != ($part eq "stage")} continue
     set clock_pin [top_sta_pin [$inst findITerm CLK]]
     if {[lsearch -exact [lmap name [get_property $clock_pin clocks] { get_name $name }] $clock] < 0} continue
     set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
@@ -148,14 +150,17 @@ proc latest_group {groups} {
 # Most of the hub's delay goes in front of its root, where every group shares it, so that the groups
 # stay together at the fast corner too, and each group then gets the few buffers that its own tree
 # lacks. Buffers in separate chains at every group had the groups apart by 30 ps at the fast corner.
-set groups [hub_groups clk clock_trunk]
-set hub_root [get_cells clock_trunk_hub_root*]
-set shared [pad [get_pins -of_objects $hub_root -filter "direction == input"] [list latest_group $groups] clock_delay_hub]
-set total 0
-foreach {input sinks} $groups {
-  incr total [pad $input [list group_mean $sinks] clock_delay_hub]
+foreach part {hub stage} {
+  set groups [hub_groups clk clock_trunk $part]
+  if {![llength $groups]} continue
+  set part_root [get_cells clock_trunk_${part}_root*]
+  set shared [pad [get_pins -of_objects $part_root -filter "direction == input"] [list latest_group $groups] clock_delay_$part]
+  set total 0
+  foreach {input sinks} $groups {
+    incr total [pad $input [list group_mean $sinks] clock_delay_$part]
+  }
+  puts "clock_match: $part, $shared shared delay buffers, [expr {[llength $groups] / 2}] groups with $total more"
 }
-puts "clock_match: hub, $shared shared delay buffers, [expr {[llength $groups] / 2}] groups with $total more"
 
 # ring_clk has no matching with the slices, but its groups in the hub are evened out for hold.
 set ring_groups [hub_groups ring_clk ring_trunk]
@@ -184,7 +189,7 @@ proc launch_slack {sinks} {
   }
   return $worst
 }
-foreach {input sinks} [hub_groups clk clock_trunk] {
+foreach {input sinks} [concat [hub_groups clk clock_trunk] [hub_groups clk clock_trunk stage]] {
   set cell [get_cells -of_objects $input]
   if {![string match ICG* [get_property $cell ref_name]]} continue
   set enable [get_pins -of_objects $cell -filter "name == ENA"]
@@ -206,9 +211,55 @@ foreach {input sinks} [hub_groups clk clock_trunk] {
 detailed_placement
 estimate_parasitics -placement
 
+# Useful skew at registers that capture from the far slices. The grants read the slices' merge counts
+# and the arm captures read the merge bus, both over the arm, while the paths that leave them start
+# with well over 100 ps to spare (TR13 sign-off: grants -64 ps in and +149 ps out, captures -61 ps in
+# and +315 ps out). The placement estimate reads these wires 30 to 60 ps short of the extracted
+# layout, so each leaf group of such registers is clocked a buffer later while its incoming slack by
+# the estimate is under TOP_SKEW_MARGIN and its outgoing slack stays above TOP_SKEW_KEEP.
+proc pin_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set skew_margin [top_env TOP_SKEW_MARGIN 50]
+set skew_keep [top_env TOP_SKEW_KEEP 60]
+foreach pattern [top_env TOP_SKEW_REGISTERS {}] {
+  set leaves {}
+  foreach cell [get_cells -quiet $pattern] {
+    set clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    if {![llength $clock_pin]} continue
+    dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  if {![dict size $leaves]} { error "clock_match: no register matches $pattern" }
+  dict for {leaf clock_pins} $leaves {
+    set cells [get_cells -of_objects $clock_pins]
+    set inputs [get_pins -of_objects $cells -filter "direction == input && is_register_clock == 0"]
+    set outputs [get_pins -of_objects $cells -filter "direction == output"]
+    set before [pin_slack $inputs]
+    set added 0
+    while {$added < 4 && [pin_slack $inputs] < $skew_margin && [pin_slack $outputs] > $skew_keep} {
+      lassign [[sta::sta_to_db_inst [lindex $cells 0]] getLocation] x y
+      insert_buffer -buffer_cell $delay_cell -load_pins $clock_pins \
+        -location [list [expr {$x / $::dbu_match}] [expr {$y / $::dbu_match}]] \
+        -buffer_name clock_skew_register -net_name clock_skew_register_net
+      incr added
+    }
+    if {$added} {
+      puts [format "clock_match: %d registers of %s clocked %d buffers later, slack in %.1f ps before, %.1f after, out %.1f" \
+        [llength $cells] $pattern $added $before [pin_slack $inputs] [pin_slack $outputs]]
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # The trunks and the delay buffers, with every net that they drive, stay as built: the padding took the
 # mark off the nets that it split, and the repairs had put four buffers between two stops.
-set matched [get_cells -quiet {clock_trunk_* ring_trunk_* clock_delay_* ring_delay_* clock_skew_gate*}]
+set matched [get_cells -quiet {clock_trunk_* ring_trunk_* clock_delay_* ring_delay_* clock_skew_gate* clock_skew_register*}]
 set_dont_touch $matched
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $matched]]
 

@@ -39,6 +39,30 @@ proc trunk_buffer {cell pins place name} {
 proc input_of {buffer} { get_pins -of_objects $buffer -filter "direction == input" }
 proc output_net_of {buffer} { get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"] }
 
+# A root buffer at the middle of a group of sinks. The registers without a clock gate hang on a root
+# of their own beside the gates, so that the matching can delay them and each gate's registers apart.
+proc sink_root {pins name} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_place [sta::sta_to_db_pin $pin]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set root [trunk_buffer $::trunk_cell $pins $middle ${name}_root]
+  set free_pins [lmap pin $pins {
+    if {[string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} continue
+    set pin
+  }]
+  if {[llength $free_pins]} {
+    trunk_buffer $::trunk_cell $free_pins $middle ${name}_free
+  }
+  return $root
+}
+
+set ::stage_pattern {u_hub.u_tm_stage.*}
 lassign [dict get $::outline strip] - ::strip_bottom - ::strip_top
 lassign [dict get $::outline corner] ::corner_x ::corner_y
 
@@ -62,26 +86,21 @@ proc build_trunk {port_name prefix} {
   }
   if {[dict size $slice_pins] != 8} { error "clock_trunk: $port_name reaches [dict size $slice_pins] slices, not 8" }
 
-  # hub root at the middle of the hub's sinks
-  set sum_x 0.0
-  set sum_y 0.0
+  # The TM stage in the channel between slices 0 and 1 hangs on that channel's stop, the hub's other
+  # sinks on the hub root.
+  set stage_pins {}
+  set pins {}
   foreach pin $hub_pins {
-    lassign [pin_place [sta::sta_to_db_pin $pin]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    if {[string match $::stage_pattern [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend stage_pins $pin
+    } else {
+      lappend pins $pin
+    }
   }
-  set count [llength $hub_pins]
-  set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set hub_root [trunk_buffer $trunk_cell $hub_pins $middle ${prefix}_hub_root]
-
-  # The registers without a clock gate hang on a root of their own beside the gates, so that the
-  # matching can delay them and each gate's registers apart.
-  set free_pins [lmap pin $hub_pins {
-    if {[string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} continue
-    set pin
-  }]
-  if {[llength $free_pins]} {
-    trunk_buffer $trunk_cell $free_pins $middle ${prefix}_hub_free
+  set hub_root [sink_root $pins ${prefix}_hub]
+  set stage_root {}
+  if {[llength $stage_pins]} {
+    set stage_root [sink_root $stage_pins ${prefix}_stage]
   }
 
   # taps under the clock pins, then the stops from the far end back, each driving its tap and the stop
@@ -96,6 +115,7 @@ proc build_trunk {port_name prefix} {
     lassign [lindex [dict get $outline channels] $index] - y0 - y1
     lassign [pin_place [dict get $slice_pins $index]] x -
     set pins [concat [input_of [dict get $taps $index]] $next]
+    if {$index == 1 && $stage_root ne ""} { lappend pins {*}[input_of $stage_root] }
     set stop [trunk_buffer $trunk_cell $pins [list $x [expr {($y0 + $y1) / 2}]] ${prefix}_stop_slice$index]
     set next [input_of $stop]
   }
@@ -119,7 +139,9 @@ proc build_trunk {port_name prefix} {
   set_dont_touch $cells
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $root -filter "direction == input"]]
-  return [output_net_of $hub_root]
+  set roots [list [output_net_of $hub_root]]
+  if {$stage_root ne ""} { lappend roots [output_net_of $stage_root] }
+  return $roots
 }
 
 # Each clock gate moves to the middle of its registers, and a gate of many registers takes the x5
@@ -145,8 +167,8 @@ foreach inst [$block getInsts] {
 
 set hub_nets {}
 foreach {port prefix} {clk clock_trunk ring_clk ring_trunk} {
-  lappend hub_nets [get_full_name [build_trunk $port $prefix]]
-  foreach free [get_cells -quiet ${prefix}_hub_free*] {
+  foreach net [build_trunk $port $prefix] { lappend hub_nets [get_full_name $net] }
+  foreach free [get_cells -quiet [list ${prefix}_hub_free* ${prefix}_stage_free*]] {
     lappend hub_nets [get_full_name [output_net_of $free]]
   }
 }

@@ -51,7 +51,6 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
-export TOP_TM_BOX = 12 140 60 182
 export TOP_SPINE_REPEATER = BUFx12f_ASAP7_75t_L
 export TOP_SPINE_REACH = 40
 export TOP_LONG_NET = 60
@@ -70,6 +69,11 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock_match.tcl
+# Registers that capture over the vertical arm from the far slices are clocked later where the paths
+# that leave them have room (clock_match.tcl): the grants, the arm captures and the clear flag.
+export TOP_SKEW_REGISTERS = u_hub.u_arbiter.grant* u_hub.u_output.g_capture* u_hub.clear_done*
+export TOP_SKEW_MARGIN = 50
+export TOP_SKEW_KEEP = 60
 export HOLD_SLACK_MARGIN = 10
 # Repairs keep the port buffers, which sign-off wants at every switching port.
 export SKIP_BUFFER_REMOVAL = 1

@@ -9,63 +9,26 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [lmap value [dict get $outline hub] { expr {round($value * $dbu)} }] x0 y0 x1 y1
 
-# TM intake: in the base layout the TM pins are 600 um up the vertical arm, and the run ends at the
-# hub's north-west corner. The TM stream's record registers, valid bits, ready flag and port reset
-# synchronizer are seeded in a box there and held through global placement, so that the placer
-# builds the rest of the hub around them (placed back in the hub's middle they missed by 21 ps).
-set tm_patterns {
-  {u_hub.u_intake.g_stream\[1\].*}
-  {u_hub.u_intake.head_stream_valid\[1\]*}
-  {u_hub.u_intake.spare_stream_valid\[1\]*}
-  {u_hub.u_intake.ready_flag_tm*}
-  {u_hub.u_tm_port_reset_sync.*}
-}
-set ::tm_cells {}
+# TM stage: the TM stream's port stage stands in the channel between slices 0 and 1, the one channel
+# that both the north pins of the base and the west pins of the ECO revision reach within their
+# budgets (specification, Floorplan). Its cells are fenced there and kept out of the hub's fence.
+set stage_pattern {u_hub.u_tm_stage.*}
+set stage_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
-  set name [string map {\\ {}} [$inst getName]]
-  foreach pattern $tm_patterns {
-    if {[string match $pattern $name]} {
-      lappend ::tm_cells $inst
-      break
-    }
-  }
+  if {[string match $stage_pattern [string map {\\ {}} [$inst getName]]]} { lappend stage_cells $inst }
 }
-if {[llength $::tm_cells] < 260} { error "place: only [llength $::tm_cells] TM intake cells found" }
-
-lassign [lmap value $::env(TOP_TM_BOX) { expr {round($value * $dbu)} }] bx0 by0 bx1 by1
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $by0 && [$box yMax] <= $by1 && [$box xMin] <= $bx0 && [$box xMax] >= $bx1} {
-    lappend rows $row
-  }
+if {[llength $stage_cells] < 260} { error "place: only [llength $stage_cells] cells of the TM stage found" }
+lassign [lmap value [lindex [dict get $outline channels] 1] { expr {round($value * $dbu)} }] cx0 cy0 cx1 cy1
+set stage_region [odb::dbRegion_create $block tm_stage]
+odb::dbBox_create $stage_region $cx0 $cy0 $cx1 $cy1
+set stage_group [odb::dbGroup_create $stage_region tm_stage]
+set stage_members {}
+foreach inst $stage_cells {
+  $stage_group addInst $inst
+  dict set stage_members $inst 1
 }
-set rows [lsort -decreasing -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $rows]
-if {[llength $rows] == 0} { error "place: no row spans the TM box" }
-
-# The cells fill the box's upper rows first, at a quarter of the row length.
-set width 0
-foreach inst $::tm_cells { incr width [[$inst getMaster] getWidth] }
-set spread [expr {min(4.0, double([llength $rows]) * ($bx1 - $bx0) / $width)}]
-if {$spread < 1.5} { error "place: the TM box is too small for [llength $::tm_cells] cells" }
-set site [[[lindex $rows 0] getSite] getWidth]
-set row_index 0
-set x $bx0
-foreach inst $::tm_cells {
-  set cell_width [[$inst getMaster] getWidth]
-  if {$x + $cell_width > $bx1} {
-    incr row_index
-    set x $bx0
-  }
-  if {$row_index >= [llength $rows]} { error "place: the TM box has too few rows" }
-  set row [lindex $rows $row_index]
-  $inst setOrient [$row getOrient]
-  $inst setLocation [expr {$x / $site * $site}] [[$row getBBox] yMin]
-  $inst setPlacementStatus FIRM
-  set x [expr {round($x + $cell_width * $spread)}]
-}
-puts "TM intake: [llength $::tm_cells] cells held in ($::env(TOP_TM_BOX)) over [expr {$row_index + 1}] rows"
+puts "TM stage fence: [llength $stage_cells] cells in ([lindex [dict get $outline channels] 1])"
 
 set region [odb::dbRegion_create $block hub]
 odb::dbBox_create $region $x0 $y0 $x1 $y1
@@ -73,6 +36,7 @@ set group [odb::dbGroup_create $region hub]
 set members 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || [string match merge_* [$inst getName]]} continue
+  if {[dict exists $stage_members $inst]} continue
   $group addInst $inst
   incr members
 }
