@@ -133,12 +133,17 @@ top-check:
 	$(TOP_CHECK) --def $(TOP_BUILD)/floorplan.def
 	$(TOP_CHECK) --def $(TOP_BUILD)/placed.def --chains $(TOP_BUILD)/scan_chains.txt
 
-# The check must fail on the hub's chains with the clocks of the first and the last chain swapped.
+# The check must fail on the hub's chains with the clocks of the first and the last chain swapped, and
+# on a placement with one cell of the TM stage moved into the hub.
 top-check-bad:
 	sed -e 's/^chain 0 clk /chain 0 ring_clk /' -e 's/^chain 5 ring_clk /chain 5 clk /' \
 	  $(TOP_BUILD)/scan_chains.txt > $(TOP_BUILD)/scan_chains_bad.txt
 	! cmp -s $(TOP_BUILD)/scan_chains.txt $(TOP_BUILD)/scan_chains_bad.txt
 	! $(TOP_CHECK) --def $(TOP_BUILD)/placed.def --chains $(TOP_BUILD)/scan_chains_bad.txt
+	awk '!moved && /u_hub\.u_tm_stage\..*PLACED/ { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 20000 20000 )"); moved = 1 } { print }' \
+	  $(TOP_BUILD)/placed.def > $(TOP_BUILD)/placed_bad.def
+	! cmp -s $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed_bad.def
+	! $(TOP_CHECK) --def $(TOP_BUILD)/placed_bad.def
 
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TOP_PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \

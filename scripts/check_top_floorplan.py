@@ -13,6 +13,8 @@ ALL_LAYERS = [f"M{n}" for n in range(1, 10)]
 SLICE_MASTER = "pts_slice"
 HUB_CHAIN_CLOCKS = ["clk"] * 5 + ["ring_clk"]
 CHAIN_LIMIT = 1000
+STAGE_PREFIX = "u_hub.u_tm_stage."
+STAGE_LEAST_CELLS = 260
 
 
 class Failure(Exception):
@@ -264,6 +266,28 @@ def check(args):
         if match and in_notch(int(match.group(1)) / scale + 1e-3, int(match.group(2)) / scale + 1e-3,
                               int(match.group(1)) / scale + 0.01, int(match.group(2)) / scale + 0.01):
             problems.append(f"component {text.split()[1]} lies in the notch")
+
+    # The TM stage stands in the channel between slices 0 and 1 once the cells are placed.
+    stage_low = vertical[0][1] + height
+    stage_high = vertical[1][1]
+    stage_cells = 0
+    placed_cells = 0
+    for text in statements(design["sections"]["COMPONENTS"]):
+        match = re.match(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIRM|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        if not match or match.group(2) == SLICE_MASTER:
+            continue
+        placed_cells += 1
+        if not match.group(1).replace("\\", "").startswith(STAGE_PREFIX):
+            continue
+        stage_cells += 1
+        x, y = int(match.group(3)) / scale, int(match.group(4)) / scale
+        if not (stage_low - 1e-3 <= y < stage_high and 0 <= x < corner_x):
+            problems.append(f"TM stage cell {match.group(1)} at ({x:.3f}, {y:.3f}) is outside the channel "
+                            f"between slices 0 and 1 (y {stage_low:.3f} to {stage_high:.3f})")
+    if placed_cells > 100 and stage_cells < STAGE_LEAST_CELLS:
+        problems.append(f"only {stage_cells} placed cells of the TM stage, expected at least {STAGE_LEAST_CELLS}")
+    if stage_cells:
+        print(f"{stage_cells} TM stage cells between y = {stage_low:.3f} and {stage_high:.3f} um")
 
     # supplies on M8 and M9, signals on M1 to M7
     supply_layers = {}
