@@ -39,6 +39,7 @@ handoff: handoff-base handoff-eco
 # Rules of one revision: $(call handoff_revision,NAME,VARIABLE)
 define handoff_revision
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(1)/logs/views_$(corner).sdc \
+  $(HANDOFF_BUILD)/$(1)/views/madtom_pts_$(corner).lib \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/$(1)/logs/arrival_$(mode)_$(corner).txt))
 
 # Without its routed layout a revision stops here, before any session starts.
@@ -84,12 +85,25 @@ $(HANDOFF_BUILD)/$(1)/logs/views_%.sdc: $(HANDOFF_BUILD)/$(1)/logs/arrival_func_
 	$(TCLSH) $(HANDOFF_SDC_SCRIPT) -sdc $(HANDOFF_$(2)_SDC)/madtom_pts_func.sdc -arrivals $$< \
 	  -title "Constraints of the $(1) revision at the $$* corner for its timing model, without driving cells" $$(HANDOFF_$(2)_BUDGETS) -no_drivers -out $$@
 
-$(HANDOFF_BUILD)/$(1)/madtom_pts_%.lib: $(HANDOFF_BUILD)/$(1)/logs/views_%.sdc $(HANDOFF_$(2)_FINAL)/madtom_pts.odb \
+$(HANDOFF_BUILD)/$(1)/views/madtom_pts_%.lib: $(HANDOFF_BUILD)/$(1)/logs/views_%.sdc $(HANDOFF_$(2)_FINAL)/madtom_pts.odb \
   $(HANDOFF_BUILD)/$(1)/extract/madtom_pts.spef $(HANDOFF_VIEWS_SCRIPT)
-	$$(call handoff_session,$(1),$(2),$$*,$$<,TOP_VIEWS=$(HANDOFF_BUILD)/$(1),$$(<D)/views_$$*.log)
+	mkdir -p $$(@D)
+	$$(call handoff_session,$(1),$(2),$$*,$$<,TOP_VIEWS=$$(@D),$$(<D)/views_$$*.log)
 
-$(HANDOFF_BUILD)/$(1)/madtom_pts.lef $(HANDOFF_BUILD)/$(1)/madtom_pts.v: $(HANDOFF_BUILD)/$(1)/madtom_pts_slow.lib
+$(HANDOFF_BUILD)/$(1)/views/madtom_pts.lef $(HANDOFF_BUILD)/$(1)/views/madtom_pts.v: $(HANDOFF_BUILD)/$(1)/views/madtom_pts_slow.lib
 	test -s $$@
+
+$(HANDOFF_BUILD)/$(1)/madtom_pts_%.lib: $(HANDOFF_BUILD)/$(1)/views/madtom_pts_%.lib
+	cp $$< $$@
+
+$(HANDOFF_BUILD)/$(1)/madtom_pts.v: $(HANDOFF_BUILD)/$(1)/views/madtom_pts.v
+	cp $$< $$@
+
+# The abstract covers the L's bounding box on every layer, the exporter's notch included, so its
+# obstructions are cut back to the die outline.
+$(HANDOFF_BUILD)/$(1)/madtom_pts.lef: $(HANDOFF_BUILD)/$(1)/views/madtom_pts.lef $(HANDOFF_BUILD)/$(1)/madtom_pts.def \
+  $(PROJECT_ROOT)/scripts/handoff_abstract.py
+	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_abstract.py --def $(HANDOFF_BUILD)/$(1)/madtom_pts.def $$< $$@
 
 handoff-$(1): $(addprefix $(HANDOFF_BUILD)/$(1)/,$(HANDOFF_FILES))
 	$(HANDOFF_CHECK) --netlist $(HANDOFF_BUILD)/$(1)/madtom_pts.v $(HANDOFF_BUILD)/$(1)/madtom_pts_*_*.sdc
