@@ -9,6 +9,7 @@ include flow/top.mk
 include flow/own_checks.mk
 include flow/top_scan.mk
 include flow/flat_timing.mk
+include flow/handoff.mk
 include tools/checks.mk
 -include model/model.mk
 
