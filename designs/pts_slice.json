@@ -54,6 +54,7 @@
       "rtl/pts_hub_counter.sv",
       "rtl/pts_hub_hash.sv",
       "rtl/pts_hub_intake.sv",
+      "rtl/pts_port_stage.sv",
       "rtl/pts_hub_launch.sv",
       "rtl/pts_hub_output.sv",
       "rtl/pts_hub_registers.sv",

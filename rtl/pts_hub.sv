@@ -1,10 +1,11 @@
 // Madtom-PTS hub: intake, hashing, steering, merge and hub registers
 //
 // Records taken from the three streams in one cycle move as a group through
-// the intake buffer, the hash stage and the launch registers, which drive the
-// steering buses of the two arms. The arbiter grants one slice per cycle, the
-// arm merge buses are captured and the records leave through the output
-// buffer. The hub also holds both reset synchronizers and ring node 0.
+// the port stages, the intake buffer, the hash stage and the launch
+// registers, which drive the steering buses of the two arms. The arbiter
+// grants one slice per cycle, the arm merge buses are captured and the
+// records leave through the output buffer. The hub also holds both reset
+// synchronizers and ring node 0.
 module pts_hub
   import pts_pkg::*;
 (
@@ -91,8 +92,6 @@ module pts_hub
   logic ring_core_rst_n;
   logic snapshot_rst_n;
   logic port_rst_n;
-  logic tm_port_rst_n;
-  logic tm_ready_copy;
   logic ring_port_rst_n;
   logic clear_done;
 
@@ -141,26 +140,14 @@ module pts_hub
   );
 
   // The port gates get synchronizers of their own, so that they stay off the
-  // large reset trees. Either copy may release one cycle apart from the
+  // large reset trees. The ingress and egress stages share this one, and the
+  // TM stage holds its own. Either copy may release one cycle apart from the
   // logic reset, which is harmless because the gated flags are reset too.
   pts_reset_sync u_port_reset_sync (
     .clk(clk),
     .rst_async_n(rst_n),
     .test_mode(test_mode),
     .rst_sync_n(port_rst_n)
-  );
-
-  // The TM port sits at the far end of the vertical arm in the base layout,
-  // so tm_ready gets its own synchronizer and flag. The copy has no test-mode
-  // bypass: it gates only the port, and without the bypass tm_ready is one
-  // gate after two registers ahead of its 600 um run to the pins.
-  pts_reset_sync #(
-    .TEST_BYPASS(1'b0)
-  ) u_tm_port_reset_sync (
-    .clk(clk),
-    .rst_async_n(rst_n),
-    .test_mode(test_mode),
-    .rst_sync_n(tm_port_rst_n)
   );
 
   pts_reset_sync u_ring_port_reset_sync (
@@ -186,24 +173,68 @@ module pts_hub
     end
   end
 
-  // intake
-  assign in_valid = {eg_valid, tm_valid, ig_valid};
-  assign in_data = {eg_data, tm_data, ig_data};
-  assign ig_ready = in_ready;
-  assign tm_ready = tm_ready_copy;
-  assign eg_ready = in_ready;
+  // Port stages, one beside each stream's pins. Every input that they take
+  // from the hub is a register output, because the TM stage stands some
+  // 200 um from the hub.
+  pts_port_stage u_ig_stage (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .rst_async_n(rst_n),
+    .port_rst_n(port_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .clear_done(clear_done),
+    .intake_ready(in_ready),
+    .pin_valid(ig_valid),
+    .pin_data(ig_data),
+    .pin_ready(ig_ready),
+    .out_valid(in_valid[0]),
+    .out_data(in_data[0])
+  );
 
+  pts_port_stage #(
+    .OWN_PORT_RESET(1'b1)
+  ) u_tm_stage (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .rst_async_n(rst_n),
+    .port_rst_n(1'b1),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .clear_done(clear_done),
+    .intake_ready(in_ready),
+    .pin_valid(tm_valid),
+    .pin_data(tm_data),
+    .pin_ready(tm_ready),
+    .out_valid(in_valid[1]),
+    .out_data(in_data[1])
+  );
+
+  pts_port_stage u_eg_stage (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .rst_async_n(rst_n),
+    .port_rst_n(port_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .clear_done(clear_done),
+    .intake_ready(in_ready),
+    .pin_valid(eg_valid),
+    .pin_data(eg_data),
+    .pin_ready(eg_ready),
+    .out_valid(in_valid[2]),
+    .out_data(in_data[2])
+  );
+
+  // intake
   pts_hub_intake u_intake (
     .clk(clk),
     .rst_n(core_rst_n),
-    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .clear_done(clear_done),
     .in_valid(in_valid),
     .in_data(in_data),
     .in_ready(in_ready),
-    .tm_port_rst_n(tm_port_rst_n),
-    .tm_ready(tm_ready_copy),
     .pop(pop),
     .head_valid(head_valid),
     .head_stream_valid(head_stream_valid),

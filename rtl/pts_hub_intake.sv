@@ -1,25 +1,21 @@
 // Intake skid buffer for record groups
 //
-// The three input streams share one ready, so the records taken in one cycle
-// enter the buffer together and leave it together. The buffer is a head
-// register, which feeds the hash logic directly, and a spare register that
-// takes a group while the head is held. Ready is a register that says the
-// buffer will have room and every table is clear, so no downstream stall
-// reaches the ports in the same cycle. No valid port reaches the ready
-// register or a clock gate: ready is computed as if every cycle with ready
-// high took a group, and the valid ports reach only the valid bits.
+// The three port stages hand their oldest groups over together, so the
+// records taken at the ports in one cycle enter the buffer together and leave
+// it together. The buffer is a head register, which feeds the hash logic
+// directly, and a spare register that takes a group while the head is held.
+// Ready is a register that says the buffer will have room, and it is computed
+// as if every cycle with ready high took a group, so the stages can follow it
+// without seeing any valid bit.
 module pts_hub_intake (
   input  logic clk,
   input  logic rst_n,
-  input  logic port_rst_n,
   input  logic scan_en,
   input  logic clear_done,
 
   input  logic [2:0] in_valid,
   input  logic [2:0][127:0] in_data,
   output logic in_ready,
-  input  logic tm_port_rst_n,
-  output logic tm_ready,
 
   input  logic pop,
   output logic head_valid,
@@ -28,7 +24,6 @@ module pts_hub_intake (
 );
 
   logic ready_flag;
-  logic ready_flag_tm;
   logic ready_next;
   logic spare_valid;
   logic [2:0] spare_stream_valid;
@@ -39,17 +34,16 @@ module pts_hub_intake (
   logic head_bank_load;
   logic spare_bank_load;
 
-  // The ready port falls with the reset pin, ahead of the synchronous reset.
-  assign in_ready = port_rst_n & ready_flag;
-  assign tm_ready = tm_port_rst_n & ready_flag_tm;
+  // The stages take the ready register itself, because the TM stage stands
+  // far from the hub. The port reset gates are theirs.
+  assign in_ready = ready_flag;
 
-  // A register holds a group exactly when one of its stream valid bits is set,
-  // so the valid ports reach only those bits, which can sit by their pins.
+  // A register holds a group exactly when one of its stream valid bits is set.
   assign head_valid = |head_stream_valid;
   assign spare_valid = |spare_stream_valid;
 
   // The head loads from the spare whenever the spare holds a group, because
-  // that group is older than anything at the ports. Ready is low while the
+  // that group is older than anything in the stages. Ready is low while the
   // spare holds a group, so a cycle with ready high has an empty spare.
   assign head_stream_next = spare_valid ? spare_stream_valid : in_valid;
 
@@ -60,8 +54,8 @@ module pts_hub_intake (
   assign ready_next = clear_done & ~(head_valid & ~pop & (spare_valid | in_ready));
 
   // The registers load whenever they may take a group, whether or not a
-  // record is offered, so the valid ports never reach a clock gate enable or
-  // the ready register. A register loaded without a record holds nothing that
+  // record is offered, so no valid bit reaches a clock gate enable or the
+  // ready register. A register loaded without a record holds nothing that
   // its valid bits let through.
   assign head_bank_load = (pop | ~head_valid) & (spare_valid | in_ready);
   assign spare_bank_load = in_ready & head_valid & (spare_valid | ~pop);
@@ -71,7 +65,6 @@ module pts_hub_intake (
       head_stream_valid <= 3'd0;
       spare_stream_valid <= 3'd0;
       ready_flag <= 1'b0;
-      ready_flag_tm <= 1'b0;
     end else begin
       if (head_bank_load) begin
         head_stream_valid <= head_stream_next;
@@ -84,7 +77,6 @@ module pts_hub_intake (
         spare_stream_valid <= 3'd0;
       end
       ready_flag <= ready_next;
-      ready_flag_tm <= ready_next;
     end
   end
 
