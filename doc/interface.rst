@@ -120,10 +120,10 @@ taken together or not at all. The records taken at one edge form a group.
        ``clk`` cycles after ``rst_n`` rises. ``ring_rst_n`` has no effect on
        it.
    * - back-pressure
-     - Ready falls when the intake holds two groups that cannot move on,
-       because a slice's queue has no room for its part of the oldest group
-       or because the output is held back. One full slice holds back all
-       three streams.
+     - Ready falls when the port registers and the intake behind them hold
+       two groups each and none can move on, because a slice's queue has no
+       room for its part of the oldest group or because the output is held
+       back. One full slice holds back all three streams.
    * - rate
      - With evenly spread IDs and ``out_ready`` held at 1, the block takes a
        record on every stream in at least 99.9% of cycles. This holds when a
@@ -539,7 +539,7 @@ a note that the order between them is free.
    * - one queue
      - a slice's queue is full
      - Its records wait in the hub, and all three streams wait once the
-       intake is full. Nothing is reordered or lost.
+       intake and the port registers are full. Nothing is reordered or lost.
    * - output
      - two or more slices hold records
      - The slices are granted in round-robin order. The order between

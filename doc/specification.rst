@@ -342,21 +342,77 @@ Data flow and ordering
 ----------------------
 
 The hub treats the records accepted in one cycle as a group that moves through
-its pipeline as one: the intake skid buffer (two groups), the hash stage and
-the launch stage. ``ig_ready``, ``tm_ready`` and ``eg_ready`` are one signal:
-all three streams are accepted together or not at all. This keeps the port
-order between streams inside the block, whatever stalls it: no record can pass
-an older record of the same packet, whichever stream stalls. The cost is
-head-of-line blocking. A group that waits for one slice's credits holds back
-all three streams, including records for slices that have room.
+its pipeline as one: the port stages (two groups), the intake skid buffer (two
+groups), the hash stage and the launch stage. ``ig_ready``, ``tm_ready`` and
+``eg_ready`` are one signal: all three streams are accepted together or not at
+all. This keeps the port order between streams inside the block, whatever
+stalls it: no record can pass an older record of the same packet, whichever
+stream stalls. The cost is head-of-line blocking. A group that waits for one
+slice's credits holds back all three streams, including records for slices
+that have room.
 
-The ready signal is a register, so no stall inside the block reaches the
-ports in the same cycle, and no valid port reaches it. It is computed as if
-every cycle with ready high took a group: while the intake's head group is
-held, ready falls for one cycle after each cycle in which it was high, whether
-or not a group came, and rises again once the spare register is known to be
-empty. The valid ports reach only the intake's valid bits. This keeps the TM
-stream's 600 um run in the base layout short of logic.
+Each stream has a port stage of its own (``u_ig_stage``, ``u_tm_stage`` and
+``u_eg_stage``), a buffer of two groups that is placed beside the stream's
+pins. Its slots load straight from the pins, with no logic in front of their
+registers, and it hands its oldest group on to the intake. The stages give the
+TM stream a register near its pins, so that its long run to the hub takes a
+cycle of its own. The intake stays the hub's buffer.
+
+The ready ports are registers, so no stall inside the block reaches the ports
+in the same cycle, and no valid port reaches them. Each stage holds its own
+ready register and computes it from its own registers and from hub registers
+alone: the intake's ready, the clear-done flag and the logic reset. A stage
+counts a group in every cycle in which its ready is high, whether or not a
+record came, and gives its oldest group up in every cycle in which the
+intake's ready is high and the stage holds one. With ``n`` groups held, the
+stage's ready ``r`` and ``t`` = 1 for a group given up, the next state is
+
+.. code-block:: text
+
+   t  = intake ready and n > 0
+   n' = n + r - t
+   r' = clear done and n' < 2
+
+A stage whose ready is high holds at most one group, so ``n`` never exceeds 2.
+The three stages see the same inputs and are reset together, so their state
+is equal in every cycle and the three ready ports are one signal. When the
+intake takes a group in every cycle, each stage holds one group and ready
+stays high. The table shows a stage while the intake stops for two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Intake ready
+     - ``n``
+     - Ready
+   * - 1
+     - 1
+     - 1
+     - 1
+   * - 2
+     - 0
+     - 1
+     - 1
+   * - 3
+     - 0
+     - 2
+     - 0
+   * - 4
+     - 1
+     - 2
+     - 0
+   * - 5
+     - 1
+     - 1
+     - 1
+
+The intake's ready works in the same way. While its head group is held, it
+falls for one cycle after each cycle in which it was high, whether or not a
+group came, and rises again once the spare register is known to be empty. A
+group counted without a record has no valid bit set, and the intake lets it
+pass without taking a place. The valid ports reach only the stages' slot
+registers.
 
 A group launches from the hash stage when every slice it targets has a credit
 for each of the group's records that goes to it. The launch register drives
@@ -424,10 +480,10 @@ exceed the grants in flight.
 A slice keeps issuing while its output storage has room for the record of
 every operation in flight, so its whole storage is used before it stops.
 With the exporter stopped and the block otherwise empty, the block takes
-exactly 95 records for one slice before its inputs stop: the slice's output
-storage, its queue, and the hub's output buffer, intake and hash stages fill
-in that order. An integrator can rely on this figure, and the bench checks it
-for two slices.
+exactly 97 records for one slice before its inputs stop: the slice's output
+storage, its queue, and the hub's output buffer, hash stage, intake and port
+stages fill in that order. An integrator can rely on this figure, and the
+bench checks it for two slices.
 
 Throughput
 ----------
@@ -470,7 +526,7 @@ Latency
 -------
 
 From the cycle in which an egress record is accepted to the cycle in which its
-stitched record is offered on ``out_valid``, with no contention, is 11 cycles.
+stitched record is offered on ``out_valid``, with no contention, is 12 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -478,33 +534,35 @@ stitched record is offered on ``out_valid``, with no contention, is 11 cycles.
    * - Cycle
      - Where the record is
    * - 1
-     - intake skid buffer (hub)
+     - egress port stage, beside the pins
    * - 2
-     - hash stage (hub)
+     - intake skid buffer (hub)
    * - 3
-     - launch register, on the steering bus
+     - hash stage (hub)
    * - 4
-     - slice queue, issued (the macros take the address at the end of the cycle)
+     - launch register, on the steering bus
    * - 5
-     - table read, compare and merge
+     - slice queue, issued (the macros take the address at the end of the cycle)
    * - 6
-     - write stage, output record to the slice output stage
+     - table read, compare and merge
    * - 7
-     - slice output register, reported as available
+     - write stage, output record to the slice output stage
    * - 8
-     - grant register (hub)
+     - slice output register, reported as available
    * - 9
-     - slice drives the merge bus
+     - grant register (hub)
    * - 10
-     - arm capture register (hub)
+     - slice drives the merge bus
    * - 11
+     - arm capture register (hub)
+   * - 12
      - output buffer drives ``out_valid``
 
-The table assumes that the record finds the table port free in cycle 4. A
+The table assumes that the record finds the table port free in cycle 5. A
 sweep step that evicts a way holds the port in its write cycle, so a record
 that arrives behind two such steps waits two cycles, and one behind a forced
 step waits one. The longest latency without contention from other records is
-therefore 13 cycles, against the limit of 14.
+therefore 14 cycles, which is the limit.
 
 Resets
 ------
@@ -515,10 +573,12 @@ through a two-flop synchronizer in each partition. Logic flops use the
 synchronized reset as a synchronous reset. The ``*_ready`` outputs,
 ``out_valid`` and ``ring_out_valid`` are gated by the asynchronously asserted
 synchronizer output of their domain, so they fall as soon as the reset pin
-falls. In ``test_mode`` the synchronizers are bypassed and the reset pins
-drive the logic directly (``tm_ready``'s gate keeps its synchronizer, since it
-resets no register), so a ring frame at the first ``ring_clk`` edge after
-``ring_rst_n`` rises is executed, where the ``func`` mode drops the first two.
+falls. The ingress and egress port stages share one such synchronizer in the
+hub, and the TM port stage holds its own beside the TM pins. In ``test_mode`` the synchronizers are bypassed and the reset pins
+drive the logic directly (the gate of ``tm_ready`` in the TM port stage keeps
+its synchronizer, since it resets no register), so a ring frame at the first
+``ring_clk`` edge after ``ring_rst_n`` rises is executed, where the ``func``
+mode drops the first two.
 
 The output registers clear only at the first clock edge after the reset pin
 falls, and the exporter is not reset with us. Gating ``out_valid`` makes it
