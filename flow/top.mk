@@ -134,7 +134,7 @@ top-check:
 	$(TOP_CHECK) --def $(TOP_BUILD)/placed.def --chains $(TOP_BUILD)/scan_chains.txt
 
 # The check must fail on the hub's chains with the clocks of the first and the last chain swapped, and
-# on a placement with one cell of the TM stage moved into the hub.
+# on a placement with one cell of the TM stage moved out of its box.
 top-check-bad:
 	sed -e 's/^chain 0 clk /chain 0 ring_clk /' -e 's/^chain 5 ring_clk /chain 5 clk /' \
 	  $(TOP_BUILD)/scan_chains.txt > $(TOP_BUILD)/scan_chains_bad.txt

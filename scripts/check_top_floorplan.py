@@ -15,6 +15,7 @@ HUB_CHAIN_CLOCKS = ["clk"] * 5 + ["ring_clk"]
 CHAIN_LIMIT = 1000
 STAGE_PREFIX = "u_hub.u_tm_stage."
 STAGE_LEAST_CELLS = 260
+STAGE_SLACK_UM = 10.0
 
 
 class Failure(Exception):
@@ -267,27 +268,30 @@ def check(args):
                               int(match.group(1)) / scale + 0.01, int(match.group(2)) / scale + 0.01):
             problems.append(f"component {text.split()[1]} lies in the notch")
 
-    # The TM stage stands in the channel between slices 0 and 1 once the cells are placed.
-    stage_low = vertical[0][1] + height
-    stage_high = vertical[1][1]
+    # The TM stage stands in its box at the hub's north-west corner once the cells are placed; the
+    # legalizer and the repairs may move a cell a few microns.
+    box_x0, box_y0, box_x1, box_y1 = (float(v) for v in settings["TOP_TM_BOX"].split())
+    stage_low, stage_high = box_y0 - STAGE_SLACK_UM, min(box_y1 + STAGE_SLACK_UM, corner_y)
+    stage_left, stage_right = box_x0 - STAGE_SLACK_UM, box_x1 + STAGE_SLACK_UM
     stage_cells = 0
     placed_cells = 0
     for text in statements(design["sections"]["COMPONENTS"]):
         match = re.match(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIRM|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
         if not match or match.group(2) == SLICE_MASTER:
             continue
-        placed_cells += 1
+        if not match.group(2).startswith(("TAPCELL", "FILL", "DECAP")):
+            placed_cells += 1
         if not match.group(1).replace("\\", "").startswith(STAGE_PREFIX):
             continue
         stage_cells += 1
         x, y = int(match.group(3)) / scale, int(match.group(4)) / scale
-        if not (stage_low - 1e-3 <= y < stage_high and 0 <= x < corner_x):
-            problems.append(f"TM stage cell {match.group(1)} at ({x:.3f}, {y:.3f}) is outside the channel "
-                            f"between slices 0 and 1 (y {stage_low:.3f} to {stage_high:.3f})")
+        if not (stage_low <= y < stage_high and stage_left <= x < stage_right):
+            problems.append(f"TM stage cell {match.group(1)} at ({x:.3f}, {y:.3f}) is outside the TM box "
+                            f"({stage_left:.3f}, {stage_low:.3f}) to ({stage_right:.3f}, {stage_high:.3f})")
     if placed_cells > 100 and stage_cells < STAGE_LEAST_CELLS:
         problems.append(f"only {stage_cells} placed cells of the TM stage, expected at least {STAGE_LEAST_CELLS}")
     if stage_cells:
-        print(f"{stage_cells} TM stage cells between y = {stage_low:.3f} and {stage_high:.3f} um")
+        print(f"{stage_cells} TM stage cells in the TM box")
 
     # supplies on M8 and M9, signals on M1 to M7
     supply_layers = {}

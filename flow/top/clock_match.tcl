@@ -133,7 +133,8 @@ proc hub_groups {clock prefix {part hub}} {
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[string match u_hub.u_tm_stage.* [$inst getName]] != ($part eq "stage")} continue
+    set pattern [top_env TOP_STAGE_ROOT_PATTERN {}]
+    if {($pattern ne "" && [string match $pattern [$inst getName]]) != ($part eq "stage")} continue
     set clock_pin [top_sta_pin [$inst findITerm CLK]]
     if {[lsearch -exact [lmap name [get_property $clock_pin clocks] { get_name $name }] $clock] < 0} continue
     set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]

@@ -62,7 +62,9 @@ proc sink_root {pins name} {
   return $root
 }
 
-set ::stage_pattern {u_hub.u_tm_stage.*}
+# Registers that hang on a channel stop of their own instead of the hub root; none while the TM stage
+# stands in the hub.
+set ::stage_pattern [top_env TOP_STAGE_ROOT_PATTERN {}]
 lassign [dict get $::outline strip] - ::strip_bottom - ::strip_top
 lassign [dict get $::outline corner] ::corner_x ::corner_y
 
@@ -91,7 +93,7 @@ proc build_trunk {port_name prefix} {
   set stage_pins {}
   set pins {}
   foreach pin $hub_pins {
-    if {[string match $::stage_pattern [get_full_name [get_cells -of_objects $pin]]]} {
+    if {$::stage_pattern ne "" && [string match $::stage_pattern [get_full_name [get_cells -of_objects $pin]]]} {
       lappend stage_pins $pin
     } else {
       lappend pins $pin

@@ -51,6 +51,7 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export TOP_TM_BOX = 12 140 100 182
 export TOP_SPINE_REPEATER = BUFx12f_ASAP7_75t_L
 export TOP_SPINE_REACH = 40
 export TOP_LONG_NET = 60

@@ -9,11 +9,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [lmap value [dict get $outline hub] { expr {round($value * $dbu)} }] x0 y0 x1 y1
 
-# TM stage: the TM stream's port stage stands in the channel between slices 0 and 1, the one channel
-# that both the north pins of the base and the west pins of the ECO revision reach within their
-# budgets (specification, TM stage). The global placer keeps its cells off the slices' halos, which
-# cover the 12 um channels, so the stage's cells are seeded in the channel's rows in bit order from
-# west to east, like the pins, and held there through global placement.
+# TM stage: the TM stream's port stage stands at the hub's north-west corner, where the TM bus comes
+# down the vertical arm. The stage was first placed in the channel between slices 0 and 1, where the
+# detailed route did not close (runs TR14 to TR19). Its registers and the gates in front of and
+# behind them are seeded in the TM box in bit order, like the pins, and held through global
+# placement, so that the placer builds the rest of the hub around them.
 set stage_cells {}
 foreach inst [$block getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]] || [$inst isFixed]} continue
@@ -53,49 +53,101 @@ while {[llength $pending]} {
     }
   }
 }
-lappend stage_cells {*}[dict keys $gates]
-puts "TM stage: [dict size $gates] gates in front of its registers and tm_ready"
-
-proc bit_of {inst} {
-  set numbers [regexp -all -inline {\d+} [$inst getName]]
-  if {![llength $numbers]} { return 64 }
-  return [lindex $numbers end]
-}
-set stage_cells [lsort -command {apply {{a b} { expr {[bit_of $a] - [bit_of $b]} }}} $stage_cells]
-
-lassign [lindex [dict get $outline channels] 1] - cy0 - cy1
-set bx0 [expr {round(3.0 * $dbu)}]
-set bx1 [expr {$x1 - round(3.0 * $dbu)}]
-set by0 [expr {round(($cy0 + 0.5) * $dbu)}]
-set by1 [expr {round(($cy1 - 1.5) * $dbu)}]
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $by0 && [$box yMax] <= $by1 && [$box xMin] <= $bx0 && [$box xMax] >= $bx1} {
-    lappend rows $row
+# Gates fed by the stage alone, such as the slot select in front of the hub, stay with it, so that one
+# wire a bit leaves the channel for the hub.
+set forward 1
+while {$forward} {
+  set forward 0
+  foreach inst [concat $stage_cells [dict keys $gates]] { dict set named $inst 1 }
+  foreach inst [dict keys $named] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set gate [$load getInst]
+        if {[dict exists $named $gate] || [sequential $gate] || [[$gate getMaster] isBlock]} continue
+        set inside 1
+        foreach input [$gate getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          set from 0
+          foreach driver [[$input getNet] getITerms] {
+            if {[$driver isOutputSignal] && [dict exists $named [$driver getInst]]} { set from 1 }
+          }
+          if {!$from} { set inside 0 }
+        }
+        if {$inside} {
+          dict set gates $gate 1
+          dict set named $gate 1
+          set forward 1
+        }
+      }
+    }
   }
 }
-if {[llength $rows] < 8} { error "place: only [llength $rows] rows span the channel between slices 0 and 1" }
-set rows [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $rows]
+lappend stage_cells {*}[dict keys $gates]
+puts "TM stage: [dict size $gates] gates in front of and behind its registers"
 
-# columns of one cell per row, filled south to north and then west to east
-set site [[[lindex $rows 0] getSite] getWidth]
-set columns [expr {int(ceil([llength $stage_cells] / double([llength $rows])))}]
-set pitch [expr {($bx1 - $bx0) / $columns}]
-set index 0
-foreach inst $stage_cells {
-  set column [expr {$index / [llength $rows]}]
-  set row [lindex $rows [expr {$index % [llength $rows]}]]
-  set x [expr {($bx0 + $column * $pitch) / $site * $site}]
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x [[$row getBBox] yMin]
-  $inst setPlacementStatus FIRM
-  incr index
+# The bit of a register is the last index in its name. A gate takes the middle bit of the registers
+# on its nets, since synthesis names gates by number only.
+proc name_bit {inst} {
+  set indices [regexp -all -inline {\[(\d+)\]} [string map {\\ {}} [$inst getName]]]
+  if {![llength $indices]} { return "" }
+  return [lindex $indices end]
 }
+proc bit_of {inst} {
+  set bit [name_bit $inst]
+  if {$bit ne ""} { return $bit }
+  set bits {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      set other_bit [name_bit [$other getInst]]
+      if {$other_bit ne ""} { lappend bits $other_bit }
+    }
+  }
+  if {![llength $bits]} { return 64 }
+  return [lindex [lsort -integer $bits] [expr {[llength $bits] / 2}]]
+}
+
+# Seeds cells in bit order in the rows of a box {x0 y0 x1 y1} (microns), in bands of one cell per
+# row filled south to north and then west to east. Each cell of a band stands a little east of the one
+# below it, so that no column of pins forms for the router to reach. The cells are held (FIRM) until
+# global placement is done. Returns the number of bands.
+proc seed_cells {cells box what} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $box { expr {round($value * $dbu)} }] bx0 by0 bx1 by1
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $by0 && [$row_box yMax] <= $by1 && [$row_box xMin] <= $bx0 && [$row_box xMax] >= $bx1} {
+      lappend rows $row
+    }
+  }
+  if {[llength $rows] < 8} { error "place: only [llength $rows] rows span the box of the $what" }
+  set rows [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $rows]
+  set cells [lsort -command {apply {{a b} { expr {[bit_of $a] - [bit_of $b]} }}} $cells]
+  set site [[[lindex $rows 0] getSite] getWidth]
+  set count [llength $rows]
+  set columns [expr {int(ceil([llength $cells] / double($count)))}]
+  set pitch [expr {($bx1 - $bx0) / $columns}]
+  set index 0
+  foreach inst $cells {
+    set column [expr {$index / $count}]
+    set row_index [expr {$index % $count}]
+    set row [lindex $rows $row_index]
+    set x [expr {($bx0 + $column * $pitch + $row_index * $pitch / $count) / $site * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts "$what: [llength $cells] cells held in ($box), $columns bands of $count rows"
+}
+
+seed_cells $stage_cells $::env(TOP_TM_BOX) "TM stage"
 set ::stage_cells $stage_cells
 set stage_members {}
 foreach inst $stage_cells { dict set stage_members $inst 1 }
-puts "TM stage: [llength $stage_cells] cells held in the channel between slices 0 and 1, $columns columns of [llength $rows] rows"
 
 set region [odb::dbRegion_create $block hub]
 odb::dbBox_create $region $x0 $y0 $x1 $y1

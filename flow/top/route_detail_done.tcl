@@ -6,6 +6,14 @@ source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 set left [top_finish_route]
 puts "route_detail: $left markers left after the finishing pass"
 
+# A few hundred markers can be left where the first start crowded a region; one more start of the
+# detailed router from the routed layout, and its finishing pass, clear them.
+if {$left > 0 && $left < 5000} {
+  detailed_route -droute_end_iter 16 -verbose 1
+  set left [top_finish_route]
+  puts "route_detail: $left markers left after a second start"
+}
+
 # The database with markers is kept for a repair on the routed layout.
 if {$left > 0} {
   write_db $::env(RESULTS_DIR)/5_2_route_markers.odb

@@ -23,17 +23,21 @@ lassign [dict get $outline strip] - strip_bottom - strip_top
 # one, and the strip under the middle of each slice of the horizontal arm
 set vertical_stops {}
 set ::spine_boxes {}
+# The vertical stops end 2 um short of the slices' east edge: repeaters in the 6 um lane beyond put
+# their nets' M7 runs into the lane, whose few tracks then shorted (TR9, and the runs of the TM stage).
+lassign [dict get $outline slices 0] - - arm_slice_x1 -
+set stop_x1 [expr {$arm_slice_x1 - 2.0}]
 foreach box [lrange [dict get $outline channels] 0 3] {
   lassign $box x0 y0 x1 y1
   set stop [expr {($y0 + $y1) / 2}]
   lappend vertical_stops $stop
-  dict set ::spine_boxes $stop [list 3.0 [expr {$y0 + 1.5}] [expr {$corner_x - 3.0}] [expr {$y1 - 1.5}]]
+  dict set ::spine_boxes $stop [list 3.0 [expr {$y0 + 1.5}] $stop_x1 [expr {$y1 - 1.5}]]
 }
 lassign [dict get $outline slices 3] - - - top_of_arm
 set die_top [lindex [dict get $outline die_box] 3]
 set stop [expr {($top_of_arm + $die_top) / 2}]
 lappend vertical_stops $stop
-dict set ::spine_boxes $stop [list 3.0 [expr {$top_of_arm + 1.5}] [expr {$corner_x - 3.0}] [expr {$die_top - 1.5}]]
+dict set ::spine_boxes $stop [list 3.0 [expr {$top_of_arm + 1.5}] $stop_x1 [expr {$die_top - 1.5}]]
 set horizontal_stops {}
 set die_right [lindex [dict get $outline die_box] 2]
 foreach index {4 5 6 7} {
