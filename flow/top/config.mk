@@ -46,6 +46,7 @@ export SCAN_CHAIN_MAX_FLOPS = 1000
 
 # supply grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_hub.tcl
 
 # placement: the hub fenced, wire length only, then spine repeaters and layers before the repairs
 export PLACE_DENSITY = 0.50
