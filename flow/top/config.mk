@@ -35,6 +35,10 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/die.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+# The slice's rows carry the LVT tap, so the top takes the same master rather than the platform's RVT
+# one. Sign-off's well check knows a tap only by the masters of the top's own database, and flagged the
+# slices' 2,448 n-wells as untapped while the two differed.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export POST_TAPCELL_TCL = $(TOP_FLOW)/lanes.tcl
 
 # scan: the hub's flops become scan flops after the floorplan and are stitched by place after global
