@@ -614,6 +614,34 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - 4,536
      - `Sign-off of the top <top_signoff.rst>`_
+   * - TR14
+     - M5 and M6 mesh in the vertical arm and through the hub, LVT taps;
+       sign-off ir, lvs, routing, slack
+     - -121.0
+     - -2,879
+     - +0.9
+     - 8
+     - 0
+     - 4,557
+     - `Static IR drop of the top <top_ir.rst>`_
+   * - TR15
+     - TR13's grid with LVT taps (control); sign-off slack
+     - -101.4
+     - -2,595
+     - +8.5
+     - 2
+     - 0
+     - 4,536
+     - `Static IR drop of the top <top_ir.rst>`_
+   * - TR16
+     - TR14's mesh kept out of the hub; sign-off ir, lvs, routing, slack
+     - -77.1
+     - -1,428
+     - -0.5
+     - 0
+     - 0
+     - 4,464
+     - `Static IR drop of the top <top_ir.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on

@@ -140,6 +140,24 @@ DRC of TR13
         note: the deck ran on 917 of the die's 4582 windows; --seed draws others
         note: 352183 markers lie in 16 rules that stock blocks break too, and are not judged
 
+Taps and the wells item (TR14 to TR16)
+--------------------------------------
+
+The slice's rows carry ``TAPCELL_ASAP7_75t_L``, while the top placed the
+platform's tap for its primary Vt, the RVT one. Sign-off's wells item looks for
+taps among the masters that the top's database uses, so it took the slices'
+2,448 n-wells for untapped. From TR14 on the top places the LVT tap as well
+(``TAP_CELL_NAME`` in the top's flow configuration), and the slice is
+unchanged. The flow's fillers and decaps then take their LVT masters too. On
+TR14 and on TR16, ``--only placement,grid,routing,antenna,power,ir,lvs``::
+
+  PASS  lvs          7 of 7 items passed
+  lvs pass wells 0 n-wells reach no tap (fill every row)
+  PASS  placement    4 of 4 items passed
+
+The tap change alone moves nothing else: TR15, TR13's flow with the LVT tap,
+has TR13's cells in TR13's places and TR13's slack.
+
 A clean checkout
 ----------------
 

@@ -76,8 +76,11 @@ started.
 Open work: the TM data over the vertical arm needs a decision (a pin-side
 staging register in the RTL, a lane of its own for the TM bus, or the ECO's
 pin move), the grants, merge captures and steering of the far slices need
-some 55 ps more, and the vertical arm's channels need a stronger supply
-(straps in the channels, or more M7 straps outside the arm's routing lane).
+some 55 ps more, and the vertical arm's channels need a stronger supply. The
+M5 and M6 channel mesh of run TR16 gives it (sign-off's IR drop 1.90% and
+1.73%, routes clean, the wells item passing with the slice's LVT tap at the
+top), but it moves the top's timing too, and its DRC is not yet judged
+([runs/top_ir.rst](runs/top_ir.rst)).
 
 ## Layout
 
