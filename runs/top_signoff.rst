@@ -75,14 +75,20 @@ setup slack -77.7 ps at SS, +21.4 ps at TT, +80.3 ps at FF; hold +10.5 ps
 placed cells (10,696 logic cells); power 28.7 mW for the hub alone;
 coverage 99.6% of lines and branches; mutants 100% and 100%.
 
-Sign-off's IR drop is worse than the project's own check (VDD 1.95%, VSS
+Sign-off's IR drop is worse than the project's own check gave (VDD 1.95%, VSS
 1.51%): its worst points are spine repeaters and buffers in channel 1 of the
 vertical arm, the VSS one at the arm's east edge, 18 um from the nearest VSS
-strap on M7. The own check gives each slice its signed-off 26.3 mW; sign-off
-takes the slices' power from their views, which carry none, and the hub's
-from its own workload. Where the two differ beyond that was not looked into;
-the fix is a VSS strap by the arm's east edge, which TR9 showed must stay
-out of the routing lane there.
+strap on M7. This record said at first that sign-off takes the slices' power
+from their views, which carry none. That is not how sign-off works. For a
+hardened block it takes the power of the block's own sign-off run, and in
+TR12 no such run had judged the slice's GDS yet (the levels failure above), so
+the power check noted "the power of pts_slice is only what Liberty and
+power.macro_mw state" and gave 28.7 mW, the hub alone. TR13's sign-off report
+notes "each pts_slice counts with the 26.27 mW of its own run", gives 210.2 mW
+of macro power out of 237.7 mW, and its IR runs load each slice instance with
+26.27 mW. From TR13 on, sign-off's drop includes the slices' power, and the
+project's own check with the slices' power was removed. The drop itself is
+local to the channels' rails (see `Static IR drop of the top <top_ir.rst>`_).
 
 DRC of TR12
 -----------

@@ -142,3 +142,9 @@ The hub's data nets switch at the timer's default activity, not the
 workload's, and the figures rest on the SRAMs' typical-only views, so they are
 estimates. The slice's 26.3 mW comes from R9 and must follow a new slice run.
 Sign-off's own IR check has not been run on the top.
+
+The IR check was later removed. From TR13 on, sign-off's own IR check loads
+each slice with the power of the slice's own sign-off run, so it measures the
+same thing with the workload's activity in the hub. The figures above stay as
+the record of the runs that made them. The top's IR drop is followed in
+`Static IR drop of the top <top_ir.rst>`_.

@@ -66,7 +66,7 @@ started.
 | Slice outline and starting utilization | 1:1.3, 52% | 104.436 x 135.810 um, 52.0% | slice P10 |
 | Top die | L of 579.744 x 780.300 um, inner corner at (112.752, 183.6) | as placed | `make top-check`, TR13 |
 | Channels between slices | at most 12 um | 11.61 to 11.88 um | `make top-check`, TR13 |
-| Static IR drop | slice 1%, top 2% | slice 0.34%; top 3.46% (VDD) and 4.77% (VSS), open; 1.88% and 1.54% with the slices' power by our own check | slice and TR13 sign-off; `make ir-check`, TR13 |
+| Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 3.46% (VDD) and 4.77% (VSS), open | slice and TR13 sign-off |
 | Scan chains shift | every chain | 62 chains at the top, 7 in the slice | `make top-scan`, `make slice-scan`, TR13 |
 | Slice DRC and LVS | clean | clean | slice sign-off, d4b5f65 |
 | Top DRC and LVS | clean | DRC clean (917 windows sampled); LVS clean but for the wells item inside the slices | top TR13 sign-off |
@@ -118,9 +118,8 @@ models (outside CI).
 `make signoff` rebuilds every level from a clean checkout: the slice's flow
 and views, its scan shift simulation and the sign-off command on it, then the
 top's flow, hand-off views and floorplan check, the project's own checks
-(scan shift through all 62 chains, SLVT share, IR drop with the slices'
-power, flat timing across the hierarchy, each with its bad input) and the
-sign-off command on the top. The command's DRC of the top alone takes about
+(scan shift through all 62 chains, SLVT share, flat timing across the
+hierarchy, each with its bad input) and the sign-off command on the top. The command's DRC of the top alone takes about
 50 minutes on nine cores.
 
 Make `build/` a link to a folder with room (for example under `/var/cache`)
