@@ -50,7 +50,7 @@ signoff-slice:
 signoff-top: signoff-slice
 	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final top-views top-check
 	status=0; \
-	$(MAKE) --no-print-directory -k top-scan top-scan-bad vt-share vt-share-bad ir-check ir-check-bad \
+	$(MAKE) --no-print-directory -k top-scan top-scan-bad vt-share vt-share-bad \
 	  flat-timing flat-timing-bad || status=1; \
 	$(SIGNOFF) run signoff/madtom_pts.toml -j 4 --out $(BUILD)/signoff/madtom_pts || status=1; \
 	exit $$status

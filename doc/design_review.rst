@@ -6,7 +6,10 @@ it, and reviewed again after its first fixes. The revision that moves the
 three input streams in lock-step groups with one shared ready, and gives each
 slice one shared queue with one credit counter, changed the architecture and
 was reviewed the same way, by working concrete cases through it. Those cases
-follow the table.
+follow the table. The register stages on the three input streams were
+reviewed by a reviewer who got only the specification and the change, with
+bounded proofs of order and rate, about 220,000 random cycles with resets on
+each of three seeds, and the bench (rows PS-1 to PS-5).
 
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
@@ -249,6 +252,48 @@ case stays as a limit that the specification states. No case is open.
        would be needed for these lags.
      - ``make bench-short-lags`` (seed 1)
      - accepted
+
+   * - PS-1
+     - The port stages hold two more groups, so 97 records of one slice
+       wait in the block with the exporter stopped, and the bench still
+       expected 95.
+     - medium
+     - The bench takes 97, the figure of the specification.
+     - bench ``ordering``
+     - passing
+   * - PS-2
+     - The TM stage's cells were named in no placement rule, while the
+       rule for the removed TM flag still matched the intake's cells, so the
+       stage could land anywhere in the hub.
+     - medium
+     - The stage's registers and gates are seeded in the TM box at the
+       hub's north-west corner, and the floorplan check fails a placement
+       with a stage cell outside it.
+     - ``make top-check``, ``make top-check-bad``
+     - passing
+   * - PS-3
+     - Timing budgets and ECO still put the TM registers in the hub with the
+       old counts, and the TM stage section placed the stage in a channel.
+     - medium
+     - Both sections and TM stage now describe the stage at the hub's
+       north-west corner, where the base's run is 600 um and the ECO's under
+       200 um.
+     - specification, TM stage
+     - passing
+   * - PS-4
+     - The interface said ready falls when the stages and the intake hold
+       two groups each. Every ready cycle counts as a group, so with the
+       intake's head held ready is 0 in every other cycle with idle senders.
+     - low
+     - The back-pressure row states this.
+     - formal check ``formal/check.sh`` (ready after a take)
+     - passing
+   * - PS-5
+     - A comment put the TM stage 200 um from the hub.
+     - low
+     - Comment corrected.
+     - none needed
+     - passing
 
 Every bench run named in the table is a run of the self-checking top-level
 testbench. All twelve runs (``workload``, ``latency``, ``multicast``,

@@ -120,10 +120,12 @@ taken together or not at all. The records taken at one edge form a group.
        ``clk`` cycles after ``rst_n`` rises. ``ring_rst_n`` has no effect on
        it.
    * - back-pressure
-     - Ready falls when the port registers and the intake behind them hold
-       two groups each and none can move on, because a slice's queue has no
-       room for its part of the oldest group or because the output is held
-       back. One full slice holds back all three streams.
+     - Every cycle with ready at 1 counts as a group, with or without
+       records, so ready falls once the port stages and the intake are full
+       and none can move on, because a slice's queue has no room for its part
+       of the oldest group or because the output is held back. While the
+       intake's head waits, ready is 0 in every other cycle even when no
+       record is offered. One full slice holds back all three streams.
    * - rate
      - With evenly spread IDs and ``out_ready`` held at 1, the block takes a
        record on every stream in at least 99.9% of cycles. This holds when a

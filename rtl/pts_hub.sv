@@ -173,9 +173,8 @@ module pts_hub
     end
   end
 
-  // Port stages, one beside each stream's pins. Every input that they take
-  // from the hub is a register output, because the TM stage stands some
-  // 200 um from the hub.
+  // Port stages, one per stream. Every input that they take from the hub is
+  // a register output, so that a stage may stand away from the hub's logic.
   pts_port_stage u_ig_stage (
     .clk(clk),
     .rst_n(core_rst_n),
