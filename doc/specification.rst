@@ -1015,20 +1015,22 @@ clock (about 28 ps), all of it late-derated by 5%.
      - about 300
      - about 400
 
-The stage stands in the channel between slices 0 and 1 (y = 331 to 343 um).
-From the north pins that is three hops, about 440 um and 335 ps, and from the
-ECO's pins at most 150 um up the edge and 110 um across the channel. The
-channel below slice 0 is 590 um from the north pins, and the one above slice 1
-is up to 410 um from the ECO's pins, so neither serves both. The output path
-of ``tm_ready`` is the tighter one in the base: 430 ps for the ready register's
-gate, three hops and the port buffer (about 390 ps, 410 ps derated). The stage's
-first registers take ``tm_valid`` and ``tm_data`` straight from the pins, with
-no logic between, and its cells are fenced in that channel. The ECO then
-reroutes the bus to the same registers and moves no register or clock sink.
-
-The stage's clock comes from the trunk's stop in that channel through a root
-of its own, which the delay matching brings to the hub's arrival like any
-other group.
+Only the channel between slices 0 and 1 is within both reaches, and the TM
+stage was placed there first. Its detailed route did not close in any of six
+runs (TR17 to TR19 and TR23, 30,000 to 60,000 router markers after the first
+pass against about 600 in a run that closes): the stage's 130 drops from M7
+and its wiring in the channel, on top of the spine's repeaters, crowded M7
+at the arm's east edge and in the channel itself. The stage therefore stands
+in the TM box at the hub's north-west corner (x = 12 to 100 um, y = 140 to
+182 um), where the TM bus comes down the arm and where TR13's intake
+registers routed. Its first registers take ``tm_valid`` and ``tm_data``
+straight from the pins, with no logic between, which saves the 56 ps of
+TR13's intake multiplexer, and its cells are seeded in bit order and held
+through global placement. The base's run is then about 600 um, four hops,
+past the reach above, and TR22 misses by 49.6 ps on it (see the pending
+list). After the ECO the pins are under 200 um from the stage, well within
+their reach, and the ECO reroutes the bus to the same registers and moves no
+register or clock sink.
 
 Spine wiring
 ------------
@@ -1119,9 +1121,10 @@ by half a pitch in x and in y. A bump is a 16 um pad that feeds every M9 strap
 of its net under it, and only bumps whose pad lies wholly inside the L are
 used.
 
-Static IR drop must stay within 3% of 0.63 V per rail (18.9 mV). The drops of
-the two levels add, so the limit is split as 0.6% (3.8 mV) inside a slice and
-2.4% (15.1 mV) at the top, with each slice drawing its own run's power. Each SRAM macro counts 4 mW. The sign-off configuration
+Static IR drop must stay within 3% of the supply per rail. Sign-off measures
+the drop against the kit's nominal 0.7 V, so that is 21 mV. The drops of the
+two levels add, so the limit is split as 0.6% (4.2 mV) inside a slice and 2.4%
+(16.8 mV) at the top, with each slice drawing its own run's power. Each SRAM macro counts 4 mW. The sign-off configuration
 adds to each macro the difference between 4 mW and the power that its Liberty
 gives in the workload run. A slice's five macros alone draw 20 mW over
 13,000 um2, about 1.5 W/mm2 or 2.4 A/mm2, so the bump pattern and the strap
@@ -1163,10 +1166,10 @@ The ECO follows the traffic manager's revised floorplan. It moves
 arm beside the elbow. The TM budget becomes 462 ps and the exporter's 400 ps,
 in both directions (see Timing budgets for what that leaves inside).
 
-In the base layout the TM bus runs about 440 um from the north edge to the TM
-stage between slices 0 and 1. The ECO deletes the repeaters of that run (three
-a wire, about 400) and adds port buffers and wire from the new pins to the
-same registers (about 130 cells). The registers, the clock tree and the slices
+In the base layout the TM bus runs about 600 um from the north edge to the TM
+stage at the hub's north-west corner. The ECO deletes the repeaters of that
+run (four a wire, about 520) and adds port buffers and wire from the new pins
+to the same registers (about 130 cells). The registers, the clock tree and the slices
 stay as they are. The output register sits by the output pins, so the
 exporter's 400 ps (386 ps left for the register to pin path) needs no new
 cells.
@@ -1177,7 +1180,7 @@ The ECO must meet these rules:
 - The slices and the entire clock tree are frozen. No clock cell is added,
   moved or resized.
 - At most 1,500 top cells are added or moved. We expect about 130 added,
-  and about 530 touched when the removals are counted.
+  and about 650 touched when the removals are counted.
 - The result is proved equivalent to the frozen netlist.
 - The run reports the clock network unchanged and gives the count of
   disturbed cells.

@@ -215,9 +215,9 @@ estimate_parasitics -placement
 # Useful skew at registers that capture from the far slices. The grants read the slices' merge counts
 # and the arm captures read the merge bus, both over the arm, while the paths that leave them start
 # with well over 100 ps to spare (TR13 sign-off: grants -64 ps in and +149 ps out, captures -61 ps in
-# and +315 ps out). The placement estimate reads these wires 30 to 60 ps short of the extracted
-# layout, so each leaf group of such registers is clocked a buffer later while its incoming slack by
-# the estimate is under TOP_SKEW_MARGIN and its outgoing slack stays above TOP_SKEW_KEEP.
+# and +315 ps out). The placement estimate reads the merge chain up to 180 ps short of the extracted
+# layout (TR22), so each leaf group of such registers is clocked a buffer later while its incoming
+# slack by the estimate is under TOP_SKEW_MARGIN and its outgoing slack stays above TOP_SKEW_KEEP.
 proc pin_slack {pins} {
   set worst 1e9
   foreach pin $pins {
@@ -242,7 +242,7 @@ foreach pattern [top_env TOP_SKEW_REGISTERS {}] {
     set outputs [get_pins -of_objects $cells -filter "direction == output"]
     set before [pin_slack $inputs]
     set added 0
-    while {$added < 4 && [pin_slack $inputs] < $skew_margin && [pin_slack $outputs] > $skew_keep} {
+    while {$added < 6 && [pin_slack $inputs] < $skew_margin && [pin_slack $outputs] > $skew_keep} {
       lassign [[sta::sta_to_db_inst [lindex $cells 0]] getLocation] x y
       insert_buffer -buffer_cell $delay_cell -load_pins $clock_pins \
         -location [list [expr {$x / $::dbu_match}] [expr {$y / $::dbu_match}]] \

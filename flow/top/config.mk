@@ -78,7 +78,7 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock_match.tcl
 # Registers that capture over the vertical arm from the far slices are clocked later where the paths
 # that leave them have room (clock_match.tcl): the grants, the arm captures and the clear flag.
 export TOP_SKEW_REGISTERS = u_hub.u_arbiter.grant* u_hub.u_output.g_capture* u_hub.clear_done*
-export TOP_SKEW_MARGIN = 50
+export TOP_SKEW_MARGIN = 150
 export TOP_SKEW_KEEP = 60
 export HOLD_SLACK_MARGIN = 10
 # Repairs keep the port buffers, which sign-off wants at every switching port.

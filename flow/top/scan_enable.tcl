@@ -16,11 +16,11 @@ proc enable_level {pins size name} {
   }
 
   # A dense block of registers would put too many pins under one buffer, so a group is cut into
-  # runs of at most 32 pins along x.
+  # runs of at most 24 pins along x.
   set chunks {}
   dict for {key members} $groups {
     set members [lsort -real -index 1 $members]
-    for {set first 0} {$first < [llength $members]} {incr first 32} {
+    for {set first 0} {$first < [llength $members]} {incr first 24} {
       lappend chunks [lrange $members $first [expr {$first + 31}]]
     }
   }
