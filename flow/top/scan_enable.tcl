@@ -21,7 +21,7 @@ proc enable_level {pins size name} {
   dict for {key members} $groups {
     set members [lsort -real -index 1 $members]
     for {set first 0} {$first < [llength $members]} {incr first 24} {
-      lappend chunks [lrange $members $first [expr {$first + 31}]]
+      lappend chunks [lrange $members $first [expr {$first + 23}]]
     }
   }
 
