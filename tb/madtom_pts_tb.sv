@@ -192,6 +192,11 @@ module madtom_pts_tb;
   bit taken_on_rise[bit [127:0]];
   bit ready_low_before = 0;
   longint posted_index = 0;
+  longint last_taken_cyc = 0;
+  bit took[longint];
+
+  // ready at every clk edge, the first at index 0
+  bit ready_trace[$];
 
   // exact timeout deadlines, by packet ID
   bit [127:0] deadline_record[bit [31:0]];
@@ -269,8 +274,6 @@ module madtom_pts_tb;
     if (xcheck) begin
       if ($isunknown({ig_ready, tm_ready, eg_ready, out_valid}))
         fail($sformatf("unknown ready or out_valid at cycle %0d", cyc));
-      else if (ig_ready != tm_ready || ig_ready != eg_ready)
-        fail($sformatf("ig_ready, tm_ready and eg_ready differ at cycle %0d", cyc));
       if (out_valid === 1'b1 && $isunknown(out_data))
         fail($sformatf("unknown bits in out_data at cycle %0d", cyc));
       if (scan_out !== '0)
@@ -295,9 +298,12 @@ module madtom_pts_tb;
         model.apply(s, dat[s], cyc);
         accepted_at[dat[s]] = cyc;
         taken_on_rise[dat[s]] = ready_low_before;
+        last_taken_cyc = cyc;
+        took[cyc] = 1;
         source.note_accept(s, dat[s]);
       end
     end
+    ready_trace.push_back(ready[0]);
     if (out_valid === 1'b1 && out_ready === 1'b1 && rst_n === 1'b1) begin
       check_deadline(out_data);
       void'(model.check_out(out_data, cyc));
@@ -342,6 +348,15 @@ module madtom_pts_tb;
       finish_run();
     end
   end
+
+  // The three ready ports are one signal. Both clock edges are sampled, so a
+  // port that moves apart between edges shows too.
+  assert property (@(posedge clk) disable iff (!xcheck) ig_ready === tm_ready && tm_ready === eg_ready)
+    else fail($sformatf("ready ports differ at the rising edge of cycle %0d: ig %b tm %b eg %b",
+                        cyc, ig_ready, tm_ready, eg_ready));
+  assert property (@(negedge clk) disable iff (!xcheck) ig_ready === tm_ready && tm_ready === eg_ready)
+    else fail($sformatf("ready ports differ at the falling edge of cycle %0d: ig %b tm %b eg %b",
+                        cyc, ig_ready, tm_ready, eg_ready));
 
   // rst_n must take ready and out_valid down at once
   function automatic void open_window();
@@ -670,6 +685,21 @@ module madtom_pts_tb;
     return accepted_at.exists(record) ? accepted_at[record] : -1;
   endfunction
 
+  function automatic bit ready_at(longint c);
+    return c >= 1 && c <= ready_trace.size() ? ready_trace[c - 1] : 1'b0;
+  endfunction
+
+  // until the inputs have stayed stopped for 40 cycles
+  task automatic wait_stopped();
+    int low;
+    low = 0;
+    for (int k = 0; k < 1000 && low < 40; k++) begin
+      @(negedge clk);
+      low = (ig_ready === 1'b1) ? 0 : low + 1;
+    end
+    if (low < 40) fail($sformatf("bench: the inputs did not stop by cycle %0d", cyc));
+  endtask
+
   // A timed-out record of a watched entry leaves no earlier than its
   // deadline and within one sweep pass (4,096 cycles) after it. The stamp
   // is taken a few cycles after the transfer and the record needs a few
@@ -794,6 +824,10 @@ module madtom_pts_tb;
     $display("FIGURE cycles %0d", cyc);
   endtask
 
+  // egress taken to stitched record offered, without contention
+  localparam int LATENCY = 12;
+  localparam int LATENCY_LIMIT = 14;
+
   // single packets with nothing else in flight
   task automatic run_latency();
     for (int trial = 0; trial < 5; trial++) begin
@@ -813,6 +847,9 @@ module madtom_pts_tb;
       end
     end
     drain();
+    if (model.latency_min != LATENCY || model.latency_max > LATENCY_LIMIT)
+      fail($sformatf("latency of %0d to %0d cycles, where %0d and at most %0d are due", model.latency_min,
+                     model.latency_max, LATENCY, LATENCY_LIMIT));
     $display("FIGURE latency_max_cycles %0d", model.latency_max);
   endtask
 
@@ -1222,22 +1259,16 @@ module madtom_pts_tb;
     end
   endtask
 
-  // records of slice s taken with the exporter stopped, until ready stays low
   // records of one slice that the block takes with the exporter stopped
-  localparam int STALL_CAPACITY = 95;
+  localparam int STALL_CAPACITY = 97;
 
   task automatic stall_capacity(int s, output int taken);
     longint base;
-    int low;
     out_mode = 3;
     cycles(2);
     base = source.accepted[2];
     for (int k = 0; k < 200; k++) void'(source.send(2, orphan_id(s), source.fields()));
-    low = 0;
-    for (int k = 0; k < 1000 && low < 40; k++) begin
-      @(negedge clk);
-      low = (ig_ready === 1'b1) ? 0 : low + 1;
-    end
+    wait_stopped();
     taken = int'(source.accepted[2] - base);
     out_mode = 0;
     drain();
@@ -1291,6 +1322,105 @@ module madtom_pts_tb;
     void'(chain(2, r));
     void'(chain(2, b));
     drain();
+  endtask
+
+  // Design review case DR-1 across the port stages. Packet P of slice y has
+  // its ingress record in the table, and its TM record and one egress copy
+  // are taken in one group or one cycle apart while the block is stalled. The
+  // single stitched record that the model expects shows that the copy did not
+  // pass the TM record.
+  function automatic bit [31:0] table_packet(int y);
+    bit [31:0] id;
+    id = source.id_for(y, source.free_set(y));
+    void'(source.send(0, id, source.fields()));
+    return id;
+  endfunction
+
+  function automatic void check_pair(string where, bit [127:0] tm, bit [127:0] eg, bit same_cycle);
+    if (taken_cycle(tm) < 0 || taken_cycle(eg) != taken_cycle(tm) + (same_cycle ? 0 : 1))
+      fail($sformatf("bench: %s, the TM record was taken at cycle %0d and the egress copy at %0d", where,
+                     taken_cycle(tm), taken_cycle(eg)));
+  endfunction
+
+  // the pair offered while the port stages are full, taken as ready rises
+  task automatic pair_at_full_ports(int x, int y, bit same_cycle);
+    bit [31:0] p;
+    bit [127:0] tm;
+    bit [127:0] eg;
+    longint released;
+    p = table_packet(y);
+    drain();
+    out_mode = 3;
+    cycles(2);
+    starve(x, STALL_CAPACITY);
+    wait_stopped();
+    tm = post(1, p, 1);
+    eg = post(2, p, 0, same_cycle ? 1 : AFTER + 1, posted_index);
+    cycles(30);
+    released = cyc;
+    out_mode = 0;
+    drain();
+    check_pair("offered to full port stages", tm, eg, same_cycle);
+    if (taken_cycle(tm) <= released || !taken_on_rise[tm])
+      fail($sformatf("bench: the TM record of ID %08h was not taken as ready rose at cycle %0d", p, taken_cycle(tm)));
+  endtask
+
+  // the pair as the last groups the block takes with the exporter stopped,
+  // so that it waits in the port stages
+  task automatic pair_in_full_stages(int x, int y, bit same_cycle);
+    bit [31:0] p;
+    bit [127:0] tm;
+    bit [127:0] eg;
+    longint released;
+    p = table_packet(y);
+    drain();
+    out_mode = 3;
+    cycles(2);
+    starve(x, STALL_CAPACITY - (same_cycle ? 1 : 2));
+    tm = post(1, p, 1, AFTER + 2, source.generated[2] - 1);
+    eg = post(2, p, 0, same_cycle ? 1 : AFTER + 1, posted_index);
+    wait_stopped();
+    released = cyc;
+    out_mode = 0;
+    drain();
+    check_pair("held in the port stages", tm, eg, same_cycle);
+    if (taken_cycle(eg) < 0 || taken_cycle(eg) >= released || ready_at(taken_cycle(eg) + 1))
+      fail($sformatf("bench: the egress copy of ID %08h, taken at cycle %0d, did not wait in full port stages",
+                     p, taken_cycle(eg)));
+  endtask
+
+  // Pairs riding in groups with a flood of ingress records for slice x, whose
+  // queue fills at one record a cycle while the exporter takes everything.
+  // Ready then falls every few cycles, and at least one pair of each kind
+  // must have been taken with its exact spacing into full port stages.
+  task automatic pairs_behind_full_queue(int x, int y);
+    bit [31:0] ids[10];
+    bit [127:0] tm[10];
+    bit [127:0] eg[10];
+    int met[2];
+    longint start;
+    foreach (ids[k]) ids[k] = table_packet(y);
+    drain();
+    start = cyc;
+    for (int k = 0; k < 100; k++) void'(source.send(0, source.id_for(x, source.free_set(x)), source.fields()));
+    foreach (ids[k]) begin
+      tm[k] = post(1, ids[k], 1, -1, 0, start + 60 + 9 * k);
+      eg[k] = post(2, ids[k], 0, k % 2 == 0 ? 1 : AFTER + 1, posted_index);
+    end
+    drain();
+    met = '{0, 0};
+    foreach (ids[k]) begin
+      longint gap;
+      gap = taken_cycle(eg[k]) - taken_cycle(tm[k]);
+      if (taken_cycle(tm[k]) < 0 || taken_cycle(eg[k]) < 0 || gap < 0)
+        fail($sformatf("bench: TM and egress of ID %08h taken at cycles %0d and %0d", ids[k],
+                       taken_cycle(tm[k]), taken_cycle(eg[k])));
+      else if (gap == (k % 2 == 0 ? 0 : 1) && !ready_at(taken_cycle(eg[k]) + 1))
+        met[k % 2]++;
+    end
+    $display("ordering: behind the full queue of slice %0d, %0d of 5 pairs in one group and %0d of 5 one cycle apart met full port stages",
+             x, met[0], met[1]);
+    if (met[0] == 0 || met[1] == 0) fail("bench: a kind of pair never met full port stages");
   endtask
 
   // Ingress, TM and egress of one packet in one group for slice s. With a
@@ -1488,6 +1618,13 @@ module madtom_pts_tb;
     stall_capacity(5, room);
     whole_group(5, room);
 
+    // DR-1 across the port stages, with the exporter stopped and behind a full queue
+    for (int same_cycle = 0; same_cycle < 2; same_cycle++) begin
+      pair_at_full_ports(6, 2, same_cycle);
+      pair_in_full_stages(1, 7, same_cycle);
+    end
+    pairs_behind_full_queue(3, 4);
+
     // A flood of TM records for one slice uses up its credits. TM and
     // egress pairs of other packets follow, one cycle apart and in the
     // same cycle.
@@ -1611,6 +1748,73 @@ module madtom_pts_tb;
     cycles(300);
   endtask
 
+  // first edge at which ready is 1 after the last release of rst_n
+  function automatic longint first_ready_cycle();
+    for (longint c = release_cyc; c <= cyc; c++) if (ready_at(c)) return c;
+    return -1;
+  endfunction
+
+  // A port stage counts a group at every edge at which ready is 1, so the
+  // parity of this count is that of its write pointer.
+  function automatic longint groups_since_release();
+    longint count;
+    count = 0;
+    for (longint c = release_cyc; c <= cyc; c++) count += ready_at(c);
+    return count;
+  endfunction
+
+  // rst_n falls while the port stages hold records: with the exporter
+  // stopped and the stages full, or at full rate right after a transfer.
+  // The stages' slot pointers stand at an even or odd count, as parity asks.
+  // A group offered through the reset must go in at the first edge at which
+  // ready is 1, and nothing from before the reset may come out.
+  task automatic reset_with_held_stages(bit stopped, bit parity);
+    bit [31:0] p;
+    bit [127:0] held[3];
+    bit [127:0] first[3];
+    if (stopped) begin
+      out_mode = 3;
+      do @(negedge clk); while (groups_since_release() % 2 != parity);
+      starve(0, STALL_CAPACITY - 2);
+      p = source.id_for(4, source.free_set(4));
+      held[0] = post(0, p, 0, AFTER + 2, source.generated[2] - 1);
+      held[1] = post(1, p, 1, 0, posted_index);
+      held[2] = post(2, p, 0, 1, posted_index);
+      void'(source.send(2, orphan_id(4), source.fields(), 0, AFTER + 2, posted_index));
+      wait_stopped();
+      if (taken_cycle(held[0]) < 0 || taken_cycle(held[2]) != taken_cycle(held[0]))
+        fail($sformatf("bench: the group of ID %08h was taken at cycles %0d and %0d before the reset", p,
+                       taken_cycle(held[0]), taken_cycle(held[2])));
+    end else begin
+      source.mode = 2;
+      cycles(400);
+      do @(negedge clk); while (last_taken_cyc != cyc || groups_since_release() % 2 != parity);
+    end
+    #(0.1 * period_ns);
+    rst_n = 1'b0;
+    #22.0;
+    out_mode = 0;
+    source.mode = 0;
+    if (stopped) begin
+      p = source.id_for(4, source.free_set(4));
+      first[0] = post(0, p);
+      first[1] = post(1, p, 1);
+      first[2] = post(2, p);
+    end
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    wait_ready();
+    drain();
+    if (stopped && (taken_cycle(first[0]) != first_ready_cycle() || taken_cycle(first[1]) != taken_cycle(first[0])
+                    || taken_cycle(first[2]) != taken_cycle(first[0])))
+      fail($sformatf("bench: after the reset the first group went in at cycles %0d %0d %0d, ready first rose at %0d",
+                     taken_cycle(first[0]), taken_cycle(first[1]), taken_cycle(first[2]), first_ready_cycle()));
+    if (!stopped && !took.exists(first_ready_cycle()))
+      fail($sformatf("bench: the records offered through the reset were not taken at cycle %0d, where ready first rose",
+                     first_ready_cycle()));
+  endtask
+
   task automatic run_core_reset();
     real lead[6];
     real length[6];
@@ -1652,6 +1856,12 @@ module madtom_pts_tb;
     drain();
     reader_on = 0;
     ring_idle();
+
+    // records held in the port stages at the reset
+    for (int parity = 0; parity < 2; parity++) begin
+      reset_with_held_stages(1, parity);
+      reset_with_held_stages(0, parity);
+    end
 
     // The counters read 0 and the configuration stays. Two rounds one write
     // apart meet both phases of the crossing's handshake.
@@ -1992,11 +2202,12 @@ module madtom_pts_tb;
     else watchdog_cycles = 120000;
     power_on();
     // Directed cases by run: ordering holds the launch stall order (one cycle
-    // apart and in one group) and whole groups for one slice, multicast the
-    // back-to-back records of one ID, counters the single timeout at timeout
-    // and prescaler 0, sweep the exact deadlines with timeout bit 9 clear and
-    // set, eviction every way of every set filled at once, and resets the
-    // test_mode reset bypass.
+    // apart and in one group), whole groups for one slice and a packet's TM
+    // and egress records around full port stages, core_reset the resets with
+    // records held in the port stages, multicast the back-to-back records of
+    // one ID, counters the single timeout at timeout and prescaler 0, sweep
+    // the exact deadlines with timeout bit 9 clear and set, eviction every way
+    // of every set filled at once, and resets the test_mode reset bypass.
     if (test == "workload") run_workload();
     else if (test == "latency") run_latency();
     else if (test == "multicast") run_multicast();

@@ -177,6 +177,7 @@ package pts_reference;
     int ring_prescaler[SLICES];
 
     // figures
+    longint latency_min;
     longint latency_max;
     longint stitched_out;
     longint records_out;
@@ -205,6 +206,7 @@ package pts_reference;
       max_errors = 12;
       errors = 0;
       order_seq = 0;
+      latency_min = NEVER;
       latency_max = 0;
       stitched_out = 0;
       records_out = 0;
@@ -540,6 +542,7 @@ package pts_reference;
         if (data[197:195] == REASON_STITCHED) begin
           stitched_out++;
           if (t - item.made > latency_max) latency_max = t - item.made;
+          if (t - item.made < latency_min) latency_min = t - item.made;
           return t - item.made;
         end
       end
