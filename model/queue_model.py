@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cycle model of the hub launch pipeline, the slice queues and the output merge, for sizing QUEUE_DEPTH."""
+"""Cycle model of the hub's port stages and launch pipeline, the slice queues and the output merge, for sizing QUEUE_DEPTH."""
 
 import argparse
 import random
@@ -11,6 +11,7 @@ from dataclasses import dataclass
 
 SLICES = 8
 STREAMS = 3
+STAGE_GROUPS = 2
 SKID_GROUPS = 2
 SWEEP_FORCE_CYCLES = 16
 OUTPUT_BUFFER = 4
@@ -89,6 +90,54 @@ class Traffic:
         return (history[-1], history[-1 - self.config.tm_lag], history[0])
 
 
+class PortStages:
+    """The three port stages, which hold equal state in every cycle.
+
+    They count a group in every cycle in which their shared ready is high, and
+    hand their oldest group on in every cycle in which the intake's ready is
+    high. Ready is a register, high after the table clear while fewer than two
+    groups are held.
+    """
+
+    def __init__(self):
+        self.groups = deque()
+        self.ready = True
+
+    def step(self, intake_ready, offered):
+        """One cycle. Returns the group handed to the intake, or None."""
+        handed = self.groups.popleft() if intake_ready and self.groups else None
+        if self.ready:
+            self.groups.append(offered)
+        self.ready = len(self.groups) < STAGE_GROUPS
+        return handed
+
+
+class Intake:
+    """The intake skid buffer, a head register and a spare.
+
+    While the head is held, the ready register falls for one cycle after each
+    cycle in which it was high, and rises once the spare is known to be empty.
+    """
+
+    def __init__(self):
+        self.groups = deque()
+        self.ready = True
+
+    def step(self, hash_free, incoming):
+        """One cycle. hash_free says that the hash stage is empty or launches.
+        Returns the head group moved into the hash stage, or None."""
+        pop = hash_free and bool(self.groups)
+        held = bool(self.groups) and not pop
+        ready_next = not (held and (len(self.groups) == SKID_GROUPS or self.ready))
+        head = self.groups.popleft() if pop else None
+        if self.ready and incoming is not None:
+            self.groups.append(incoming)
+        if len(self.groups) > SKID_GROUPS:
+            raise AssertionError("intake overflow")
+        self.ready = ready_next
+        return head
+
+
 def simulate(config):
     """Run one case. Records carry their acceptance cycle so that latency can be checked."""
     rng = random.Random(config.seed)
@@ -102,10 +151,11 @@ def simulate(config):
     delay = config.return_delay
     room_limit = OUTPUT_FIFO - 3
 
-    # hub intake, hash and launch
+    # hub port stages, intake, hash and launch
     traffic = Traffic(rng, config)
     offered = traffic.next()
-    skid = deque()
+    stages = PortStages()
+    intake = Intake()
     hash_group = None
     launch_group = None
     credits = [[depth] * queue_count for _ in range(SLICES)]
@@ -244,7 +294,6 @@ def simulate(config):
                 queues[target][stream if per_stream else 0].append((taken << 2) | stream)
 
         # hash stage launch
-        ready = len(skid) < SKID_GROUPS
         launched = None
         if hash_group is not None:
             need = {}
@@ -264,12 +313,14 @@ def simulate(config):
                 for target in short:
                     queue_at_stall[sum(len(lane) for lane in queues[target])] += 1
         launch_group = launched
-        if hash_group is None and skid:
-            hash_group = skid.popleft()
 
-        # intake
-        if ready:
-            skid.append((cycle, offered))
+        # port stages and intake
+        taking = stages.ready
+        handed = stages.step(intake.ready, (cycle, offered))
+        head = intake.step(hash_group is None, handed)
+        if head is not None:
+            hash_group = head
+        if taking:
             offered = traffic.next()
             if measuring:
                 for stream in range(STREAMS):

@@ -1,4 +1,4 @@
-"""Tests of the reference model against the specification's rules and examples."""
+"""Tests of the reference model and the queue model against the specification's rules and examples."""
 
 import re
 import sys
@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 import pts_model as pm  # noqa: E402
+import queue_model as qm  # noqa: E402
 from pts_model import Frame, OutputRecord, Reason, StitchModel, Stream, make_input  # noqa: E402
 
 
@@ -573,3 +574,51 @@ def test_ring_reset_keeps_traffic_and_counters():
     assert model.ring_read(4, 1).data == pm.PRESCALER_RESET
     assert entry_of(model, 1)[1] is not None
     assert sum(part.counters["orphan"] for part in model.slices) == 1
+
+
+# queue model: port stages, intake and latency
+
+def test_port_stages_follow_the_worked_stall():
+    stages = qm.PortStages()
+    stages.step(True, "before")
+    seen = []
+    for intake_ready in (True, False, False, True, True):
+        seen.append((len(stages.groups), stages.ready))
+        stages.step(intake_ready, "group")
+    assert seen == [(1, True), (1, True), (2, False), (2, False), (1, True)]
+
+
+def test_port_stages_count_a_group_in_every_ready_cycle():
+    stages = qm.PortStages()
+    handed = [stages.step(True, cycle) for cycle in range(6)]
+    assert handed == [None, 0, 1, 2, 3, 4]
+    assert len(stages.groups) == 1 and stages.ready
+
+
+def test_intake_ready_falls_after_each_ready_cycle_while_its_head_is_held():
+    intake = qm.Intake()
+    readies = []
+    for incoming in ("a", "b", "c", "d"):
+        readies.append(intake.ready)
+        intake.step(False, incoming)
+    assert readies == [True, True, False, False]
+    assert list(intake.groups) == ["a", "b"]
+    assert intake.step(True, "e") == "a"
+    assert list(intake.groups) == ["b"] and intake.ready
+
+
+def test_intake_ready_falls_without_a_group_and_rises_with_an_empty_spare():
+    intake = qm.Intake()
+    intake.step(False, "head")
+    readies = []
+    for _ in range(4):
+        readies.append(intake.ready)
+        intake.step(False, None)
+    assert readies == [True, False, True, False]
+    assert list(intake.groups) == ["head"]
+
+
+def test_queue_model_least_latency_is_the_specified_12_cycles():
+    result = qm.simulate(qm.Config(depth=24, cycles=4000, warmup=500, independent=True))
+    assert result.min_latency == 12
+    assert result.input_rate > 0.99
