@@ -11,17 +11,18 @@ MODEL_CFLAGS := -O2 -mcx16
 
 # Each run is a model, its constant overrides and the error it must stop on
 # (none for a run that must pass). The runs that must fail are the plan's
-# launch rule, a queue too shallow for one group, and a pipeline without
-# forwarding, so every check is seen to catch a fault.
+# launch rule, port stages that hand on their newest group, a queue too
+# shallow for one group, and a pipeline without forwarding, so every check is
+# seen to catch a fault.
 model_runs := hub_two_packets hub_three_packets hub_plan hub_plan_counted \
-  hub_shallow_queue slice slice_no_forward
+  hub_stage_newest hub_shallow_queue slice slice_no_forward
 
 hub_two_packets.model := hub_order
 hub_two_packets.set :=
 hub_two_packets.expect :=
 
 hub_three_packets.model := hub_order
-hub_three_packets.set := PACKETS=3 COPIES=1
+hub_three_packets.set := PACKETS=3 COPIES=1 HOLD=false
 hub_three_packets.expect :=
 
 hub_plan.model := hub_order
@@ -31,6 +32,11 @@ hub_plan.expect := slice order
 hub_plan_counted.model := hub_order
 hub_plan_counted.set := LOCKSTEP=false COUNT_LAUNCHING=true
 hub_plan_counted.expect :=
+
+# Either order check may stop the run first, depending on the threads.
+hub_stage_newest.model := hub_order
+hub_stage_newest.set := OLDEST_FIRST=false
+hub_stage_newest.expect := order
 
 hub_shallow_queue.model := hub_order
 hub_shallow_queue.set := QUEUE_DEPTH=2

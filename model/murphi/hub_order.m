@@ -4,10 +4,18 @@ const
   PACKETS: 2;
   COPIES: 2;
   SLICES: 2;
+  STAGE_DEPTH: 2;
   SKID_DEPTH: 2;
   QUEUE_DEPTH: 3;
   STALLED_SLICE: 1;
   QUIET_LIMIT: 4;
+
+  -- exporter back-pressure on the stalled slice
+  HOLD: true;
+
+  -- When false, full port stages hand on their newest group, a fault that
+  -- the order checks must catch.
+  OLDEST_FIRST: true;
 
   -- When false, the hub has one pipeline per stream, one queue and one
   -- credit counter per stream in each slice, and the older-record launch
@@ -51,8 +59,12 @@ var
   quiet: 0..QUIET_LIMIT;
 
   -- lock-step hub
+  stage: array [0..STAGE_DEPTH-1] of lanes_t;
+  stage_count: 0..STAGE_DEPTH;
+  stage_ready: boolean;
   intake: array [0..SKID_DEPTH-1] of lanes_t;
   intake_count: 0..SKID_DEPTH;
+  intake_ready: boolean;
   hash: lanes_t;
   launch: lanes_t;
   credit: array [slice_t] of 0..QUEUE_DEPTH;
@@ -207,7 +219,9 @@ begin
       head := queue[k][0];
       apply(k, head);
       moved := true;
-      returning[k][stream_of(head.kind)] := true;
+      -- The lock-step hub counts returns per slice, so one lane serves and
+      -- the states that differ only by stream fold into one.
+      returning[k][LOCKSTEP ? 0 : stream_of(head.kind)] := true;
       pop_queue(k);
     endif;
     issued_2[k] := issued_1[k];
@@ -235,11 +249,18 @@ begin
   return !lanes_empty(hash) & forall k: slice_t do records_for(hash, k) <= credit[k] endforall;
 end;
 
+-- The port stages count a group, with or without records, in every cycle
+-- in which their ready is high, and hand their oldest group to the intake in
+-- every cycle in which the intake's ready is high. The intake keeps only
+-- groups with records. Both readies are registers.
 procedure lockstep_cycle(accepted: lanes_t; returned: returns_t);
 var
   need: array [slice_t] of 0..3;
   fits: boolean;
   gained: 0..3;
+  pop: boolean;
+  intake_ready_next: boolean;
+  handed: lanes_t;
 begin
   -- launch check on the hash stage
   for k: slice_t do
@@ -274,6 +295,8 @@ begin
   else
     empty_lanes(launch);
   endif;
+  pop := (fits | lanes_empty(hash)) & intake_count > 0;
+  intake_ready_next := !(intake_count > 0 & !pop & (intake_count = SKID_DEPTH | intake_ready));
   if fits | lanes_empty(hash) then
     if intake_count > 0 then
       moved := true;
@@ -287,10 +310,33 @@ begin
       empty_lanes(hash);
     endif;
   endif;
-  if !lanes_empty(accepted) then
-    intake[intake_count] := accepted;
-    intake_count := intake_count + 1;
+
+  -- port stages to the intake
+  if intake_ready & stage_count > 0 then
+    handed := stage[0];
+    if !OLDEST_FIRST & stage_count = STAGE_DEPTH then
+      handed := stage[STAGE_DEPTH-1];
+      stage[STAGE_DEPTH-1] := stage[0];
+    endif;
+    for i := 0 to STAGE_DEPTH-2 do
+      stage[i] := stage[i+1];
+    endfor;
+    empty_lanes(stage[STAGE_DEPTH-1]);
+    stage_count := stage_count - 1;
+    if !lanes_empty(handed) then
+      assert intake_count < SKID_DEPTH "intake overflow";
+      moved := true;
+      intake[intake_count] := handed;
+      intake_count := intake_count + 1;
+    endif;
   endif;
+  if stage_ready then
+    assert stage_count < STAGE_DEPTH "port stage overflow";
+    stage[stage_count] := accepted;
+    stage_count := stage_count + 1;
+  endif;
+  stage_ready := stage_count < STAGE_DEPTH;
+  intake_ready := intake_ready_next;
 end;
 
 -- A head launches when its slice has a credit for its stream and no older
@@ -446,10 +492,16 @@ begin
   moved := false;
   quiet := 0;
 
+  for i := 0 to STAGE_DEPTH-1 do
+    empty_lanes(stage[i]);
+  endfor;
+  stage_count := 0;
+  stage_ready := LOCKSTEP;
   for i := 0 to SKID_DEPTH-1 do
     empty_lanes(intake[i]);
   endfor;
   intake_count := 0;
+  intake_ready := LOCKSTEP;
   empty_lanes(hash);
   empty_lanes(launch);
 
@@ -490,7 +542,8 @@ endruleset;
 -- has been offered, and each egress copy once the TM record has been offered.
 -- An offer is held until the port accepts it. Packets are numbered in the
 -- order of their ingress records, which loses no case because every slice
--- mapping is tried.
+-- mapping is tried. The exporter may hold the stalled slice in any cycle in
+-- which it would issue. A hold in another cycle changes nothing.
 ruleset ig_choice: 0..PACKETS; tm_choice: 0..PACKETS*COPIES; eg_choice: 0..PACKETS;
         stall: boolean do
 rule "cycle"
@@ -504,7 +557,7 @@ rule "cycle"
     (!offer[2].full &
      (status[eg_choice][1] != IDLE & next_egress(eg_choice) >= 2 & next_egress(eg_choice) <= copies[eg_choice] + 1 |
       status[eg_choice][1] = IDLE & tm_choice < PACKETS*COPIES & tm_choice / COPIES = eg_choice))) &
-  true
+  (!stall | HOLD & queue_count[STALLED_SLICE] > 0 & !issued_2[STALLED_SLICE])
 ==>
 var
   ready: array [stream_t] of boolean;
@@ -537,7 +590,7 @@ begin
   -- port handshake
   if LOCKSTEP then
     for s: stream_t do
-      ready[s] := intake_count < SKID_DEPTH;
+      ready[s] := stage_ready;
     endfor;
   else
     for s: stream_t do
@@ -572,7 +625,12 @@ begin
     LOCKSTEP | exists s: stream_t do
       stream_hash[s].full & stream_credit[target(stream_hash[s])][s] = 0
     endexists;
-  cover "stalled slice holds a record" stall & queue_count[STALLED_SLICE] > 0 & !issued_2[STALLED_SLICE];
+  cover "stalled slice holds a record" !HOLD | stall;
+  cover "full port stages hold a record behind a waiting group"
+    !LOCKSTEP | stage_count = STAGE_DEPTH & !lanes_empty(hash) & !group_fits() &
+      exists i: 0..STAGE_DEPTH-1 do !lanes_empty(stage[i]) endexists;
+  cover "records offered while the port stages are full"
+    !LOCKSTEP | !stage_ready & exists s: stream_t do offer[s].full endexists;
   cover "two packets accepted together"
     exists a: stream_t do exists b: stream_t do
       accepted[a].full & accepted[b].full & accepted[a].packet != accepted[b].packet
