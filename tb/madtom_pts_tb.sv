@@ -1336,63 +1336,48 @@ module madtom_pts_tb;
     return id;
   endfunction
 
-  function automatic void check_pair(string where, bit [127:0] tm, bit [127:0] eg, bit same_cycle);
+  // With the exporter stopped, the pair is offered once the port stages are
+  // full and taken as ready rises, or taken as the last groups the block
+  // holds, so that it waits inside the full stages.
+  task automatic pair_at_full_stages(int x, int y, bit same_cycle, bit held);
+    bit [31:0] p;
+    bit [127:0] tm;
+    bit [127:0] eg;
+    longint released;
+    p = table_packet(y);
+    drain();
+    out_mode = 3;
+    cycles(2);
+    if (held) begin
+      starve(x, STALL_CAPACITY - (same_cycle ? 1 : 2));
+      tm = post(1, p, 1, AFTER + 2, source.generated[2] - 1);
+    end else begin
+      starve(x, STALL_CAPACITY);
+      wait_stopped();
+      tm = post(1, p, 1);
+    end
+    eg = post(2, p, 0, same_cycle ? 1 : AFTER + 1, posted_index);
+    if (held) wait_stopped();
+    else cycles(30);
+    released = cyc;
+    out_mode = 0;
+    drain();
     if (taken_cycle(tm) < 0 || taken_cycle(eg) != taken_cycle(tm) + (same_cycle ? 0 : 1))
-      fail($sformatf("bench: %s, the TM record was taken at cycle %0d and the egress copy at %0d", where,
+      fail($sformatf("bench: the TM record of ID %08h was taken at cycle %0d and the egress copy at %0d", p,
                      taken_cycle(tm), taken_cycle(eg)));
-  endfunction
-
-  // the pair offered while the port stages are full, taken as ready rises
-  task automatic pair_at_full_ports(int x, int y, bit same_cycle);
-    bit [31:0] p;
-    bit [127:0] tm;
-    bit [127:0] eg;
-    longint released;
-    p = table_packet(y);
-    drain();
-    out_mode = 3;
-    cycles(2);
-    starve(x, STALL_CAPACITY);
-    wait_stopped();
-    tm = post(1, p, 1);
-    eg = post(2, p, 0, same_cycle ? 1 : AFTER + 1, posted_index);
-    cycles(30);
-    released = cyc;
-    out_mode = 0;
-    drain();
-    check_pair("offered to full port stages", tm, eg, same_cycle);
-    if (taken_cycle(tm) <= released || !taken_on_rise[tm])
-      fail($sformatf("bench: the TM record of ID %08h was not taken as ready rose at cycle %0d", p, taken_cycle(tm)));
-  endtask
-
-  // the pair as the last groups the block takes with the exporter stopped,
-  // so that it waits in the port stages
-  task automatic pair_in_full_stages(int x, int y, bit same_cycle);
-    bit [31:0] p;
-    bit [127:0] tm;
-    bit [127:0] eg;
-    longint released;
-    p = table_packet(y);
-    drain();
-    out_mode = 3;
-    cycles(2);
-    starve(x, STALL_CAPACITY - (same_cycle ? 1 : 2));
-    tm = post(1, p, 1, AFTER + 2, source.generated[2] - 1);
-    eg = post(2, p, 0, same_cycle ? 1 : AFTER + 1, posted_index);
-    wait_stopped();
-    released = cyc;
-    out_mode = 0;
-    drain();
-    check_pair("held in the port stages", tm, eg, same_cycle);
-    if (taken_cycle(eg) < 0 || taken_cycle(eg) >= released || ready_at(taken_cycle(eg) + 1))
+    else if (held && (taken_cycle(eg) >= released || ready_at(taken_cycle(eg) + 1)))
       fail($sformatf("bench: the egress copy of ID %08h, taken at cycle %0d, did not wait in full port stages",
                      p, taken_cycle(eg)));
+    else if (!held && (taken_cycle(tm) <= released || !taken_on_rise[tm]))
+      fail($sformatf("bench: the TM record of ID %08h was not taken as ready rose at cycle %0d", p, taken_cycle(tm)));
   endtask
 
   // Pairs riding in groups with a flood of ingress records for slice x, whose
   // queue fills at one record a cycle while the exporter takes everything.
   // Ready then falls every few cycles, and at least one pair of each kind
-  // must have been taken with its exact spacing into full port stages.
+  // must have been taken with its exact spacing into full port stages. The
+  // flood ends with its records offered in half the cycles, which keeps the
+  // queue full with empty groups between the records.
   task automatic pairs_behind_full_queue(int x, int y);
     bit [31:0] ids[10];
     bit [127:0] tm[10];
@@ -1403,11 +1388,15 @@ module madtom_pts_tb;
     drain();
     start = cyc;
     for (int k = 0; k < 100; k++) void'(source.send(0, source.id_for(x, source.free_set(x)), source.fields()));
+    for (int k = 0; k < 60; k++) void'(source.send(0, source.id_for(x, source.free_set(x)), source.fields()));
     foreach (ids[k]) begin
       tm[k] = post(1, ids[k], 1, -1, 0, start + 60 + 9 * k);
       eg[k] = post(2, ids[k], 0, k % 2 == 0 ? 1 : AFTER + 1, posted_index);
     end
+    while (source.presented[0] < source.generated[0] - 60) @(posedge clk);
+    source.valid_pct[0] = 50;
     drain();
+    source.valid_pct[0] = 100;
     met = '{0, 0};
     foreach (ids[k]) begin
       longint gap;
@@ -1620,8 +1609,8 @@ module madtom_pts_tb;
 
     // DR-1 across the port stages, with the exporter stopped and behind a full queue
     for (int same_cycle = 0; same_cycle < 2; same_cycle++) begin
-      pair_at_full_ports(6, 2, same_cycle);
-      pair_in_full_stages(1, 7, same_cycle);
+      pair_at_full_stages(6, 2, same_cycle, 0);
+      pair_at_full_stages(1, 7, same_cycle, 1);
     end
     pairs_behind_full_queue(3, 4);
 
