@@ -1387,8 +1387,7 @@ module madtom_pts_tb;
     foreach (ids[k]) ids[k] = table_packet(y);
     drain();
     start = cyc;
-    for (int k = 0; k < 100; k++) void'(source.send(0, source.id_for(x, source.free_set(x)), source.fields()));
-    for (int k = 0; k < 60; k++) void'(source.send(0, source.id_for(x, source.free_set(x)), source.fields()));
+    for (int k = 0; k < 160; k++) void'(source.send(0, source.id_for(x, source.free_set(x)), source.fields()));
     foreach (ids[k]) begin
       tm[k] = post(1, ids[k], 1, -1, 0, start + 60 + 9 * k);
       eg[k] = post(2, ids[k], 0, k % 2 == 0 ? 1 : AFTER + 1, posted_index);
