@@ -225,23 +225,6 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus PLACED
   lappend merge_gates $inst
   lappend ::spine_placed $inst
-
-  # The OR2 gate's own drive is weak for a stretch of the arm: sign-off read 134 to 171 ps a gate
-  # with 100 to 130 ps edges (TR22, TR26), against about 95 ps for a spine repeater. A repeater
-  # beside each gate drives the stretch.
-  if {$index < 4} {
-    set drive_location [free_place $stop $pin_x $stop [dict get $::spine_boxes $stop]]
-  } else {
-    set drive_location [free_place $stop $pin_x [expr {$strip_top - 3.0}] [dict get $::spine_boxes $stop]]
-  }
-  set drive [insert_buffer -buffer_cell $repeater -net [top_sta_net [[$inst findITerm Y] getNet]] \
-    -location [lrange $drive_location 0 1] -buffer_name merge_drive -net_name merge_drive_net]
-  set drive_inst [sta::sta_to_db_inst $drive]
-  $drive_inst setOrient [lindex $drive_location 2]
-  $drive_inst setLocation {*}[lmap value [lrange $drive_location 0 1] { expr {round($value * $dbu)} }]
-  $drive_inst setPlacementStatus PLACED
-  lappend merge_gates $drive_inst
-  lappend ::spine_placed $drive_inst
 }
 # The vertical legs run straight under the slice pins that they feed: the same bit of every slice has
 # its pin at the same x, so a steering bit's repeaters stand right below its pins and the M7 trunk
