@@ -34,6 +34,15 @@ proc pin_center {pin} {
   list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
 }
 
+proc over_slice {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x * 1000 > [$box xMin] && $x * 1000 < [$box xMax] && $y * 1000 > [$box yMin] && $y * 1000 < [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
 # Two passes: a buffer where a route turns can leave the stretch before it slow too, and that stretch
 # then gets a buffer halfway along.
 for {set pass 1} {$pass <= 2} {incr pass} {
@@ -66,6 +75,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       if {abs($y - $load_y) < 10.0 || abs($x - $load_x) < 10.0} {
         set place [list [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]]
       }
+      # A place over a slice has no row, and the legalizer moved such a buffer up to 140 um into the
+      # next channel, where it drove the slice's pin back across the slice (TR26: 1.1 ns edges). The
+      # buffer then stands by the driver instead.
+      if {[over_slice {*}$place]} { set place [list $x $y] }
       insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -location $place \
         -buffer_name slow_edge_buffer -net_name slow_edge_net
     }
