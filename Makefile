@@ -11,13 +11,14 @@ include flow/top_scan.mk
 include flow/flat_timing.mk
 include flow/handoff.mk
 include tools/checks.mk
+include eco/eco.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff
 BUILD := $(PROJECT_DIR)/build
 
 PHONY_EXTRA := slice-legal slice-legal-bad bench-short-lags
-.PHONY: $(PHONY_EXTRA) help test ci model-test bench signoff signoff-slice signoff-top
+.PHONY: $(PHONY_EXTRA) help test ci model-test bench signoff signoff-slice signoff-top signoff-eco
 
 help:
 	@echo "make test        the checks that CI runs (about 20 minutes)"
@@ -40,19 +41,34 @@ test ci:
 	bash .ci/run
 
 # Every level from a clean checkout, each stage in order, then the sign-off
-# command and the project's own checks. The ECO revision is not built yet.
-signoff: signoff-slice signoff-top
+# command and the project's own checks, the ECO revision and the hand-off
+# views of both revisions. It fails if any of them fails.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-check-bad || status=1; \
+	exit $$status
 
 signoff-slice:
 	$(MAKE) --no-print-directory slice-final slice-check slice-scan slice-scan-bad
 	$(SIGNOFF) run signoff/pts_slice.toml -j 6 --out $(BUILD)/signoff/pts_slice
 
-signoff-top: signoff-slice
+signoff-top:
 	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final top-views top-check
 	status=0; \
-	$(MAKE) --no-print-directory -k top-scan top-scan-bad vt-share vt-share-bad \
+	$(MAKE) --no-print-directory -k top-check-bad top-scan top-scan-bad vt-share vt-share-bad \
 	  flat-timing flat-timing-bad || status=1; \
 	$(SIGNOFF) run signoff/madtom_pts.toml -j 4 --out $(BUILD)/signoff/madtom_pts || status=1; \
+	exit $$status
+
+# The ECO revision on the base's routed database, its own checks, and its sign-off.
+signoff-eco:
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	$(MAKE) --no-print-directory -k eco-check eco-check-bad || status=1; \
+	$(SIGNOFF) run signoff/madtom_pts_eco.toml -j 4 --out $(BUILD)/signoff/madtom_pts_eco || status=1; \
 	exit $$status
 
 # legality of the placed slice, and the same check on damaged copies

@@ -42,10 +42,8 @@ define handoff_revision
   $(HANDOFF_BUILD)/$(1)/views/madtom_pts_$(corner).lib \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/$(1)/logs/arrival_$(mode)_$(corner).txt))
 
-# Without its routed layout a revision stops here, before any session starts.
-$(addprefix $(HANDOFF_$(2)_FINAL)/,madtom_pts.odb madtom_pts.def madtom_pts.gds):
-	@echo "handoff: the $(1) revision has no routed layout: $$@ is missing"; exit 1
-
+# Without its routed layout a revision stops here, before any session starts: the base's layout
+# comes from make top-final and the ECO's from make eco.
 $(addprefix $(HANDOFF_BUILD)/$(1)/,madtom_pts.odb madtom_pts.def madtom_pts.gds): $(HANDOFF_BUILD)/$(1)/%: $(HANDOFF_$(2)_FINAL)/%
 	mkdir -p $$(@D)
 	cp $$< $$@
