@@ -1104,9 +1104,13 @@ Power grid
      - both
      - rails in the standard-cell rows
    * - M5, M6
-     - slice
+     - slice, and the top's vertical arm
      - straps, with the slice's supply pins on M6. The macros' supply pins
-       are M4 bars, which the M5 straps passing over them connect to
+       are M4 bars, which the M5 straps passing over them connect to. At the
+       top, M5 pairs every 5.4 um between the M7 straps and M6 pairs across
+       each channel and the rows north of the last slice carry the channels'
+       cells, which the M1 and M2 rails alone left at 3.5 to 4.8% of drop
+       (run TR13; Static IR drop of the top, run record)
    * - M7
      - top
      - stitching from the slices' M6 pins and the hub's rails up to M8,

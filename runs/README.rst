@@ -643,6 +643,88 @@ is the standard-cell area of the placed top without taps and slices.
      - 4,464
      - `Static IR drop of the top <top_ir.rst>`_
 
+   * - TR17
+     - port stages (c1deb3a), TM stage's registers in the channel between slices 0 and 1; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 49,052
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR18
+     - stage's gates with it, staggered seeds, halos cut at the channel; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - about 54,000 after the first pass, stopped
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR19
+     - slot select in the channel, intake's TM registers seeded under the arm; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - about 55,000 after the first pass, stopped
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR20
+     - TR13's flow with the port stages; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 41,433 after the first pass, stopped
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR21
+     - TM stage seeded at the hub's north-west corner; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 1,210 (0 after a second start)
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR22
+     - spine stops out of the east lane, second router start; sign-off slack
+     - -127.6
+     - -7,475
+     - met
+     - 0
+     - 0
+     - not kept
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR23
+     - TR19 with TR22's spine stops; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 77,505 after the first pass, stopped
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR26
+     - TR22 with TR16's supply mesh and LVT taps, scan-enable leaves of 24, useful skew from the extracted merge chain; sign-off slack
+     - -207.9
+     - -8,773
+     - not timed
+     - 0
+     - 0
+     - not kept
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR27
+     - TR26 with a repeater beside each merge gate; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - about 39,000 after the first pass, stopped
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on
 the clocks are propagated through the built tree and hold is at FF, and TR1's
