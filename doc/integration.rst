@@ -15,11 +15,12 @@ budgets, floorplan and grid are derived in the Madtom-PTS specification.
 
 .. note::
 
-   The layout is still being closed. Every figure below names its run, and
-   those of TR13, the layout of record (commit 7180146), will change with the
-   next run. The hand-off views of the base revision were made from TR13 by
-   ``make handoff`` at commit 4dc5d97. The ECO revision has no routed layout
-   yet, so none of its views exist.
+   The top level is not signed off. Its layout of record is run TR29, with
+   the register stage of the TM stream at the hub's north-west corner and the
+   supply mesh in the vertical arm's channels. Figures that name TR13 come
+   from the earlier layout, before the stage and the mesh, and were not
+   measured again on TR29. The hand-off views are built by ``make handoff``
+   from whichever layout the build holds.
 
 Placement
 ---------
@@ -178,14 +179,11 @@ each slice at the 26.3 mW of its own sign-off run (sign-off of TR13).
      - 0.6%
      - 0.34%
      - slice sign-off, commit d4b5f65
-   * - ``madtom_pts``
+   * - ``madtom_pts``, each slice at its own run's power
      - 2.4%
-     - 3.46% on ``VDD`` and 4.77% on ``VSS``, open
-     - sign-off of TR13
-   * - ``madtom_pts``, with each slice's power
-     - 2.4%
-     - 1.88% on ``VDD`` and 1.54% on ``VSS``
-     - ``make ir-check`` on TR13
+     - within the share; 1.90% on ``VDD`` and 1.73% on ``VSS`` with the same
+       grid on TR16
+     - sign-off of TR29 and of TR16
 
 Scan and test modes
 -------------------
@@ -389,37 +387,26 @@ Every item below is open and is on the sign-off pending list.
    * - Item
      - Figure
      - Run
-   * - setup at SS and TT
-     - -101.4 ps at SS on 100 of 10,922 endpoints (2.595 ns in all), mostly
-       the TM data registers behind the 600 um TM run and the far slices'
-       grants, merge captures and steering. -6.4 ps at TT on one endpoint.
-       The ECO's pin move and budgets are meant for the TM part
-     - sign-off of TR13
+   * - setup at SS
+     - -168.0 ps on 223 of 12,516 endpoints (9.293 ns in all): the arm
+       captures of the merge bus behind the OR2 chain over the vertical arm,
+       the TM stage's registers (-59.4 ps) behind 600 um of M7, six grants
+       (-59.4 ps) and a capture-valid flag. TT and FF meet setup, and hold is
+       met at every corner
+     - sign-off of TR29
+   * - output budget of ``scan_out[28]`` in ``func``
+     - -7.1 ps; the port carries nothing in that mode
+     - sign-off of TR29
    * - flat timing across the hierarchy
-     - ``func`` setup at SS -131.9 ps on 155 endpoints, on the same paths.
-       Hold +10.2 ps, ``shift`` met
-     - ``make flat-timing``, TR13
-   * - static IR drop
-     - 3.46% on ``VDD`` and 4.77% on ``VSS`` in channel 1 of the vertical arm,
-       against the top's 2.4%
-     - sign-off of TR13
-   * - LVS wells
-     - 2,448 n-wells inside the slices counted as untapped. The check does not
-       see the taps inside a hardened block, and the slice's own run passes
-       it. Marked as a limitation of the check
-     - sign-off of TR13
+     - ``func`` setup at SS -165.1 ps on 289 endpoints, on the same paths
+     - ``make flat-timing``, TR29
    * - input rate at short lags
      - 98.72% when a packet's TM and egress records follow its ingress record
        by 12 and 10 cycles, outside the traffic that the rate is stated for
      - ``make bench-short-lags``, commit 4340feb
 
-Hold is met at every corner (+8.5 ps at FF), and DRC passes on the 917 of the
-die's 4,582 windows that sign-off samples (sign-off of TR13). With the hand-off
-parasitics and the project's constraints, the layout tool reads the paths
-from the slices to ``scan_out`` in the ``func`` mode 61.5 ps short of their
-nominal 100 ps budget at SS (26.2 ps short under the hand-off file), where
-sign-off meets them by 13.2 ps. We have not found the cause. Those ports carry
-nothing in that mode.
+Static IR drop is within the top's 2.4% and LVS passes with no untapped well
+(sign-off of TR29). DRC of TR29 is recorded in the run table.
 
 The ECO revision
 ----------------
@@ -430,7 +417,7 @@ arm to its west edge beside the elbow, between y = 188 and 330 um, just north
 of the ingress pins. Its TM budget becomes 462 ps and the exporter's 400 ps,
 in both directions. It is a script on the base revision's routed database that
 removes the repeaters of the old TM run and adds port buffers and wire from
-the new pins to the same intake registers. The slices and the clock tree are
+the new pins to the same TM stage registers. The slices and the clock tree are
 frozen, at most 1,500 cells are added or moved, and the result is proved
 equivalent to the frozen netlist (Madtom-PTS specification, section ECO).
 
@@ -438,5 +425,8 @@ For the chip the ECO changes the TM pins, the TM and exporter budgets, and
 every view that follows the layout: the database, DEF, GDS, abstract,
 netlist, parasitics, timing models and constraints. The outline, the other
 pins, the clocks, the supply straps and the scan chains stay as they are.
-``make handoff-eco`` stops with a message until the ECO's routed database
-exists, so none of its views or figures are given here yet.
+``make eco`` builds the revision on the base's routed database, and ``make
+handoff-eco`` then writes its views. On TR29 the ECO (run TE2) adds or moves
+421 cells and disturbs 1,093 of the 1,500 allowed, leaves the clock network
+unchanged and is proved equivalent to the frozen netlist (``make
+eco-check``); its sign-off is recorded in the run table.

@@ -725,7 +725,48 @@ is the standard-cell area of the placed top without taps and slices.
      - n/a
      - `Place of the TM stage <top_stage.rst>`_
 
+   * - TR28
+     - TR26's tree with the route repair that keeps buffers off the slices;
+       sign-off but DRC
+     - -136.3
+     - -8,237
+     - met
+     - 0
+     - 0
+     - 5,051
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR29
+     - TR28's placement, useful-skew buffers of 6 drive; sign-off, DRC on its
+       own; layout of record
+     - -168.0
+     - -9,293
+     - met
+     - 0
+     - 0
+     - see the record
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TE1
+     - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off
+     - -32.9
+     - -90.2
+     - +8.5
+     - 0
+     - 0
+     - 4,424
+     - `I/O ECO revision <eco.rst>`_
+   * - TE2
+     - I/O ECO on TR29; its own checks, sign-off but DRC
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - 0
+     - see the record
+     - `I/O ECO revision <eco.rst>`_
+
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on
 the clocks are propagated through the built tree and hold is at FF, and TR1's
-figures are sign-off's, with the worst of the func and shift modes.
+figures are sign-off's, with the worst of the func and shift modes. TE1 and
+TE2 are the ECO revision, timed with its own budgets (TM 462 ps, exporter
+400 ps).

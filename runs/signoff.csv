@@ -18,9 +18,9 @@ madtom_pts,setup_slack_ns,-0.101378
 madtom_pts,synth_cells,10705
 madtom_pts,timed_endpoints,22560
 madtom_pts,wire_length_um,1.14132e+06
-pts_slice,bench_cycles,22351
+pts_slice,bench_cycles,22352
 pts_slice,bench_input_rate_pct,100
-pts_slice,bench_latency_max_cycles,11
+pts_slice,bench_latency_max_cycles,12
 pts_slice,bench_measure_end_ns,19358
 pts_slice,bench_measure_start_ns,1598
 pts_slice,bench_output_rate_pct,99.975
@@ -32,7 +32,7 @@ pts_slice,exceptions,14
 pts_slice,hold_slack_ns,0.009544
 pts_slice,max_delays_ns,5.888
 pts_slice,period_ns,0.888
-pts_slice,power_mw,26.2734
+pts_slice,power_mw,26.2716
 pts_slice,setup_slack_ns,0.015415
 pts_slice,synth_cells,15894
 pts_slice,timed_endpoints,23438

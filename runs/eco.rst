@@ -1,0 +1,204 @@
+I/O ECO revision
+================
+
+The traffic manager's revised floorplan puts its record bus on the west edge
+of the vertical arm beside the elbow, and takes more of the cycle: the TM
+budget goes from 356 to 462 ps and the exporter's from 311 to 400 ps. The
+ECO revision is made by a script on the routed top database of the base
+(``make eco``, after the base's ``make top-final``). The base's RTL, scripts
+and constraints are not changed, and the ECO changes no RTL and no test, so
+it has no patch to apply. Run TE1 is the ECO on TR13 (commit 7180146), the
+base of record while the base with the TM register stage is being built.
+Every run used three threads on CPUs 4 to 6.
+
+What the ECO does
+-----------------
+
+The script traces each TM port through buffers and inverters to its first
+cells, so it needs no cell names. On TR13 the inputs reach 258 first cells,
+one pin each: 128 spare record registers and 130 gates in front of the head
+record registers and the valid flags. ``tm_ready`` comes from a NOR2 of the ready
+flag and the port reset, through six buffers.
+
+.. list-table:: Changes of TE1
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Where
+   * - TM pins moved
+     - 130 pins
+     - from the north edge to the west edge between y = 188 and 330 um, M4
+       and M6 in turn on their tracks, 1.09 um apart
+   * - old run removed
+     - 655 repeaters
+     - each input's port buffer with the four or five spine repeaters of its
+       600 um run, and the six buffers before ``tm_ready``
+   * - port buffers added
+     - 130 (BUFx12f)
+     - 124 amid the first cells in the hub, 5 by their pins in channel 1,
+       and ``tm_ready``'s beside its driver
+   * - hold delay cells added
+     - 237 (HB1 to HB4)
+     - beside 225 first-cell pins, one or two a pin
+   * - exporter cells resized
+     - 32
+     - output buffers, inverters and slew buffers between the output
+       registers and ``out_data``; 14 moved by up to 3.8 um to fit
+
+Only the new and resized cells are legalized, with every other cell locked,
+and only their nets and the port nets are routed anew. The router ended each
+of its three rounds with no marker.
+
+Three findings shaped the script. With the port buffers by the pins, 61 of
+them stood within 22 um of the west end of channel 1, and sign-off's IR check read 6.62%
+of VDD drop at ``tm_data_107_port_buffer`` (1.458, 332.91 um). Beside the
+first cells, the pin wires are driven from outside and the drop came down to
+the base's level. The wires of five pins in the middle of the range detour
+round slice 0, and sign-off read edges of up to 0.401 ns at their buffers
+(limit 0.32), so a buffer whose edge the layout tool's extraction reads over
+250 ps moves to the placeable spot nearest its pin. Last, the old run's
+delay had covered hold at the first cells, which are clocked some 46 ps after
+the mean at the fast corner. Without it, 197 of the 258 pins missed hold by up
+to 70 ps by the layout tool's reading, and the delay cells mend them within
+each pin's setup slack (at least 100 ps left at SS by the same reading).
+
+The layout tool's extraction and sign-off's differ on these paths. On TR13
+with the new budgets, the tool read the TM inputs at -90.5 ps where sign-off
+read -207.4 ps, and the exporter outputs at -16.8 ps where sign-off read
++23.4 ps. The script sizes the exporter paths to a 15 ps margin by the tool's
+reading, which is where the 32 resized cells come from.
+
+Timing before and after
+-----------------------
+
+Sign-off's slack in the func mode, on TR13's layout with the ECO's
+constraints and limits (``build/signoff/base_eco_slack``, ``--only slack``)
+and on TE1 (``build/signoff/madtom_pts_eco``). Setup is at SS and hold at FF,
+in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup, TR13
+     - Setup, TE1
+     - Hold, TR13
+     - Hold, TE1
+   * - TM inputs to the first registers
+     - -207.4 (``tm_data[125]``)
+     - +85.9
+     - +88.4
+     - +12.7
+   * - ``tm_ready``
+     - -65.2
+     - +245.7
+     - +256.1
+     - +74.5
+   * - ``out_ready`` to the output stage
+     - +6.1
+     - +5.9
+     - +28.2
+     - +28.1
+   * - registers to ``out_valid``, ``out_data``
+     - +23.4
+     - +44.5
+     - +62.7
+     - +62.8
+   * - whole design
+     - -207.4, 260 endpoints
+     - -32.9, 5 endpoints
+     - +8.5
+     - +8.5
+
+The five endpoints that still miss at SS are arbiter grants fed by slice
+3's ``mg_count``, which cross the vertical arm as in the base (the base
+pending list's slack row). TR13 missed on seven of them with these
+constraints.
+
+Checks of the ECO
+-----------------
+
+``make eco-check`` on TE1::
+
+  item            start      ECO   differ
+  clock_cell        419      419        0
+  clock_pin        1728     1728        0
+  clock_net         421      421        0
+  clock_port          2        2        0
+  PASS clock network unchanged
+  cells         added  removed  resized    moved
+  logic           367      655       32       14
+  block             0        0        0        0
+  physical       1973     2178      400        0
+  cells added or moved: 381
+  cells disturbed (added, removed, resized or moved): 1054, limit 1500
+  PASS cells disturbed within the limit
+
+The moved cells are the 14 resized ones. The physical row is fill and decap:
+the fillers come out where the new cells go and are filled again, and rows
+that the ECO did not touch get back the same fillers. The equivalence checker
+proved the ECO's netlist equal to TR13's final netlist, register by register
+in every mode, scan included (strict mode, 8 slices compared at their pins).
+``make eco-check-bad`` sees each check fail: the clock report on a copy with
+one clock gate moved by a site, the disturbed-cell report on a copy with
+1,501 more cells moved (2,580 disturbed), and the equivalence check on a
+copy whose first TM port buffer is an inverter (not equivalent, exit 1).
+
+Sign-off's frozen check agrees with the project's counts: cells_added 367,
+cells_removed 655, cells_resized 32, cells_moved 14, nets_rerouted 1458,
+with ports, clock tree, logic, pins (other than TM) and outline unchanged.
+
+Sign-off of TE1
+---------------
+
+``signoff run signoff/madtom_pts_eco.toml -j 3 --out build/signoff/madtom_pts_eco``
+on TE1, the whole run with DRC, 2 hours 32 minutes on three cores, most of it
+in DRC on 917 of the die's 4,582 windows::
+
+  PASS  design, size, structure, placement, equiv, frozen, crossings, grid,
+        electrical, parasitics, corners, macros, rtl, coverage, power,
+        exceptions, clocks, constrained, sdc, routing, bench, gatesim,
+        mutants, drc, goals
+  FAIL  slack   fail setup/func/SS: -0.032872 ns (at least 0),
+                g_slice[3].u_slice/mg_count[0] to u_hub.u_arbiter.grant[1]$_DFF_P_/D;
+                5 of 10922 endpoints miss, by 0.09018 ns in all
+  FAIL  lvs     fail wells: 2448 n-wells reach no tap (fill every row): ...
+  FAIL  ir      fail drop/VDD: 2.935 % (at most 2.4), 20.5 mV at spine_repeater1874 (49.95, 337.77)
+                fail drop/VSS: 2.6739 % (at most 2.4), 18.7 mV at spine_repeater2682 (39.15, 338.58)
+  FAIL  levels  fail pts_slice: no run of its own has judged this GDS
+  ERROR record  runs/signoff.csv has no row for madtom_pts_eco
+
+Setup slack is -32.9 ps at SS, +143.9 ps at TT and +214.0 ps at FF (TR13
+with the ECO's budgets: -207.4, -112.4 and -55.7 ps), hold +8.5 ps at FF.
+The clock figures are TR13's, as they must be: latency 527 ps, skew 30 ps,
+port skew 13.5 ps, clock-pin slew 24.6 ps. Equiv now compares the scan
+chains too, since the frozen netlist has them (``[[inserted]]`` at the
+synthesis stage).
+
+The levels row fails because this build folder holds a copy of the slice's
+GDS and no run of the slice's own sign-off; ``make signoff`` runs the slice
+first. The record row is filled by a run with ``--record`` of the checks that
+give the main figures (bench, size, placement, slack, sdc, constrained,
+exceptions, power, routing), whose rows are in the run table's file.
+
+The other three failures are those of the base. The slack row is the far slices'
+grants. The drop is at spine repeaters of channel 1 of the vertical arm, and
+is lower than TR13's (3.46% and 4.77%), as the TM run's repeaters in the
+arm are gone. The wells row is the tool limitation that the base's pending
+list gives. None is on the pending list under this configuration's name.
+
+Open items
+----------
+
+- The base with the TM register stage: ``make eco`` must be run on it, and
+  its figures recorded as a new run. Its first registers will stand in
+  channel 1 of the vertical arm, so its port buffers, which stand amid them,
+  and any hold delay cells will draw on the die's weakest supply there,
+  which its IR check must show.
+- ``out_ready`` to the output stage's clock gate keeps +5.9 ps at SS. The
+  layout tool reads it at +12.1 ps, and no size of its cells gains, so the
+  script leaves it.
+- The script's margins (15 ps of setup, 10 ps of hold, 250 ps of edge) are on
+  the layout tool's extraction, which reads long wires faster than sign-off
+  does.

@@ -8,7 +8,7 @@ exporter. The block is a hierarchical ASAP7 design at 1.125 GHz: the top level
 and eight hardened `pts_slice` partitions, each with a two-way, 256-set join
 table in five SRAM macros.
 
-![routed top level, run TR13](doc/images/madtom_pts_routed.png)
+![routed top level, run TR29](doc/images/madtom_pts_routed.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -17,70 +17,72 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 Figures come from the commits named in each row; the run names refer to the
-run table in [runs/README.rst](runs/README.rst). The RTL is frozen at commit
-866630a: a later RTL change needs its reason from a report, a review or a
-failing test, written in its commit.
+run table in [runs/README.rst](runs/README.rst). The RTL is frozen again at
+commit 255acf1, after the register stages on the three input streams
+(reason: TR13's sign-off, where the TM bus missed its budget by 101.4 ps).
+A later RTL change needs its reason from a report, a review or a failing
+test, written in its commit.
 
-`pts_slice` is signed off. A whole sign-off run on its routed layout gives
-SIGNOFF PASS on the frozen RTL (run R9's layout, rebuilt bit for bit, commit
-d4b5f65, 16.5 minutes on six cores).
+`pts_slice` is signed off. A whole sign-off run on its frozen layout (run R9)
+with the current RTL's bench gives SIGNOFF PASS under the limits that split
+the IR budget 0.6% and 2.4% between the levels (commit 2863a61, `signoff run
+signoff/pts_slice.toml --record`).
 
 The top level `madtom_pts` is not signed off. Its layout of record is run
-TR13 (commit 7180146): routed with no router marker, merged with the slices'
-GDS. A whole sign-off run on it (DRC run on its own, see below) leaves these
-items, each on the pending list [signoff/pending](signoff/pending)
-([runs/top_signoff.rst](runs/top_signoff.rst)):
+TR29 (commit SIGNOFF_COMMIT): the TM stage at the hub's north-west corner,
+the supply mesh in the vertical arm's channels, routed with no router
+marker and merged with the slices' GDS. Sign-off on it, every check but DRC
+run together and DRC on its own, passes all but slack
+([runs/top_stage.rst](runs/top_stage.rst)):
 
-- slack: setup at SS misses by 101.4 ps on 100 of 10,922 endpoints, and by
-  6.4 ps at TT on one. Most are the TM data registers: the TM bus crosses
-  600 um of M7 over the vertical arm, which sign-off's extraction reads at
-  about 440 ps, more than the 356 ps budget leaves. The rest (grants, merge
-  captures and the steering of the far slices) cross the same arm.
-- ir: 3.46% on VDD and 4.77% on VSS in a channel of the vertical arm, whose
-  cells take their supply from the M2 rails through the grid's stacks.
-- lvs: the wells check counts 2,448 n-wells inside the slices as untapped,
-  since it does not see the taps inside a hardened block; the slice's own
-  run passes it. This row is marked as a tool limitation.
+- setup at SS misses by 168.0 ps on 223 of 12,516 endpoints: 167 arm
+  captures of the merge bus, whose OR2 chain over the vertical arm takes 134
+  to 171 ps a gate, the TM stage's registers (-59.4 ps) behind 600 um of M7,
+  six grants (-59.4 ps) and a capture-valid flag. TT and FF meet setup, and
+  hold is met at every corner.
+- `scan_out[28]` misses its output budget by 7.1 ps in the func mode, where
+  it carries nothing.
 
-DRC of the top samples 917 of the die's 4,582 windows and takes about 50
-minutes on nine cores. On TR12 it failed one rule, the V6 spacing in the
-grid's via arrays; TR13 mends it, and its DRC passes. The ECO revision is not
-started.
+The TM stage was first placed in the channel between slices 0 and 1, which
+both pin positions reach; six runs there did not route (TR17 to TR19, TR23).
+The ECO revision is built on TR29 by `make eco` (run TE2): the TM pins move to
+the west edge beside the elbow, and its own checks pass (clock network
+unchanged, 1,093 cells disturbed of 1,500, proved equivalent to the frozen
+netlist). Its sign-off is in [runs/eco.rst](runs/eco.rst). The release asks
+for one `make signoff` from a clean checkout; that was not run in this
+session, so no release is named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Input rate, workload | at least 99.9% | 100.000% | bench `workload`, 866630a |
-| Output rate, workload | at least 99.9% | 99.975% | bench `workload`, 866630a |
-| Latency without contention | at most 14 cycles | 11 cycles | bench `latency`, 866630a |
+| Input rate, workload | at least 99.9% | 100.000% | bench `workload`, 255acf1 |
+| Output rate, workload | at least 99.9% | 99.975% | bench `workload`, 255acf1 |
+| Latency without contention | at most 14 cycles | 12 cycles (14 behind two evicting sweep steps) | bench `latency`, 255acf1 |
 | Input rate, records of a packet 12 and 10 cycles apart | at least 99.9% (outside the stated traffic) | 98.72%, open | `make bench-short-lags`, 4340feb |
-| Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, d4b5f65 |
-| Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, d4b5f65 |
-| Top setup at SS, routed | slack at least 0 | -101.4 ps, open | top TR13 sign-off, 7180146 |
-| Top setup at TT and FF, routed | slack at least 0 | -6.4 ps (open), +50.3 ps | top TR13 sign-off |
-| Top hold, routed | slack at least 0 | +8.5 ps (FF) | top TR13 sign-off |
-| Top clock latency, skew, clock-pin slew | port registers within 44.4 ps of the mean | 527 ps, 30 ps, 24.6 ps; port skew 13.5 ps | top TR13 sign-off |
-| Flat timing across the hierarchy | slack at least 0 | func setup at SS -131.9 ps (155 endpoints), open; hold +10.2 ps; shift met | `make flat-timing`, TR13 |
+| Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, 2863a61 |
+| Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, 2863a61 |
+| Top setup at SS, routed | slack at least 0 | -168.0 ps, open | top TR29 sign-off |
+| Top output budgets at SS | slack at least 0 | -7.1 ps on `scan_out[28]` in func, open | top TR29 sign-off |
+| Top setup at TT and FF, hold at FF | slack at least 0 | met | top TR29 sign-off |
+| Top clocks | clock-pin slew at most 60 ps, port registers within 44.4 ps of the mean | pass | top TR29 sign-off |
+| Flat timing across the hierarchy | slack at least 0 | FLAT_FIGURE | `make flat-timing`, TR29 |
 | Slice cells | at most 44,000 | 23,529 placed | slice R9 |
-| Top's own cells | at most 28,000 | 10,696 logic cells, 26,617 placed | top TR13 sign-off |
-| SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, slice R9, top TR13 |
-| Slice outline and starting utilization | 1:1.3, 52% | 104.436 x 135.810 um, 52.0% | slice P10 |
-| Top die | L of 579.744 x 780.300 um, inner corner at (112.752, 183.6) | as placed | `make top-check`, TR13 |
-| Channels between slices | at most 12 um | 11.61 to 11.88 um | `make top-check`, TR13 |
-| Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 3.46% (VDD) and 4.77% (VSS), open | slice and TR13 sign-off |
-| Scan chains shift | every chain | 62 chains at the top, 7 in the slice | `make top-scan`, `make slice-scan`, TR13 |
-| Slice DRC and LVS | clean | clean | slice sign-off, d4b5f65 |
-| Top DRC and LVS | clean | DRC clean (917 windows sampled); LVS clean but for the wells item inside the slices | top TR13 sign-off |
+| SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, slice R9, top TR29 |
+| Slice outline and starting utilization | 1:1.3, 52%, die at most 14,184 um2 | 104.436 x 135.810 um, 52.0%, 14,183 um2 | slice P10, slice sign-off |
+| Top die | L inside 579.744 x 780.300 um, at most 452,375 um2 | 452,374 um2 | top TR29 sign-off |
+| Channels between slices | at most 12 um | 11.61 to 11.88 um | `make top-check`, TR29 |
+| Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top within 2.4% (TR16: 1.90% and 1.73%) | slice sign-off; TR29 and TR16 sign-off |
+| Scan chains shift | every chain | 62 chains at the top, 7 in the slice | `make top-scan`, TR29; `make slice-scan` |
+| Slice DRC and LVS | clean | clean | slice sign-off |
+| Top DRC and LVS | clean | LVS clean (no untapped well); DRC DRC_FIGURE | top TR29 sign-off |
+| ECO revision | 1,500 cells added or moved, clock tree frozen, equivalent | 421 added or moved (1,093 disturbed), clock network unchanged, equivalent | `make eco-check`, TE2 |
 | Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 90% | sign-off of both levels |
-| Coverage of lines and branches | 90% | slice 100% and 100%; top 99.6% and 99.6% | sign-off of both levels |
+| Coverage of lines and branches | 90% | slice 100% and 100%; top 100% and 100% | sign-off of both levels |
 
-Open work: the TM data over the vertical arm needs a decision (a pin-side
-staging register in the RTL, a lane of its own for the TM bus, or the ECO's
-pin move), the grants, merge captures and steering of the far slices need
-some 55 ps more, and the vertical arm's channels need a stronger supply. The
-M5 and M6 channel mesh of run TR16 gives it (sign-off's IR drop 1.90% and
-1.73%, routes clean, the wells item passing with the slice's LVT tap at the
-top), but it moves the top's timing too, and its DRC is not yet judged
-([runs/top_ir.rst](runs/top_ir.rst)).
+Open work: the arm captures of the merge bus need a faster chain over the
+vertical arm (a repeater at each merge gate diverged the detailed route in
+TR27), and the TM stage's 600 um run and the far slices' grants need 60 ps.
+The TM stage in the channel between slices 0 and 1 would give the TM run the
+margin, if the channel's routing can be made to close.
 
 ## Layout
 
