@@ -227,6 +227,9 @@ proc pin_slack {pins} {
   return $worst
 }
 set skew_margin [top_env TOP_SKEW_MARGIN 50]
+# A leaf group has up to two dozen registers, which a BUFx2 drove at 79 ps of clock-pin slew at TT
+# against the 60 ps limit (TR28), so the skew buffer is a stronger one.
+set skew_cell [top_env TOP_SKEW_CELL BUFx6f_ASAP7_75t_R]
 set skew_keep [top_env TOP_SKEW_KEEP 60]
 foreach pattern [top_env TOP_SKEW_REGISTERS {}] {
   set leaves {}
@@ -244,7 +247,7 @@ foreach pattern [top_env TOP_SKEW_REGISTERS {}] {
     set added 0
     while {$added < 6 && [pin_slack $inputs] < $skew_margin && [pin_slack $outputs] > $skew_keep} {
       lassign [[sta::sta_to_db_inst [lindex $cells 0]] getLocation] x y
-      insert_buffer -buffer_cell $delay_cell -load_pins $clock_pins \
+      insert_buffer -buffer_cell $skew_cell -load_pins $clock_pins \
         -location [list [expr {$x / $::dbu_match}] [expr {$y / $::dbu_match}]] \
         -buffer_name clock_skew_register -net_name clock_skew_register_net
       incr added

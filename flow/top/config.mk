@@ -80,6 +80,7 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock_match.tcl
 export TOP_SKEW_REGISTERS = u_hub.u_arbiter.grant* u_hub.u_output.g_capture* u_hub.clear_done*
 export TOP_SKEW_MARGIN = 150
 export TOP_SKEW_KEEP = 60
+export TOP_SKEW_CELL = BUFx6f_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 # Repairs keep the port buffers, which sign-off wants at every switching port.
 export SKIP_BUFFER_REMOVAL = 1
