@@ -939,6 +939,15 @@ It is blocked for placement and on every layer from M1 to M9.
      - none
      - 2.4%
 
+The plan's trial estimate was about 22,000 cells a slice and 14,000 of top
+logic, about 190,000 placed cells in all. The routed runs place 23,529 cells
+in each slice (run R9) and 29,835 at the top (run TR29), 218,067 in all. The
+slice is close to its estimate. At the top, synthesis gives 11,879 logic
+cells, below the estimate, and the layout adds about 18,000 that a logic
+estimate does not count: the spine's repeaters in the channels and the strip
+(about 5,600), the clock trunks, trees and delay buffers, the scan-enable
+tree, hold and slew buffers, and the taps.
+
 SLVT cells are at most 25% of the cells at each level, and LVT is not limited.
 
 Utilization is the standard-cell area over the core less the macros and their

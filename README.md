@@ -29,7 +29,7 @@ the IR budget 0.6% and 2.4% between the levels (commit 2863a61, `signoff run
 signoff/pts_slice.toml --record`).
 
 The top level `madtom_pts` is not signed off. Its layout of record is run
-TR29 (commit SIGNOFF_COMMIT): the TM stage at the hub's north-west corner,
+TR29 (flow of commit 465007c): the TM stage at the hub's north-west corner,
 the supply mesh in the vertical arm's channels, routed with no router
 marker and merged with the slices' GDS. Sign-off on it, every check but DRC
 run together and DRC on its own, passes all but slack
@@ -62,15 +62,16 @@ session, so no release is named.
 | Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, 2863a61 |
 | Top setup at SS, routed | slack at least 0 | -168.0 ps, open | top TR29 sign-off |
 | Top output budgets at SS | slack at least 0 | -7.1 ps on `scan_out[28]` in func, open | top TR29 sign-off |
-| Top setup at TT and FF, hold at FF | slack at least 0 | met | top TR29 sign-off |
-| Top clocks | clock-pin slew at most 60 ps, port registers within 44.4 ps of the mean | pass | top TR29 sign-off |
-| Flat timing across the hierarchy | slack at least 0 | FLAT_FIGURE | `make flat-timing`, TR29 |
+| Top clocks | clock-pin slew at most 60 ps, port registers within 44.4 ps of the mean | latency 532 ps, skew 112 ps with the useful skew, port skew 32.0 ps, clock-pin slew 37.9 ps | top TR29 sign-off |
+| Top setup at TT and FF, hold at FF | slack at least 0 | +20.7 ps, +84.1 ps, +9.6 ps | top TR29 sign-off |
+| Flat timing across the hierarchy | slack at least 0 | func setup at SS -165.1 ps on 289 endpoints, open; func hold at FF met | `make flat-timing`, TR29 |
 | Slice cells | at most 44,000 | 23,529 placed | slice R9 |
+| Top's own cells | at most 28,000 (synthesis, 1.5 times allowed) | 11,879 synthesized, 29,835 placed; 218,067 placed in all | top TR29 sign-off |
 | SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, slice R9, top TR29 |
 | Slice outline and starting utilization | 1:1.3, 52%, die at most 14,184 um2 | 104.436 x 135.810 um, 52.0%, 14,183 um2 | slice P10, slice sign-off |
 | Top die | L inside 579.744 x 780.300 um, at most 452,375 um2 | 452,374 um2 | top TR29 sign-off |
 | Channels between slices | at most 12 um | 11.61 to 11.88 um | `make top-check`, TR29 |
-| Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top within 2.4% (TR16: 1.90% and 1.73%) | slice sign-off; TR29 and TR16 sign-off |
+| Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% | slice and TR29 sign-off |
 | Scan chains shift | every chain | 62 chains at the top, 7 in the slice | `make top-scan`, TR29; `make slice-scan` |
 | Slice DRC and LVS | clean | clean | slice sign-off |
 | Top DRC and LVS | clean | LVS clean (no untapped well); DRC DRC_FIGURE | top TR29 sign-off |
