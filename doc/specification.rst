@@ -945,7 +945,7 @@ in each slice (run R9) and 29,835 at the top (run TR29), 218,067 in all. The
 slice is close to its estimate. At the top, synthesis gives 11,879 logic
 cells, below the estimate, and the layout adds about 18,000 that a logic
 estimate does not count: the spine's repeaters in the channels and the strip
-(about 5,600), the clock trunks, trees and delay buffers, the scan-enable
+(about 5,000), the clock trunks, trees and delay buffers, the scan-enable
 tree, hold and slew buffers, and the taps.
 
 SLVT cells are at most 25% of the cells at each level, and LVT is not limited.
