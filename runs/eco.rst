@@ -7,8 +7,9 @@ budget goes from 356 to 462 ps and the exporter's from 311 to 400 ps. The
 ECO revision is made by a script on the routed top database of the base
 (``make eco``, after the base's ``make top-final``). The base's RTL, scripts
 and constraints are not changed, and the ECO changes no RTL and no test, so
-it has no patch to apply. Run TE1 is the ECO on TR13 (commit 7180146), the
-base of record while the base with the TM register stage is being built.
+it has no patch to apply. Run TE1 is the ECO on TR13 (commit 7180146), made
+while the base with the TM register stage was being built, and TE2 the ECO on
+that base, TR29.
 Every run used three threads on CPUs 4 to 6.
 
 What the ECO does
@@ -188,14 +189,43 @@ is lower than TR13's (3.46% and 4.77%), as the TM run's repeaters in the
 arm are gone. The wells row is the tool limitation that the base's pending
 list gives. None is on the pending list under this configuration's name.
 
+TE2, the ECO on TR29
+--------------------
+
+``make eco`` on TR29 (flow of commit 465007c) traces the TM ports to the TM
+stage's first registers, which stand at the hub's north-west corner, and
+runs the same steps. The layout tool's reading, before and after, with the
+ECO's budgets (``build/eco/reports``)::
+
+  group                setup (ps)   failing    hold (ps)   failing
+  before: TM inputs         -57.9   130/258         83.7     0/258
+  before: TM ready          -52.8       1/1        186.5       0/1
+  before: exporter ready    -53.7      1/17         35.8      0/17
+  before: exporter outputs  -39.6    33/257         61.5     0/257
+  after:  TM inputs         103.4     0/258         10.4     0/258
+  after:  TM ready          192.5       0/1         61.8       0/1
+  after:  exporter ready    -26.5      1/17         25.2      0/17
+  after:  exporter outputs   -3.2     1/257         62.5     0/257
+
+``make eco-check`` on TE2::
+
+  clock_cell, clock_pin, clock_net, clock_port: no difference
+  PASS clock network unchanged
+  cells         added  removed  resized    moved
+  logic           389      652       52       32
+  physical       2281     2609      430        0
+  cells added or moved: 421
+  cells disturbed (added, removed, resized or moved): 1093, limit 1500
+  PASS cells disturbed within the limit
+
+The equivalence checker proved TE2's netlist equal to TR29's, and ``make
+eco-check-bad`` saw each of the three checks fail on its damaged copy. The
+sign-off of TE2 (every check but DRC, ``build/signoff_eco29``) is summed up
+below.
+
 Open items
 ----------
 
-- The base with the TM register stage: ``make eco`` must be run on it, and
-  its figures recorded as a new run. Its first registers will stand in
-  channel 1 of the vertical arm, so its port buffers, which stand amid them,
-  and any hold delay cells will draw on the die's weakest supply there,
-  which its IR check must show.
 - ``out_ready`` to the output stage's clock gate keeps +5.9 ps at SS. The
   layout tool reads it at +12.1 ps, and no size of its cells gains, so the
   script leaves it.
