@@ -74,7 +74,7 @@ reason = "each slice releases its reset pins through its own two-flop synchroniz
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_hub.u_reset_sync.stage_first", "u_hub.u_reset_sync.stage_second", "u_hub.u_port_reset_sync.stage_first", "u_hub.u_port_reset_sync.stage_second", "u_hub.u_tm_port_reset_sync.stage_first", "u_hub.u_tm_port_reset_sync.stage_second", "u_hub.u_snapshot_reset_sync.stage_first", "u_hub.u_snapshot_reset_sync.stage_second"]
+to = ["u_hub.u_reset_sync.stage_first", "u_hub.u_reset_sync.stage_second", "u_hub.u_port_reset_sync.stage_first", "u_hub.u_port_reset_sync.stage_second", "u_hub.u_tm_stage.g_own_reset.u_port_reset_sync.stage_first", "u_hub.u_tm_stage.g_own_reset.u_port_reset_sync.stage_second", "u_hub.u_snapshot_reset_sync.stage_first", "u_hub.u_snapshot_reset_sync.stage_second"]
 modes = ["func"]
 reason = "rst_n is released into clk through u_reset_sync and the two port copies, into ring_clk through u_snapshot_reset_sync"
 
