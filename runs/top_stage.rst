@@ -148,3 +148,49 @@ The clocks check failed on 302 clock pins at 78.6 ps of slew at TT against
 60 ps: the useful-skew buffers were BUFx2 cells driving leaf groups of up to
 two dozen capture registers. TR29 takes BUFx6f for them from TR28's
 placement.
+
+TR29, the layout of record
+--------------------------
+
+TR29 takes TR28's placement and builds the tree again with BUFx6f cells as
+the useful-skew buffers (flow of commit 465007c). It routes with no marker
+(35,698 before the first pass, 676 after it). Sign-off, every check but DRC
+in one run (``build/signoff_tr29``): slack fails, every other check passes
+(ir at 1.90%, lvs with no untapped well, clocks with 37.9 ps of clock-pin
+slew and 32.0 ps of port skew). The stronger buffers give less delay, so the
+captures lose what TR28 had gained:
+
+.. list-table:: Setup at SS of TR29 by endpoint group
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst (ps)
+     - Count
+   * - arm captures of the merge bus
+     - -168.0
+     - 167
+   * - capture valid
+     - -62.4
+     - 1
+   * - TM stage registers
+     - -59.4
+     - 49
+   * - grants
+     - -59.4
+     - 6
+   * - ``scan_out[28]`` (func, output)
+     - -7.1
+     - 1
+
+TT meets setup by 20.7 ps and FF by 84.1 ps, and hold is met by 9.6 ps. Flat
+timing across the hierarchy (``make flat-timing``) gives -165.1 ps at SS in
+the func mode on 289 endpoints, the same paths. The DRC run was stopped at
+235 of its 917 windows for the session's end and is not judged; TR16, with
+the same grid and taps, passed it.
+
+Three attempts at the captures have not closed them: useful skew at the
+placement estimate's margin of 50 ps (TR22) and of 150 ps (TR26, TR28, TR29),
+and a repeater beside each merge gate (TR27, whose route diverged). The cause
+is the OR2 chain: each gate drives 147 um of M7 in 134 to 171 ps, against
+about 95 ps for a spine repeater. A faster chain needs room in the channels
+that the router can reach.

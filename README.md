@@ -74,7 +74,7 @@ session, so no release is named.
 | Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% | slice and TR29 sign-off |
 | Scan chains shift | every chain | 62 chains at the top, 7 in the slice | `make top-scan`, TR29; `make slice-scan` |
 | Slice DRC and LVS | clean | clean | slice sign-off |
-| Top DRC and LVS | clean | LVS clean (no untapped well); DRC DRC_FIGURE | top TR29 sign-off |
+| Top DRC and LVS | clean | LVS clean (no untapped well); DRC of TR29 not finished (stopped at 235 of the 917 sampled windows for the session's end); TR16, with the same grid, passes DRC | top TR29 and TR16 sign-off |
 | ECO revision | 1,500 cells added or moved, clock tree frozen, equivalent | 421 added or moved (1,093 disturbed), clock network unchanged, equivalent | `make eco-check`, TE2 |
 | Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 90% | sign-off of both levels |
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 100% and 100% | sign-off of both levels |
