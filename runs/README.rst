@@ -740,10 +740,10 @@ is the standard-cell area of the placed top without taps and slices.
        own; layout of record
      - -168.0
      - -9,293
-     - met
+     - +9.6
      - 0
      - 0
-     - see the record
+     - 5,071
      - `Place of the TM stage <top_stage.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off

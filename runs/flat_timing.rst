@@ -156,3 +156,19 @@ TR13
 Inside the slices setup keeps 17.0 ps and hold 10.2 ps. The top's own run
 reads -101.4 ps on the same layout; the flat check's mean clock arrival also
 counts the slices' registers, which gives every input path less time.
+
+TR29
+----
+
+``make flat-timing`` on TR29 (the layout of record, with the TM stage and
+the supply mesh), sessions on CPUs 12 to 14::
+
+  mode   corner check     WNS ps      TNS ps  failing
+  func   slow   setup    -165.12   -11398.14      289
+  func   fast   hold        9.62        0.00        0
+  shift  slow   setup    4943.39        0.00        0
+  shift  fast   hold        9.62        0.00        0
+
+The failing paths are the arm captures of the merge bus from slice 3, as in
+the top's own sign-off (-168.0 ps). Inside the slices setup keeps 20.2 ps and
+hold 10.2 ps. ``make flat-timing-bad`` failed both of its damaged runs.
