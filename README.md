@@ -119,11 +119,15 @@ a2fd49d). `make help` lists the other targets. `make model` runs the Murphi
 models (outside CI).
 
 `make signoff` rebuilds every level from a clean checkout: the slice's flow
-and views, its scan shift simulation and the sign-off command on it, then the
+and views, its scan shift simulation and the sign-off command on it; the
 top's flow, hand-off views and floorplan check, the project's own checks
 (scan shift through all 62 chains, SLVT share, flat timing across the
-hierarchy, each with its bad input) and the sign-off command on the top. The command's DRC of the top alone takes about
-50 minutes on nine cores.
+hierarchy, each with its bad input) and the sign-off command on the top; the
+ECO revision (`make eco`), its own checks (clock network unchanged, cells
+disturbed, equivalence, each with its bad input) and its sign-off; and the
+hand-off views of both revisions (`make handoff`). Each part runs even if an
+earlier one fails, and the target fails if any does. The command's DRC of the
+top alone takes 50 to 110 minutes on four to nine cores.
 
 Make `build/` a link to a folder with room (for example under `/var/cache`)
 before the first run.
