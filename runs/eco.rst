@@ -219,9 +219,27 @@ ECO's budgets (``build/eco/reports``)::
   PASS cells disturbed within the limit
 
 The equivalence checker proved TE2's netlist equal to TR29's, and ``make
-eco-check-bad`` saw each of the three checks fail on its damaged copy. The
-sign-off of TE2 (every check but DRC, ``build/signoff_eco29``) is summed up
-below.
+eco-check-bad`` saw each of the three checks fail on its damaged copy.
+
+Sign-off of TE2, every check but DRC in one run (``build/signoff_eco29``,
+three cores): frozen, equiv, lvs, placement, grid, routing, electrical,
+parasitics, corners, macros, rtl, bench, coverage, power and gatesim pass.
+Three fail::
+
+  FAIL  crossings  reset/rst_n: u_hub.u_tm_port_reset_sync.stage_first, ... matches no crossing
+  FAIL  slack      setup/func/SS: -0.1442 ns, g_slice[3].u_slice/mg_data[244] to
+                   u_hub.u_output.g_capture[0].record[244]; 105 of 12516 endpoints miss, by 3.686 ns in all
+  FAIL  ir         drop/VDD: 2.9914 % (at most 2.4), 20.9 mV at tm_data_123_port_buffer (1.458, 332.91)
+                   drop/VSS: 2.4093 % (at most 2.4), 16.9 mV at tm_data_123_port_buffer (1.458, 333.18)
+
+The crossings row named the TM port synchronizer by its name before the port
+stages; with the configuration mended, ``--only crossings`` passes 7 of 7
+(``build/signoff_eco29_crossings``). The slack row is the base's arm captures
+and grants; the TM paths meet their 462 ps budget. The drop is at a port
+buffer that the script moved to the placeable spot nearest its pin, at the
+west edge of channel 1, outside the channel mesh: TE1's finding, met again
+with the base's new grid, which reaches x = 3 um and no further west. Both
+stay on the pending list. DRC was not run on TE2 in this session.
 
 Open items
 ----------
