@@ -756,12 +756,12 @@ is the standard-cell area of the placed top without taps and slices.
      - `I/O ECO revision <eco.rst>`_
    * - TE2
      - I/O ECO on TR29; its own checks, sign-off but DRC
-     - see the record
-     - see the record
-     - see the record
+     - -144.2
+     - -3,686
+     - met
      - 0
      - 0
-     - see the record
+     - not recorded
      - `I/O ECO revision <eco.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that

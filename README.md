@@ -114,8 +114,8 @@ It runs the model tests, the bench and its coverage at both levels through
 `signoff run --only` with the mutant check at the top, the four-state check,
 the slice flow through global placement with its floorplan, legality and
 equivalence checks (each also shown failing on a damaged input), and the early
-sign-off of both levels. It took 10.6 minutes in a fresh clone (commit
-a2fd49d). `make help` lists the other targets. `make model` runs the Murphi
+sign-off of both levels. It took 17 minutes in a fresh clone with an empty `HOME` (commit
+42da727). `make help` lists the other targets. `make model` runs the Murphi
 models (outside CI).
 
 `make signoff` rebuilds every level from a clean checkout: the slice's flow
