@@ -32,7 +32,8 @@ The top level `madtom_pts` is not signed off. Its layout of record is run
 TR29 (flow of commit 465007c): the TM stage at the hub's north-west corner,
 the supply mesh in the vertical arm's channels, routed with no router
 marker and merged with the slices' GDS. Sign-off on it, every check but DRC
-run together and DRC on its own, passes all but slack
+in one run, passes all but slack; its DRC run was stopped at 235 of 917
+windows for the session's end and is not judged
 ([runs/top_stage.rst](runs/top_stage.rst)):
 
 - setup at SS misses by 168.0 ps on 223 of 12,516 endpoints: 167 arm
@@ -48,7 +49,10 @@ both pin positions reach; six runs there did not route (TR17 to TR19, TR23).
 The ECO revision is built on TR29 by `make eco` (run TE2): the TM pins move to
 the west edge beside the elbow, and its own checks pass (clock network
 unchanged, 1,093 cells disturbed of 1,500, proved equivalent to the frozen
-netlist). Its sign-off is in [runs/eco.rst](runs/eco.rst). The release asks
+netlist). Its sign-off without DRC fails slack (-144.2 ps, the base's
+captures and grants; the TM paths meet their 462 ps) and IR (2.99% at a TM
+port buffer left at the west edge of channel 1, outside the channel mesh)
+([runs/eco.rst](runs/eco.rst)). The release asks
 for one `make signoff` from a clean checkout; that was not run in this
 session, so no release is named.
 
