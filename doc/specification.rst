@@ -91,10 +91,12 @@ to output time.
 
 The ready ports are the output paths of the input interfaces, and
 ``out_ready`` is the input path of the exporter. In the base layout the TM
-pins are at the north end of the vertical arm, so ``tm_data`` and ``tm_ready``
-cross about 600 um between the pins and the hub within 480 and 430 ps. The
-tightest port path is ``out_ready``, because it feeds the output buffer and the
-grant decision in the same cycle.
+pins are at the north end of the vertical arm, about 600 um from the hub, and
+after the ECO they sit on the west edge beside the elbow. The TM stream
+therefore has a port stage of its own in the vertical arm, placed so that both
+pin positions reach it (see TM stage). The tightest port path inside the hub
+is ``out_ready``, because it feeds the output buffer and the grant decision in
+the same cycle.
 
 A spine transfer between a hub register and a slice register takes one cycle
 over up to 500 um of repeated wire, which costs about 35 ps per 100 um at the
@@ -342,21 +344,77 @@ Data flow and ordering
 ----------------------
 
 The hub treats the records accepted in one cycle as a group that moves through
-its pipeline as one: the intake skid buffer (two groups), the hash stage and
-the launch stage. ``ig_ready``, ``tm_ready`` and ``eg_ready`` are one signal:
-all three streams are accepted together or not at all. This keeps the port
-order between streams inside the block, whatever stalls it: no record can pass
-an older record of the same packet, whichever stream stalls. The cost is
-head-of-line blocking. A group that waits for one slice's credits holds back
-all three streams, including records for slices that have room.
+its pipeline as one: the port stages (two groups), the intake skid buffer (two
+groups), the hash stage and the launch stage. ``ig_ready``, ``tm_ready`` and
+``eg_ready`` are one signal: all three streams are accepted together or not at
+all. This keeps the port order between streams inside the block, whatever
+stalls it: no record can pass an older record of the same packet, whichever
+stream stalls. The cost is head-of-line blocking. A group that waits for one
+slice's credits holds back all three streams, including records for slices
+that have room.
 
-The ready signal is a register, so no stall inside the block reaches the
-ports in the same cycle, and no valid port reaches it. It is computed as if
-every cycle with ready high took a group: while the intake's head group is
-held, ready falls for one cycle after each cycle in which it was high, whether
-or not a group came, and rises again once the spare register is known to be
-empty. The valid ports reach only the intake's valid bits. This keeps the TM
-stream's 600 um run in the base layout short of logic.
+Each stream has a port stage of its own (``u_ig_stage``, ``u_tm_stage`` and
+``u_eg_stage``), a buffer of two groups that is placed beside the stream's
+pins. Its slots load straight from the pins, with no logic in front of their
+registers, and it hands its oldest group on to the intake. The stages give the
+TM stream a register near its pins, so that its long run to the hub takes a
+cycle of its own. The intake stays the hub's buffer.
+
+The ready ports are registers, so no stall inside the block reaches the ports
+in the same cycle, and no valid port reaches them. Each stage holds its own
+ready register and computes it from its own registers and from hub registers
+alone: the intake's ready, the clear-done flag and the logic reset. A stage
+counts a group in every cycle in which its ready is high, whether or not a
+record came, and gives its oldest group up in every cycle in which the
+intake's ready is high and the stage holds one. With ``n`` groups held, the
+stage's ready ``r`` and ``t`` = 1 for a group given up, the next state is
+
+.. code-block:: text
+
+   t  = intake ready and n > 0
+   n' = n + r - t
+   r' = clear done and n' < 2
+
+A stage whose ready is high holds at most one group, so ``n`` never exceeds 2.
+The three stages see the same inputs and are reset together, so their state
+is equal in every cycle and the three ready ports are one signal. When the
+intake takes a group in every cycle, each stage holds one group and ready
+stays high. The table shows a stage while the intake stops for two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Intake ready
+     - ``n``
+     - Ready
+   * - 1
+     - 1
+     - 1
+     - 1
+   * - 2
+     - 0
+     - 1
+     - 1
+   * - 3
+     - 0
+     - 2
+     - 0
+   * - 4
+     - 1
+     - 2
+     - 0
+   * - 5
+     - 1
+     - 1
+     - 1
+
+The intake's ready works in the same way. While its head group is held, it
+falls for one cycle after each cycle in which it was high, whether or not a
+group came, and rises again once the spare register is known to be empty. A
+group counted without a record has no valid bit set, and the intake lets it
+pass without taking a place. The valid ports reach only the stages' slot
+registers.
 
 A group launches from the hash stage when every slice it targets has a credit
 for each of the group's records that goes to it. The launch register drives
@@ -424,10 +482,10 @@ exceed the grants in flight.
 A slice keeps issuing while its output storage has room for the record of
 every operation in flight, so its whole storage is used before it stops.
 With the exporter stopped and the block otherwise empty, the block takes
-exactly 95 records for one slice before its inputs stop: the slice's output
-storage, its queue, and the hub's output buffer, intake and hash stages fill
-in that order. An integrator can rely on this figure, and the bench checks it
-for two slices.
+exactly 97 records for one slice before its inputs stop: the slice's output
+storage, its queue, and the hub's output buffer, hash stage, intake and port
+stages fill in that order. An integrator can rely on this figure, and the
+bench checks it for two slices.
 
 Throughput
 ----------
@@ -470,7 +528,7 @@ Latency
 -------
 
 From the cycle in which an egress record is accepted to the cycle in which its
-stitched record is offered on ``out_valid``, with no contention, is 11 cycles.
+stitched record is offered on ``out_valid``, with no contention, is 12 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -478,33 +536,35 @@ stitched record is offered on ``out_valid``, with no contention, is 11 cycles.
    * - Cycle
      - Where the record is
    * - 1
-     - intake skid buffer (hub)
+     - egress port stage, beside the pins
    * - 2
-     - hash stage (hub)
+     - intake skid buffer (hub)
    * - 3
-     - launch register, on the steering bus
+     - hash stage (hub)
    * - 4
-     - slice queue, issued (the macros take the address at the end of the cycle)
+     - launch register, on the steering bus
    * - 5
-     - table read, compare and merge
+     - slice queue, issued (the macros take the address at the end of the cycle)
    * - 6
-     - write stage, output record to the slice output stage
+     - table read, compare and merge
    * - 7
-     - slice output register, reported as available
+     - write stage, output record to the slice output stage
    * - 8
-     - grant register (hub)
+     - slice output register, reported as available
    * - 9
-     - slice drives the merge bus
+     - grant register (hub)
    * - 10
-     - arm capture register (hub)
+     - slice drives the merge bus
    * - 11
+     - arm capture register (hub)
+   * - 12
      - output buffer drives ``out_valid``
 
-The table assumes that the record finds the table port free in cycle 4. A
+The table assumes that the record finds the table port free in cycle 5. A
 sweep step that evicts a way holds the port in its write cycle, so a record
 that arrives behind two such steps waits two cycles, and one behind a forced
 step waits one. The longest latency without contention from other records is
-therefore 13 cycles, against the limit of 14.
+therefore 14 cycles, which is the limit.
 
 Resets
 ------
@@ -515,10 +575,12 @@ through a two-flop synchronizer in each partition. Logic flops use the
 synchronized reset as a synchronous reset. The ``*_ready`` outputs,
 ``out_valid`` and ``ring_out_valid`` are gated by the asynchronously asserted
 synchronizer output of their domain, so they fall as soon as the reset pin
-falls. In ``test_mode`` the synchronizers are bypassed and the reset pins
-drive the logic directly (``tm_ready``'s gate keeps its synchronizer, since it
-resets no register), so a ring frame at the first ``ring_clk`` edge after
-``ring_rst_n`` rises is executed, where the ``func`` mode drops the first two.
+falls. The ingress and egress port stages share one such synchronizer in the
+hub, and the TM port stage holds its own beside the TM pins. In ``test_mode`` the synchronizers are bypassed and the reset pins
+drive the logic directly (the gate of ``tm_ready`` in the TM port stage keeps
+its synchronizer, since it resets no register), so a ring frame at the first
+``ring_clk`` edge after ``ring_rst_n`` rises is executed, where the ``func``
+mode drops the first two.
 
 The output registers clear only at the first clock edge after the reset pin
 falls, and the exporter is not reset with us. Gating ``out_valid`` makes it
@@ -870,12 +932,21 @@ It is blocked for placement and on every layer from M1 to M9.
      - rectangle, 1:1.3
      - M1 to M6
      - 52%
-     - 1%
+     - 0.6%
    * - ``madtom_pts``
      - L, channels no wider than 12 um
      - M1 to M7 for signals, M8 and M9 for power
      - none
-     - 2%
+     - 2.4%
+
+The plan's trial estimate was about 22,000 cells a slice and 14,000 of top
+logic, about 190,000 placed cells in all. The routed runs place 23,529 cells
+in each slice (run R9) and 29,835 at the top (run TR29), 218,067 in all. The
+slice is close to its estimate. At the top, synthesis gives 11,879 logic
+cells, below the estimate, and the layout adds about 18,000 that a logic
+estimate does not count: the spine's repeaters in the channels and the strip
+(about 5,000), the clock trunks, trees and delay buffers, the scan-enable
+tree, hold and slew buffers, and the taps.
 
 SLVT cells are at most 25% of the cells at each level, and LVT is not limited.
 
@@ -925,6 +996,51 @@ port buffers.
      - the notch's two inner edges
      - within 40 um of the inner corner
 
+TM stage
+--------
+
+Over the vertical arm the top can place cells only in the 12 um channels,
+which are 147.7 um apart, so a wire there is repeated once a channel. Sign-off
+of run TR13 read each such hop of M7 at 89 to 113 ps with a 12-drive buffer
+(about 40 fF, most of it to the neighbouring spine wires), or about 0.76 ps/um
+with the repeater. From the input path of the table above, a TM register
+clocked at the mean arrival leaves for the wire and its repeaters the input
+path less the port buffer (about 30 ps) and the 5% early derate of the capture
+clock (about 28 ps), all of it late-derated by 5%.
+
+.. list-table:: Reach of the TM pins (TR13's 0.76 ps/um)
+   :header-rows: 1
+
+   * - Pins
+     - Input path (ps)
+     - For the wire (ps)
+     - Reach (um)
+   * - north end of the vertical arm (base)
+     - 480
+     - about 400
+     - about 520
+   * - west edge beside the elbow, y = 188 to 330 um (ECO)
+     - 374
+     - about 300
+     - about 400
+
+Only the channel between slices 0 and 1 is within both reaches, and the TM
+stage was placed there first. Its detailed route did not close in any of six
+runs (TR17 to TR19 and TR23, 30,000 to 60,000 router markers after the first
+pass against about 600 in a run that closes): the stage's 130 drops from M7
+and its wiring in the channel, on top of the spine's repeaters, crowded M7
+at the arm's east edge and in the channel itself. The stage therefore stands
+in the TM box at the hub's north-west corner (x = 12 to 100 um, y = 140 to
+182 um), where the TM bus comes down the arm and where TR13's intake
+registers routed. Its first registers take ``tm_valid`` and ``tm_data``
+straight from the pins, with no logic between, which saves the 56 ps of
+TR13's intake multiplexer, and its cells are seeded in bit order and held
+through global placement. The base's run is then about 600 um, four hops,
+past the reach above, and TR22 misses by 49.6 ps on it (see the pending
+list). After the ECO the pins are under 200 um from the stage, well within
+their reach, and the ECO reroutes the bus to the same registers and moves no
+register or clock sink.
+
 Spine wiring
 ------------
 
@@ -935,7 +1051,8 @@ That is about 110 wires a stream and about 340 an arm. The merge bus of an arm
 is 257 wires (the record and its valid bit), and each slice adds its grant,
 count, credit and clear-done wires, its ring hop and its scan chains. About
 700 wires run along each arm, and the vertical arm also carries the TM bus of
-130 wires from the north edge to the hub, about 830 in all.
+130 wires from the north edge to the TM stage between slices 0 and 1, and the
+stage's 130 outputs on to the hub, about 830 wires over any one slice.
 
 .. list-table:: Spine tracks
    :header-rows: 1
@@ -961,7 +1078,10 @@ layer free there, and drops into each channel. If the first top-level global
 route overflows on M7, the ring and scan wires move to a narrow strip on the
 vertical arm's west edge. The merge OR gates and the spine repeaters sit in the
 channels and the strip. The spine has no flops, because each transfer is one
-cycle (see Timing budgets).
+cycle (see Timing budgets). The grant and arm capture registers in the hub
+read the far slices over the arm, and the paths that leave them have over
+100 ps to spare (run TR13), so their clock comes a few buffers after the hub's
+(useful skew, set by the delay matching).
 
 Clock tree
 ----------
@@ -993,9 +1113,13 @@ Power grid
      - both
      - rails in the standard-cell rows
    * - M5, M6
-     - slice
+     - slice, and the top's vertical arm
      - straps, with the slice's supply pins on M6. The macros' supply pins
-       are M4 bars, which the M5 straps passing over them connect to
+       are M4 bars, which the M5 straps passing over them connect to. At the
+       top, M5 pairs every 5.4 um between the M7 straps and M6 pairs across
+       each channel and the rows north of the last slice carry the channels'
+       cells, which the M1 and M2 rails alone left at 3.5 to 4.8% of drop
+       (run TR13; Static IR drop of the top, run record)
    * - M7
      - top
      - stitching from the slices' M6 pins and the hub's rails up to M8,
@@ -1010,9 +1134,10 @@ by half a pitch in x and in y. A bump is a 16 um pad that feeds every M9 strap
 of its net under it, and only bumps whose pad lies wholly inside the L are
 used.
 
-Static IR drop must stay within 3% of 0.63 V per rail (18.9 mV). The drops of
-the two levels add, so the limit is split as 1% (6.3 mV) inside a slice and 2%
-(12.6 mV) at the top. Each SRAM macro counts 4 mW. The sign-off configuration
+Static IR drop must stay within 3% of the supply per rail. Sign-off measures
+the drop against the kit's nominal 0.7 V, so that is 21 mV. The drops of the
+two levels add, so the limit is split as 0.6% (4.2 mV) inside a slice and 2.4%
+(16.8 mV) at the top, with each slice drawing its own run's power. Each SRAM macro counts 4 mW. The sign-off configuration
 adds to each macro the difference between 4 mW and the power that its Liberty
 gives in the workload run. A slice's five macros alone draw 20 mW over
 13,000 um2, about 1.5 W/mm2 or 2.4 A/mm2, so the bump pattern and the strap
@@ -1054,10 +1179,10 @@ The ECO follows the traffic manager's revised floorplan. It moves
 arm beside the elbow. The TM budget becomes 462 ps and the exporter's 400 ps,
 in both directions (see Timing budgets for what that leaves inside).
 
-In the base layout the TM intake registers sit in the hub, and the TM bus runs
-about 600 um from the north edge to them. The ECO deletes the repeaters of
-that run (about 650) and adds port buffers and wire from the new pins to the
-same registers (about 260 cells). The registers, the clock tree and the slices
+In the base layout the TM bus runs about 600 um from the north edge to the TM
+stage at the hub's north-west corner. The ECO deletes the repeaters of that
+run (four a wire, about 520) and adds port buffers and wire from the new pins
+to the same registers (about 130 cells). The registers, the clock tree and the slices
 stay as they are. The output register sits by the output pins, so the
 exporter's 400 ps (386 ps left for the register to pin path) needs no new
 cells.
@@ -1067,8 +1192,8 @@ The ECO must meet these rules:
 - It is a script on the routed top database of the base revision.
 - The slices and the entire clock tree are frozen. No clock cell is added,
   moved or resized.
-- At most 1,500 top cells are added or moved. We expect about 260 added,
-  and about 910 touched when the removals are counted.
+- At most 1,500 top cells are added or moved. We expect about 130 added,
+  and about 650 touched when the removals are counted.
 - The result is proved equivalent to the frozen netlist.
 - The run reports the clock network unchanged and gives the count of
   disturbed cells.

@@ -614,8 +614,159 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - 4,536
      - `Sign-off of the top <top_signoff.rst>`_
+   * - TR14
+     - M5 and M6 mesh in the vertical arm and through the hub, LVT taps;
+       sign-off ir, lvs, routing, slack
+     - -121.0
+     - -2,879
+     - +0.9
+     - 8
+     - 0
+     - 4,557
+     - `Static IR drop of the top <top_ir.rst>`_
+   * - TR15
+     - TR13's grid with LVT taps (control); sign-off slack
+     - -101.4
+     - -2,595
+     - +8.5
+     - 2
+     - 0
+     - 4,536
+     - `Static IR drop of the top <top_ir.rst>`_
+   * - TR16
+     - TR14's mesh kept out of the hub; sign-off ir, lvs, routing, slack
+     - -77.1
+     - -1,428
+     - -0.5
+     - 0
+     - 0
+     - 4,464
+     - `Static IR drop of the top <top_ir.rst>`_
+
+   * - TR17
+     - port stages (c1deb3a), TM stage's registers in the channel between slices 0 and 1; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 49,052
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR18
+     - stage's gates with it, staggered seeds, halos cut at the channel; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - about 54,000 after the first pass, stopped
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR19
+     - slot select in the channel, intake's TM registers seeded under the arm; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - about 55,000 after the first pass, stopped
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR20
+     - TR13's flow with the port stages; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 41,433 after the first pass, stopped
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR21
+     - TM stage seeded at the hub's north-west corner; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 1,210 (0 after a second start)
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR22
+     - spine stops out of the east lane, second router start; sign-off slack
+     - -127.6
+     - -7,475
+     - met
+     - 0
+     - 0
+     - not kept
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR23
+     - TR19 with TR22's spine stops; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 77,505 after the first pass, stopped
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR26
+     - TR22 with TR16's supply mesh and LVT taps, scan-enable leaves of 24, useful skew from the extracted merge chain; sign-off slack
+     - -207.9
+     - -8,773
+     - not timed
+     - 0
+     - 0
+     - not kept
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR27
+     - TR26 with a repeater beside each merge gate; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - about 39,000 after the first pass, stopped
+     - n/a
+     - `Place of the TM stage <top_stage.rst>`_
+
+   * - TR28
+     - TR26's tree with the route repair that keeps buffers off the slices;
+       sign-off but DRC
+     - -136.3
+     - -8,237
+     - met
+     - 0
+     - 0
+     - 5,051
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TR29
+     - TR28's placement, useful-skew buffers of 6 drive; sign-off, DRC on its
+       own; layout of record
+     - -168.0
+     - -9,293
+     - +9.6
+     - 0
+     - 0
+     - 5,071
+     - `Place of the TM stage <top_stage.rst>`_
+   * - TE1
+     - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off
+     - -32.9
+     - -90.2
+     - +8.5
+     - 0
+     - 0
+     - 4,424
+     - `I/O ECO revision <eco.rst>`_
+   * - TE2
+     - I/O ECO on TR29; its own checks, sign-off but DRC
+     - -144.2
+     - -3,686
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `I/O ECO revision <eco.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on
 the clocks are propagated through the built tree and hold is at FF, and TR1's
-figures are sign-off's, with the worst of the func and shift modes.
+figures are sign-off's, with the worst of the func and shift modes. TE1 and
+TE2 are the ECO revision, timed with its own budgets (TM 462 ps, exporter
+400 ps).

@@ -35,6 +35,10 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/die.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+# The slice's rows carry the LVT tap, so the top takes the same master rather than the platform's RVT
+# one. Sign-off's well check knows a tap only by the masters of the top's own database, and flagged the
+# slices' 2,448 n-wells as untapped while the two differed.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export POST_TAPCELL_TCL = $(TOP_FLOW)/lanes.tcl
 
 # scan: the hub's flops become scan flops after the floorplan and are stitched by place after global
@@ -46,12 +50,13 @@ export SCAN_CHAIN_MAX_FLOPS = 1000
 
 # supply grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_hub.tcl
 
 # placement: the hub fenced, wire length only, then spine repeaters and layers before the repairs
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
-export TOP_TM_BOX = 12 140 60 182
+export TOP_TM_BOX = 12 140 100 182
 export TOP_SPINE_REPEATER = BUFx12f_ASAP7_75t_L
 export TOP_SPINE_REACH = 40
 export TOP_LONG_NET = 60
@@ -70,6 +75,12 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock_match.tcl
+# Registers that capture over the vertical arm from the far slices are clocked later where the paths
+# that leave them have room (clock_match.tcl): the grants, the arm captures and the clear flag.
+export TOP_SKEW_REGISTERS = u_hub.u_arbiter.grant* u_hub.u_output.g_capture* u_hub.clear_done*
+export TOP_SKEW_MARGIN = 150
+export TOP_SKEW_KEEP = 60
+export TOP_SKEW_CELL = BUFx6f_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 # Repairs keep the port buffers, which sign-off wants at every switching port.
 export SKIP_BUFFER_REMOVAL = 1

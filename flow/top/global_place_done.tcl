@@ -1,7 +1,8 @@
-# The TM intake's cells, held during global placement, are free again for legalizing and repairs.
-foreach inst $::tm_cells {
+# The TM stage's cells, held in the TM box during global placement, are free again for legalizing and
+# repairs.
+foreach inst $::stage_cells {
   $inst setPlacementStatus PLACED
 }
-puts "TM intake: [llength $::tm_cells] cells released"
+puts "TM stage: [llength $::stage_cells] cells released"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

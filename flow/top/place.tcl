@@ -9,63 +9,145 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [lmap value [dict get $outline hub] { expr {round($value * $dbu)} }] x0 y0 x1 y1
 
-# TM intake: in the base layout the TM pins are 600 um up the vertical arm, and the run ends at the
-# hub's north-west corner. The TM stream's record registers, valid bits, ready flag and port reset
-# synchronizer are seeded in a box there and held through global placement, so that the placer
-# builds the rest of the hub around them (placed back in the hub's middle they missed by 21 ps).
-set tm_patterns {
-  {u_hub.u_intake.g_stream\[1\].*}
-  {u_hub.u_intake.head_stream_valid\[1\]*}
-  {u_hub.u_intake.spare_stream_valid\[1\]*}
-  {u_hub.u_intake.ready_flag_tm*}
-  {u_hub.u_tm_port_reset_sync.*}
-}
-set ::tm_cells {}
+# TM stage: the TM stream's port stage stands at the hub's north-west corner, where the TM bus comes
+# down the vertical arm. The stage was first placed in the channel between slices 0 and 1, where the
+# detailed route did not close (runs TR14 to TR19). Its registers and the gates in front of and
+# behind them are seeded in the TM box in bit order, like the pins, and held through global
+# placement, so that the placer builds the rest of the hub around them.
+set stage_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set name [string map {\\ {}} [$inst getName]]
-  foreach pattern $tm_patterns {
-    if {[string match $pattern $name]} {
-      lappend ::tm_cells $inst
-      break
+  if {![string match CORE* [[$inst getMaster] getType]] || [$inst isFixed]} continue
+  if {[string match {u_hub.u_tm_stage.*} [string map {\\ {}} [$inst getName]]]} { lappend stage_cells $inst }
+}
+if {[llength $stage_cells] < 260} { error "place: only [llength $stage_cells] cells of the TM stage found" }
+
+# Synthesis names only the stage's registers after it. Its gates are the logic in front of its
+# registers and of tm_ready, back to the first register or port.
+proc sequential {inst} { regexp {^(SDF|DFF|ASYNC|ICG|DHL|DLL)} [[$inst getMaster] getName] }
+set named {}
+foreach inst $stage_cells { dict set named $inst 1 }
+set pending {}
+foreach inst $stage_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
     }
   }
 }
-if {[llength $::tm_cells] < 260} { error "place: only [llength $::tm_cells] TM intake cells found" }
-
-lassign [lmap value $::env(TOP_TM_BOX) { expr {round($value * $dbu)} }] bx0 by0 bx1 by1
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $by0 && [$box yMax] <= $by1 && [$box xMin] <= $bx0 && [$box xMax] >= $bx1} {
-    lappend rows $row
+lappend pending [[$block findBTerm tm_ready] getNet]
+set gates {}
+set seen {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen $net]} continue
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[dict exists $named $driver] || [dict exists $gates $driver] || [sequential $driver]} continue
+    if {[[$driver getMaster] isBlock]} continue
+    dict set gates $driver 1
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend pending [$input getNet] }
+    }
   }
 }
-set rows [lsort -decreasing -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $rows]
-if {[llength $rows] == 0} { error "place: no row spans the TM box" }
-
-# The cells fill the box's upper rows first, at a quarter of the row length.
-set width 0
-foreach inst $::tm_cells { incr width [[$inst getMaster] getWidth] }
-set spread [expr {min(4.0, double([llength $rows]) * ($bx1 - $bx0) / $width)}]
-if {$spread < 1.5} { error "place: the TM box is too small for [llength $::tm_cells] cells" }
-set site [[[lindex $rows 0] getSite] getWidth]
-set row_index 0
-set x $bx0
-foreach inst $::tm_cells {
-  set cell_width [[$inst getMaster] getWidth]
-  if {$x + $cell_width > $bx1} {
-    incr row_index
-    set x $bx0
+# Gates fed by the stage alone, such as the slot select in front of the hub, stay with it, so that one
+# wire a bit leaves the channel for the hub.
+set forward 1
+while {$forward} {
+  set forward 0
+  foreach inst [concat $stage_cells [dict keys $gates]] { dict set named $inst 1 }
+  foreach inst [dict keys $named] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set gate [$load getInst]
+        if {[dict exists $named $gate] || [sequential $gate] || [[$gate getMaster] isBlock]} continue
+        set inside 1
+        foreach input [$gate getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          set from 0
+          foreach driver [[$input getNet] getITerms] {
+            if {[$driver isOutputSignal] && [dict exists $named [$driver getInst]]} { set from 1 }
+          }
+          if {!$from} { set inside 0 }
+        }
+        if {$inside} {
+          dict set gates $gate 1
+          dict set named $gate 1
+          set forward 1
+        }
+      }
+    }
   }
-  if {$row_index >= [llength $rows]} { error "place: the TM box has too few rows" }
-  set row [lindex $rows $row_index]
-  $inst setOrient [$row getOrient]
-  $inst setLocation [expr {$x / $site * $site}] [[$row getBBox] yMin]
-  $inst setPlacementStatus FIRM
-  set x [expr {round($x + $cell_width * $spread)}]
 }
-puts "TM intake: [llength $::tm_cells] cells held in ($::env(TOP_TM_BOX)) over [expr {$row_index + 1}] rows"
+lappend stage_cells {*}[dict keys $gates]
+puts "TM stage: [dict size $gates] gates in front of and behind its registers"
+
+# The bit of a register is the last index in its name. A gate takes the middle bit of the registers
+# on its nets, since synthesis names gates by number only.
+proc name_bit {inst} {
+  set indices [regexp -all -inline {\[(\d+)\]} [string map {\\ {}} [$inst getName]]]
+  if {![llength $indices]} { return "" }
+  return [lindex $indices end]
+}
+proc bit_of {inst} {
+  set bit [name_bit $inst]
+  if {$bit ne ""} { return $bit }
+  set bits {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      set other_bit [name_bit [$other getInst]]
+      if {$other_bit ne ""} { lappend bits $other_bit }
+    }
+  }
+  if {![llength $bits]} { return 64 }
+  return [lindex [lsort -integer $bits] [expr {[llength $bits] / 2}]]
+}
+
+# Seeds cells in bit order in the rows of a box {x0 y0 x1 y1} (microns), in bands of one cell per
+# row filled south to north and then west to east. Each cell of a band stands a little east of the one
+# below it, so that no column of pins forms for the router to reach. The cells are held (FIRM) until
+# global placement is done. Returns the number of bands.
+proc seed_cells {cells box what} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $box { expr {round($value * $dbu)} }] bx0 by0 bx1 by1
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $by0 && [$row_box yMax] <= $by1 && [$row_box xMin] <= $bx0 && [$row_box xMax] >= $bx1} {
+      lappend rows $row
+    }
+  }
+  if {[llength $rows] < 8} { error "place: only [llength $rows] rows span the box of the $what" }
+  set rows [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $rows]
+  set cells [lsort -command {apply {{a b} { expr {[bit_of $a] - [bit_of $b]} }}} $cells]
+  set site [[[lindex $rows 0] getSite] getWidth]
+  set count [llength $rows]
+  set columns [expr {int(ceil([llength $cells] / double($count)))}]
+  set pitch [expr {($bx1 - $bx0) / $columns}]
+  set index 0
+  foreach inst $cells {
+    set column [expr {$index / $count}]
+    set row_index [expr {$index % $count}]
+    set row [lindex $rows $row_index]
+    set x [expr {($bx0 + $column * $pitch + $row_index * $pitch / $count) / $site * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts "$what: [llength $cells] cells held in ($box), $columns bands of $count rows"
+}
+
+seed_cells $stage_cells $::env(TOP_TM_BOX) "TM stage"
+set ::stage_cells $stage_cells
+set stage_members {}
+foreach inst $stage_cells { dict set stage_members $inst 1 }
 
 set region [odb::dbRegion_create $block hub]
 odb::dbBox_create $region $x0 $y0 $x1 $y1
@@ -73,6 +155,7 @@ set group [odb::dbGroup_create $region hub]
 set members 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || [string match merge_* [$inst getName]]} continue
+  if {[dict exists $stage_members $inst]} continue
   $group addInst $inst
   incr members
 }
