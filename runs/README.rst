@@ -763,10 +763,21 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - not recorded
      - `I/O ECO revision <eco.rst>`_
+   * - TE3
+     - TE2 with the exporter's pin swaps and gate copies and the slow-edge
+       buffers spread; script only, own checks, sign-off's slack, IR,
+       electrical, frozen and equiv
+     - -147.0
+     - -3,671
+     - +9.6
+     - 0
+     - 0
+     - 4,968
+     - `I/O ECO revision <eco.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on
 the clocks are propagated through the built tree and hold is at FF, and TR1's
-figures are sign-off's, with the worst of the func and shift modes. TE1 and
-TE2 are the ECO revision, timed with its own budgets (TM 462 ps, exporter
+figures are sign-off's, with the worst of the func and shift modes. TE1 to
+TE3 are the ECO revision, timed with its own budgets (TM 462 ps, exporter
 400 ps).

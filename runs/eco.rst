@@ -177,16 +177,16 @@ port skew 13.5 ps, clock-pin slew 24.6 ps. Equiv now compares the scan
 chains too, since the frozen netlist has them (``[[inserted]]`` at the
 synthesis stage).
 
-The levels row fails because this build folder holds a copy of the slice's
-GDS and no run of the slice's own sign-off; ``make signoff`` runs the slice
-first. The record row is filled by a run with ``--record`` of the checks that
-give the main figures (bench, size, placement, slack, sdc, constrained,
-exceptions, power, routing), whose rows are in the run table's file.
+The levels row fails because this build folder held a copy of the slice's
+GDS and no run of the slice's own sign-off, which ``make signoff`` makes
+first. Without that run the slices draw only what their Liberty view gives,
+so TE1's power (25.0 mW) and drop leave out the slices' 26.3 mW each and
+cannot be set beside TR13's figures. For the same reason the record row has
+no entry for TE1.
 
 The other three failures are those of the base. The slack row is the far slices'
-grants. The drop is at spine repeaters of channel 1 of the vertical arm, and
-is lower than TR13's (3.46% and 4.77%), as the TM run's repeaters in the
-arm are gone. The wells row is the tool limitation that the base's pending
+grants. The drop is at spine repeaters of channel 1 of the vertical arm
+(2.94% and 2.67%, without the slices' power). The wells row is the tool limitation that the base's pending
 list gives. None is on the pending list under this configuration's name.
 
 TE2, the ECO on TR29
@@ -241,12 +241,72 @@ west edge of channel 1, outside the channel mesh: TE1's finding, met again
 with the base's new grid, which reaches x = 3 um and no further west. Both
 stay on the pending list. DRC was not run on TE2 in this session.
 
+TE3, the revised script on TR29
+-------------------------------
+
+Two changes to the script followed TE2. The exporter's repair now tries, on
+each cell of the worst path, every other size and threshold of its function
+(the same-area threshold had been left out), a swap of the path's input pin
+with a pin that the cell's truth table takes alike, and a copy of the cell
+on the same inputs for the path's next pin alone. On TR29 it made 53
+resizes, two copies (the AND and OR gates between ``out_ready`` and the
+output stage's clock gate, at (106.65, 81.27) and (81.11, 81.27) um) and a
+pin swap on each copy. The port buffers that move to their pins for slow
+edges, 29 on TR29, now stand 3 um apart along their channel instead of in
+one heap at its west end. Both runs are the script alone on a copy of TR29's
+database (``build/tr29``), without the flow's final report and GDS. TE3 is
+the committed script, and TE3a its run without the spread, which differs
+only in the places of those 29 buffers.
+
+.. list-table:: Sign-off in the func mode (ps), TR29
+   :header-rows: 1
+
+   * - Item
+     - TE2
+     - TE3a
+     - TE3
+   * - ``out_ready`` to the output stage's clock gate, setup at SS
+     - -35.4
+     - -5.9
+     - -6.9
+   * - registers to ``out_data``, setup at SS
+     - +40.7
+     - +48.5
+     - +49.5
+   * - TM inputs, setup at SS
+     - +93.7
+     - +92.1
+     - +85.9
+   * - TM inputs, hold at FF
+     - +15.0
+     - +13.0
+     - +13.5
+   * - drop, VDD and VSS
+     - 2.99%, 2.41%
+     - 2.92%, 2.24%
+     - 1.75%, 1.01%
+
+TE2's drop counts the slices' power and TE3's does not, but the worst point
+of TE2 and TE3a is the heap of port buffers at (1.458, 332.91 um), and TE3's
+is a clock trunk buffer at (3.672, 86.67 um) in the hub. Equiv and frozen
+pass on TE3a and TE3, electrical on both. The clock report and the
+equivalence checker pass on TE3 too: 536 clock cells, 2,208 clock pins and
+538 clock nets unchanged, and 386 cells added, 652 removed, 53 resized and
+31 moved (1,091 disturbed, limit 1,500). The whole-design setup slack is
+-147.0 ps on 106 endpoints (TE2: -144.2 ps on 105), the arm's merge captures
+and grants as in the base, and the clock gate path above. DRC, LVS and the
+other checks were not run on TE3.
+
 Open items
 ----------
 
-- ``out_ready`` to the output stage's clock gate keeps +5.9 ps at SS. The
-  layout tool reads it at +12.1 ps, and no size of its cells gains, so the
-  script leaves it.
+- ``out_ready`` to the output stage's clock gate: TE1 keeps +5.9 ps at SS,
+  and on TR29 the revised repair brings it from -35.4 to -6.9 ps by
+  sign-off's reading, where the layout tool reads +3.9 ps and no move
+  gains more. The clock gate is clocked about 220 ps before the mean, so the
+  path has some 170 ps for the port, three gates and their wire.
+- TE3 has to go through ``make eco`` and the whole sign-off, DRC included,
+  to become the ECO's layout of record.
 - The script's margins (15 ps of setup, 10 ps of hold, 250 ps of edge) are on
   the layout tool's extraction, which reads long wires faster than sign-off
   does.
