@@ -52,7 +52,10 @@ unchanged, 1,093 cells disturbed of 1,500, proved equivalent to the frozen
 netlist). Its sign-off without DRC fails slack (-144.2 ps, the base's
 captures and grants; the TM paths meet their 462 ps) and IR (2.99% at a TM
 port buffer left at the west edge of channel 1, outside the channel mesh)
-([runs/eco.rst](runs/eco.rst)). The release asks
+([runs/eco.rst](runs/eco.rst)). The committed script spreads those buffers
+along the channel and repairs the exporter paths further; its run on a copy
+of TR29 (TE3, without the slices' power) read 1.75% of drop and -6.9 ps on
+`out_ready`, and still needs a `make eco` and sign-off. The release asks
 for one `make signoff` from a clean checkout; that was not run in this
 session, so no release is named.
 
