@@ -18,7 +18,8 @@ SIGNOFF ?= signoff
 BUILD := $(PROJECT_DIR)/build
 
 PHONY_EXTRA := slice-legal slice-legal-bad bench-short-lags
-.PHONY: $(PHONY_EXTRA) help test ci model-test bench signoff signoff-slice signoff-top signoff-eco
+.PHONY: $(PHONY_EXTRA) help test ci model-test bench signoff signoff-slice signoff-top signoff-eco \
+  signoff-slice-layout signoff-slice-run signoff-top-layout signoff-top-checks signoff-top-run signoff-eco-run
 
 help:
 	@echo "make test        the checks that CI runs (about 20 minutes)"
@@ -40,36 +41,73 @@ bench:
 test ci:
 	bash .ci/run
 
-# Every level from a clean checkout, each stage in order, then the sign-off
-# command and the project's own checks, the ECO revision and the hand-off
-# views of both revisions. It fails if any of them fails.
+# Every level from a clean checkout, then the sign-off command and the project's own checks, the ECO
+# revision and the hand-off views of both revisions. The slice's layout comes first, since the top
+# reads its views; the slice's sign-off then runs beside the top's layout. Once the top is routed, its
+# own checks and sign-off, the ECO revision with its checks and sign-off, and the hand-off views run
+# side by side. Each part logs to build/logs/signoff/PART.log, runs even if another part fails, and
+# the target fails if any part does.
+SIGNOFF_LOGS = $(BUILD)/logs/signoff
+SIGNOFF_JOBS ?= 5
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; \
+	part() { name=$$1; shift; echo "signoff: $$name started $$(date +%T)"; \
+	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo 0 > $(SIGNOFF_LOGS)/$$name.status; r=pass; \
+	  else echo 1 > $(SIGNOFF_LOGS)/$$name.status; r=FAIL; fi; \
+	  echo "signoff: $$name $$r $$(date +%T), $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; }; \
+	part slice-layout $(MAKE) --no-print-directory signoff-slice-layout; \
+	part slice $(MAKE) --no-print-directory signoff-slice-run & \
+	part top-layout $(MAKE) --no-print-directory signoff-top-layout; \
+	part top-checks $(MAKE) --no-print-directory -k signoff-top-checks & \
+	part top $(MAKE) --no-print-directory signoff-top-run & \
+	{ part eco-layout $(MAKE) --no-print-directory eco; \
+	  part eco-checks $(MAKE) --no-print-directory -k eco-check eco-check-bad & \
+	  part eco $(MAKE) --no-print-directory signoff-eco-run & \
+	  part handoff $(MAKE) --no-print-directory handoff handoff-check-bad TOP_CPU_SET=0-2 TOP_THREADS=3 & \
+	  wait; } & \
+	wait; \
 	status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory handoff handoff-check-bad || status=1; \
+	for name in slice-layout slice top-layout top-checks top eco-layout eco-checks eco handoff; do \
+	  result=$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null || echo missing); \
+	  echo "signoff: $$name $$([ "$$result" = 0 ] && echo pass || echo FAIL)"; \
+	  [ "$$result" = 0 ] || status=1; \
+	done; \
+	grep -h "^SIGNOFF" $(SIGNOFF_LOGS)/slice.log $(SIGNOFF_LOGS)/top.log $(SIGNOFF_LOGS)/eco.log 2>/dev/null; \
 	exit $$status
 
-signoff-slice:
+# the parts, also run on their own
+signoff-slice: signoff-slice-layout signoff-slice-run
+
+signoff-slice-layout:
 	$(MAKE) --no-print-directory slice-final slice-check slice-scan slice-scan-bad
-	$(SIGNOFF) run signoff/pts_slice.toml -j 6 --out $(BUILD)/signoff/pts_slice
 
-signoff-top:
-	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final top-views top-check
+signoff-slice-run:
+	$(SIGNOFF) run signoff/pts_slice.toml -j 3 --out $(BUILD)/signoff/pts_slice
+
+signoff-top: signoff-top-layout
 	status=0; \
-	$(MAKE) --no-print-directory -k top-check-bad top-scan top-scan-bad vt-share vt-share-bad \
-	  flat-timing flat-timing-bad || status=1; \
-	$(SIGNOFF) run signoff/madtom_pts.toml -j 4 --out $(BUILD)/signoff/madtom_pts || status=1; \
+	$(MAKE) --no-print-directory -k signoff-top-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-top-run || status=1; \
 	exit $$status
+
+signoff-top-layout:
+	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final top-views top-check
+
+signoff-top-checks: top-check-bad top-scan top-scan-bad vt-share vt-share-bad flat-timing flat-timing-bad
+
+signoff-top-run:
+	$(SIGNOFF) run signoff/madtom_pts.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/madtom_pts
 
 # The ECO revision on the base's routed database, its own checks, and its sign-off.
 signoff-eco:
 	$(MAKE) --no-print-directory eco
 	status=0; \
 	$(MAKE) --no-print-directory -k eco-check eco-check-bad || status=1; \
-	$(SIGNOFF) run signoff/madtom_pts_eco.toml -j 4 --out $(BUILD)/signoff/madtom_pts_eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	exit $$status
+
+signoff-eco-run:
+	$(SIGNOFF) run signoff/madtom_pts_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/madtom_pts_eco
 
 # legality of the placed slice, and the same check on damaged copies
 slice-legal: $(SLICE_BUILD)/place.def

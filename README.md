@@ -132,9 +132,12 @@ top's flow, hand-off views and floorplan check, the project's own checks
 hierarchy, each with its bad input) and the sign-off command on the top; the
 ECO revision (`make eco`), its own checks (clock network unchanged, cells
 disturbed, equivalence, each with its bad input) and its sign-off; and the
-hand-off views of both revisions (`make handoff`). Each part runs even if an
-earlier one fails, and the target fails if any does. The command's DRC of the
-top alone takes 50 to 110 minutes on four to nine cores.
+hand-off views of both revisions (`make handoff`). The slice's sign-off runs
+beside the top's layout, and once the top is routed its checks and sign-off,
+the ECO revision and the hand-off views run side by side; each part logs to
+`build/logs/signoff/`, runs even if another fails, and the target fails if
+any does. The command's DRC of the top alone takes 50 to 110 minutes on four
+to nine cores.
 
 Make `build/` a link to a folder with room (for example under `/var/cache`)
 before the first run.
