@@ -38,3 +38,12 @@ proc top_sta_inst {inst} {
 proc top_sta_net {net} {
   return [sta::db_net_to_sta $net]
 }
+
+# register pins reached from ports, and the pins that start the paths to them
+proc top_fanout_endpoints {from} {
+  return [get_fanout -from $from -endpoints_only]
+}
+
+proc top_fanin_startpoints {to} {
+  return [get_fanin -to $to -startpoints_only]
+}
