@@ -1096,6 +1096,18 @@ and grants out, credits and merge records back), so skew between the hub and a
 slice comes straight off one of them. The trunk's buffers sit in the channels
 and the strip, since the top cannot place cells over a slice.
 
+The matching is made on the placement's wire estimate, and sign-off's
+extraction of the routed arm reads its long M7 stretches, which couple to the
+spine wires beside them, about 60% slower (run record *Useful skew on the
+routed layout*): the far slices' clock then arrives some 66 ps after the hub's,
+which costs the paths from the far slices into the hub as much. The merge
+bus's arm captures, their valid flags and the clear flag therefore take their
+clock up to ten buffers (about 210 ps) later on the routed layout, judged by
+sign-off's extraction, since the paths that leave them have 250 ps and more to
+spare. The grants and the TM stage's slots are registers on port paths, which
+must stay within 5% of the period of the mean arrival, so they move by one
+buffer at most.
+
 ``ring_clk`` has a small tree of its own with no matching, because ring
 transfers have a whole 5 ns cycle. In ``shift`` both clock ports carry the
 scan clock. The ECO adds, moves and resizes no clock cell.

@@ -54,7 +54,10 @@ top-cts:
 	$(top_flow) $(TOP_FLOW_ARGS) do-cts
 	TOP_ODB=$(TOP_RESULTS)/4_cts.odb TOP_DEF=$(TOP_BUILD)/cts.def $(top_script) $(PROJECT_ROOT)/flow/top/write_def.tcl
 
-# global route with repair on its parasitics, detailed route, repair on the extracted routes, fillers
+# global route with repair on its parasitics, detailed route, repair on the extracted routes, useful
+# skew on the routes as sign-off extracts them, fillers
+TOP_EXTRACT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_LEF)
 TOP_FAST_LIBS = $(subst _SS_,_FF_,$(filter-out $(SLICE_LIB),$(TOP_SYNTH_LIBS))) $(SLICE_FAST_LIB)
 top-route: top-route-detail top-route-repair
 
@@ -67,6 +70,11 @@ top-route-repair:
 	  TOP_ODB=$(TOP_RESULTS)/5_2_route.odb TOP_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb \
 	  $(top_script) $(PROJECT_ROOT)/flow/top/route_repair.tcl > $(TOP_BUILD)/route_repair.log 2>&1 || \
 	  { tail -20 $(TOP_BUILD)/route_repair.log; exit 1; }
+	$(TOP_SCRIPT_ENV) TOP_FAST_LIBS='$(TOP_FAST_LIBS)' TOP_DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*' \
+	  TOP_EXTRACT_LEFS='$(TOP_EXTRACT_LEFS)' TOP_THREADS=$(TOP_THREADS) \
+	  TOP_ODB=$(TOP_RESULTS)/5_2_route.odb TOP_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb \
+	  $(top_script) $(PROJECT_ROOT)/flow/top/route_skew.tcl > $(TOP_BUILD)/route_skew.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/route_skew.log; exit 1; }
 	$(top_flow) $(TOP_FLOW_ARGS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report, the GDS with the slices' layout merged in, and the hand-off files

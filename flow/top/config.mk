@@ -82,6 +82,24 @@ export TOP_SKEW_MARGIN = 150
 export TOP_SKEW_KEEP = 60
 export TOP_SKEW_CELL = BUFx6f_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
+# On the routed layout the same registers are clocked later again from the extracted wires
+# (route_skew.tcl), since the placement estimate reads the merge chain short.
+export TOP_ROUTE_SKEW_REGISTERS = u_hub.u_output.g_capture* u_hub.u_output.capture_valid* u_hub.clear_done*
+export TOP_ROUTE_SKEW_TARGET = 15
+export TOP_ROUTE_SKEW_KEEP = 15
+# The grants (behind out_ready) and the TM stage's slots (behind the TM pins, 600 um away) are
+# registers on port paths: they move only within TOP_ROUTE_SKEW_PORT_WINDOW of the mean arrival of
+# the registers on the paths of TOP_ROUTE_SKEW_PORTS, against sign-off's 44.4 ps (5% of the period).
+# TR30 clocked the grants 84 ps later and failed sign-off's port skew.
+export TOP_ROUTE_SKEW_PORT_REGISTERS = u_hub.u_arbiter.grant* u_hub.u_tm_stage.g_slot*
+export TOP_ROUTE_SKEW_PORTS = ig_* eg_* tm_* out_*
+export TOP_ROUTE_SKEW_PORT_WINDOW = 36
+export TOP_ROUTE_SKEW_CELL = BUFx6f_ASAP7_75t_R
+export TOP_ROUTE_SKEW_MOST = 10
+export TOP_ROUTE_SKEW_HOLD_MARGIN = 10
+export TOP_ROUTE_SKEW_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export TOP_ROUTE_SKEW_SLEW = 300
+export TOP_ROUTE_SKEW_SLEW_CELL = BUFx12f_ASAP7_75t_L
 # Repairs keep the port buffers, which sign-off wants at every switching port.
 export SKIP_BUFFER_REMOVAL = 1
 
@@ -91,6 +109,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_prepare.tcl
+# Ports whose nets down the vertical arm would keep a free track on each side (route_prepare.tcl).
+# With the TM bus so (tm_valid tm_data* tm_ready), the detailed route diverged, both with the rule on
+# M4 to M7 on all 782 nets of the bus (TR31) and on M7 alone on its 520 nets over the arm (TR32), so
+# none is given.
+export TOP_SPACED_PORTS =
+export TOP_SPACED_RULE = M7 *2
 # The detailed router's passes leave the long M7 shorts over the slices alone (see
 # route_detail_done.tcl), and its own restarts then clear the rest; eight passes a start are enough.
 export DETAILED_ROUTE_END_ITERATION = 8

@@ -1,0 +1,242 @@
+# Useful skew on the routed layout, from the wires extracted as sign-off extracts them.
+#
+# The registers that capture from the far slices over the arm were clocked later at the tree by
+# the placement estimate, and the route repair judged them by the layout tool's own extraction.
+# Both read the long M7 stretches of the arm some 60% faster than sign-off's extraction does
+# (run record Useful skew on the routed layout): on TR29 the arm captures missed by 168 ps at
+# sign-off while the paths that leave them had 250 ps and more to spare. Here sign-off's
+# extraction of the routed layout decides (extract.tcl), in this order:
+# - nets whose edges come near the slew limit get a buffer beside their driver;
+# - each leaf group of TOP_ROUTE_SKEW_REGISTERS is clocked one buffer later at a time while its
+#   incoming setup slack is under TOP_ROUTE_SKEW_TARGET and its outgoing slack, less the last
+#   buffer's delay, stays above TOP_ROUTE_SKEW_KEEP; groups of TOP_ROUTE_SKEW_PORT_REGISTERS
+#   also stay within TOP_ROUTE_SKEW_PORT_WINDOW of the mean arrival of the registers on port paths;
+# - a setup repair;
+# - hold at the later groups' data pins is mended on the near slices' branches, and the hold
+#   repair does the rest;
+# - the new cells are placed and routed incrementally.
+source [file join [file dirname [info script]] ../../tools/layout_commands.tcl]
+source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
+source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+define_corners slow fast
+foreach lib $::env(TOP_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(TOP_FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $::env(TOP_ODB)
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE_CELLS)
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set target [top_env TOP_ROUTE_SKEW_TARGET 15]
+set keep [top_env TOP_ROUTE_SKEW_KEEP 25]
+set cell [top_env TOP_ROUTE_SKEW_CELL BUFx6f_ASAP7_75t_R]
+set most [top_env TOP_ROUTE_SKEW_MOST 10]
+set hold_margin [top_env TOP_ROUTE_SKEW_HOLD_MARGIN 10]
+
+proc worst {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  expr {$sum / [llength $pins]}
+}
+
+set work [file rootname $::env(TOP_ODB_OUT)]_extract
+top_extract_like_signoff $work/before $::env(TOP_SDC)
+puts [format "route_skew: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# The port budgets count from the clock pin whose arrival was nearest the mean when the constraints
+# were read (at_mean_arrival). That register keeps its clock here, or the budgets would move with it;
+# sign-off picks its own such pin on the final layout.
+set reference [get_full_name [lindex [at_mean_arrival clk] end]]
+puts "route_skew: port budgets count from $reference"
+
+# leaf groups: the registers of each pattern by the net on their clock pins
+set groups {}
+set port_leaves {}
+foreach {setting port} {TOP_ROUTE_SKEW_REGISTERS 0 TOP_ROUTE_SKEW_PORT_REGISTERS 1} {
+  foreach pattern [top_env $setting {}] {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} { error "route_skew: no register matches $pattern" }
+    foreach reg $cells {
+      set clock_pin [get_pins -of_objects $reg -filter "is_register_clock == 1"]
+      if {![llength $clock_pin] || [get_full_name $clock_pin] eq $reference} continue
+      set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+      dict lappend groups $leaf $clock_pin
+      if {$port} { dict set port_leaves $leaf 1 }
+    }
+  }
+}
+
+# Registers on port paths must stay within 5% of the period of the mean clock arrival of such
+# registers (sign-off's clocks check). A group of them is clocked later only while its mean
+# arrival stays TOP_ROUTE_SKEW_PORT_WINDOW after that mean.
+set port_window [top_env TOP_ROUTE_SKEW_PORT_WINDOW 30]
+set port_clock_pins {}
+foreach pattern [top_env TOP_ROUTE_SKEW_PORTS {}] {
+  foreach pin [top_fanout_endpoints [get_ports $pattern]] {
+    lappend port_clock_pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  }
+  foreach pin [top_fanin_startpoints [get_ports $pattern]] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} {
+      lappend port_clock_pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+    }
+  }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+if {[dict size $port_leaves] && ![llength $port_clock_pins]} { error "route_skew: no register on the ports' paths" }
+proc port_room {clock_pins step} {
+  upvar #0 port_clock_pins all port_window window
+  expr {[arrival $all] + $window - [arrival $clock_pins] - $step}
+}
+if {[llength $port_clock_pins]} {
+  puts [format "route_skew: %d registers on port paths, mean clock arrival %.1f ps" [llength $port_clock_pins] [arrival $port_clock_pins]]
+}
+
+global_route -start_incremental
+
+# Slow edges as sign-off reads them: a net whose edge at a load comes within TOP_ROUTE_SKEW_SLEW of
+# the library's 320 ps gets a buffer beside its driver (TR33: 320.3 ps at a merge gate's input,
+# which the route repair had read under its own margin).
+set slew_limit [top_env TOP_ROUTE_SKEW_SLEW 300]
+set sharpened 0
+foreach net [get_nets *] {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [get_property $driver is_clock]} continue
+  set slow 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $load slew_max]
+    if {$slew ne "" && $slew > $slew_limit} { set slow 1; break }
+  }
+  if {!$slow} continue
+  set held [get_cells -of_objects [get_pins -of_objects $net]]
+  set held [lmap inst $held { if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} { set inst } else { continue } }]
+  if {[llength $held]} { unset_dont_touch $held }
+  unset_dont_touch $net
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell [top_env TOP_ROUTE_SKEW_SLEW_CELL BUFx12f_ASAP7_75t_L] -net $net -location [list $x $y] \
+    -buffer_name sharp_edge_[incr sharpened]_ -net_name sharp_edge_net_${sharpened}_
+  if {[llength $held]} { set_dont_touch $held }
+}
+puts "route_skew: $sharpened nets with edges over $slew_limit ps buffered beside their drivers"
+
+set inserted {}
+set input_pins {}
+set total 0
+dict for {leaf clock_pins} $groups {
+  set regs [get_cells -of_objects $clock_pins]
+  set inputs [get_pins -of_objects $regs -filter "direction == input && is_register_clock == 0"]
+  set outputs [get_pins -of_objects $regs -filter "direction == output"]
+  set before_in [worst $inputs slack_max]
+  set before_out [worst $outputs slack_max]
+  set before_arrival [arrival $clock_pins]
+  set added 0
+  set step 30.0
+  set port [dict exists $port_leaves $leaf]
+  while {$added < $most && [worst $inputs slack_max] < $target && [worst $outputs slack_max] - $step > $keep &&
+         (!$port || [port_room $clock_pins $step] >= 0)} {
+    set net [get_nets -of_objects [lindex $clock_pins 0]]
+    unset_dont_touch $net
+    lassign [[sta::sta_to_db_inst [lindex $regs 0]] getLocation] x y
+    set name clock_route_skew_[incr total]_
+    set was [arrival $clock_pins]
+    insert_buffer -buffer_cell $cell -load_pins $clock_pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    lappend inserted {*}[get_cells $name*]
+    set step [expr {max(10.0, [arrival $clock_pins] - $was)}]
+    incr added
+  }
+  if {$added} {
+    lappend input_pins {*}[get_pins -of_objects $regs -filter "direction == input && is_register_clock == 0 && name != SI && name != SE"]
+    puts [format "route_skew: %s, %d registers %d buffers later (%.1f ps): slack in %.1f to %.1f ps, out %.1f to %.1f ps" \
+      $leaf [llength $regs] $added [expr {[arrival $clock_pins] - $before_arrival}] $before_in [worst $inputs slack_max] \
+      $before_out [worst $outputs slack_max]]
+  } else {
+    puts [format "route_skew: %s, %d registers left: slack in %.1f ps, out %.1f ps" $leaf [llength $regs] $before_in $before_out]
+  }
+}
+
+# Setup repair on these parasitics, for the port paths and the stretches into the hub that the
+# repairs on the layout tool's own extraction took to be met (TR29's scan_out[28], -7.1 ps). The
+# spine's chains keep their mark.
+repair_timing -setup -setup_margin [top_env TOP_ROUTE_SKEW_SETUP_MARGIN 5] -skip_pin_swap -skip_gate_cloning -max_passes 3
+puts [format "route_skew: after the setup repair, setup %.1f ps" [sta::worst_slack -max]]
+
+# Hold at the groups' inputs after the later clock. A capture's short path comes from a near slice's
+# merge output, which shares the capture's data pin with the far slices' long paths, so a delay cell
+# at that pin would cost the far paths as much. Each delay cell goes instead on the branch where the
+# short path leaves the slice: at the load of the slice's output pin on that path, while the paths
+# through it keep TOP_ROUTE_SKEW_TARGET of setup slack. What is left goes to the hold repair.
+proc hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  expr {$slack eq "" ? 1e9 : $slack}
+}
+proc slice_branch {pin} {
+  set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+  if {$path eq ""} { return "" }
+  set previous ""
+  foreach point [get_property $path points] {
+    set here [get_property $point pin]
+    if {$previous ne "" && [get_property $previous direction] eq "output" &&
+        [[[[sta::sta_to_db_pin $previous] getInst] getMaster] isBlock]} {
+      return $here
+    }
+    set previous $here
+  }
+  return ""
+}
+set delay_cell [top_env TOP_ROUTE_SKEW_DELAY_CELL HB2xp67_ASAP7_75t_R]
+set padded 0
+set unpadded {}
+foreach pin [lsort -unique $input_pins] {
+  set tries 0
+  set cost 60.0
+  while {[hold_slack $pin] < $hold_margin && $tries < 10} {
+    set load [slice_branch $pin]
+    if {$load eq "" || [worst $load slack_max] - $cost < $target} break
+    set net [get_nets -of_objects $load]
+    set held [get_cells -of_objects [get_pins -of_objects $net]]
+    set held [lmap inst $held { if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} { set inst } else { continue } }]
+    if {[llength $held]} { unset_dont_touch $held }
+    unset_dont_touch $net
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+    set name hold_pad_[incr padded]_
+    set was [worst $load slack_max]
+    insert_buffer -buffer_cell $delay_cell -load_pins $load -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    if {[llength $held]} { set_dont_touch $held }
+    set cost [expr {max(10.0, $was - [worst [get_pins -of_objects [get_cells $name*] -filter "direction == input"] slack_max])}]
+    incr tries
+  }
+  if {[hold_slack $pin] < $hold_margin} { lappend unpadded $pin }
+}
+puts "route_skew: $padded delay cells on near slices' branches, [llength $unpadded] inputs still under the hold margin"
+
+# The new clock buffers stay as placed; what hold is left is repaired at both corners.
+if {[llength $inserted]} {
+  set_dont_touch $inserted
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $inserted]]
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -droute_end_iter 8 -verbose 0
+set left [top_finish_route]
+puts "route_skew: $left markers left"
+if {$left > 0} { error "route_skew: $left router markers left" }
+write_db $::env(TOP_ODB_OUT)
+
+top_extract_like_signoff $work/after
+puts [format "route_skew: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_tns -digits 1
