@@ -54,9 +54,12 @@ $(HANDOFF_BUILD)/$(1)/pts_slice%: $(SLICE_VIEWS)/pts_slice%
 
 # Parasitics from OpenROAD's extraction on the DEF, as for the flat timing check. The kit has one
 # set of extraction rules, so every corner's file holds the same wires.
+# The extraction writes into a folder of its own: with this file's own path as its target, the
+# sub-make took this rule for it and called itself without end.
 $(HANDOFF_BUILD)/$(1)/extract/madtom_pts.spef: $(HANDOFF_$(2)_FINAL)/madtom_pts.def
-	$(MAKE) --no-print-directory flat-timing-extract FLAT_BUILD=$$(@D) FLAT_TOP_DEF=$$< \
+	$(MAKE) --no-print-directory flat-timing-extract FLAT_BUILD=$$(@D)/openroad FLAT_TOP_DEF=$$< \
 	  FLAT_CPU_SET=$$(TOP_CPU_SET) FLAT_THREADS=$$(TOP_THREADS)
+	ln -f $$(@D)/openroad/madtom_pts.spef $$@
 
 $(HANDOFF_BUILD)/$(1)/madtom_pts_%.spef: $(HANDOFF_BUILD)/$(1)/extract/madtom_pts.spef
 	ln -f $$< $$@
