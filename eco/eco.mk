@@ -16,14 +16,15 @@ ECO_LIMIT = 1500
 # What moves and where: the TM pins between y = 188 and 330 um on the vertical arm's west edge, on the
 # west edge's layers. The port buffers are the spine's repeater cell, and hold at the TM's first cells
 # is mended with the kit's delay cells. The exporter's repair makes at most ECO_EXPORTER_STEPS moves.
-# Margins are on the layout tool's extraction.
+# Margins are on sign-off's extraction of the layout (flow/top/extract.tcl).
 ECO_SETTINGS = ECO_TM_PORTS='tm_valid tm_data[*] tm_ready' ECO_EXPORTER_INPUTS=out_ready \
   ECO_EXPORTER_OUTPUTS='out_valid out_data[*]' ECO_CLOCK_PORTS='clk ring_clk' \
   ECO_PIN_FROM=188 ECO_PIN_TO=330 ECO_PIN_LAYERS='M4 M6' \
   ECO_INPUT_BUFFER=BUFx12f_ASAP7_75t_L ECO_OUTPUT_BUFFER=BUFx12f_ASAP7_75t_L ECO_INVERTER=INVx8_ASAP7_75t_L \
   ECO_DELAY_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' ECO_DELAY_CHAIN=3 \
   ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 ECO_EXPORTER_STEPS=60 ECO_SLEW_LIMIT=250 ECO_SPOT_PITCH=3 \
-  TOP_DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*' TOP_FAST_LIBS='$(TOP_FAST_LIBS)'
+  TOP_DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*' TOP_FAST_LIBS='$(TOP_FAST_LIBS)' \
+  TOP_EXTRACT_LEFS='$(TOP_EXTRACT_LEFS)' TOP_THREADS=$(TOP_THREADS)
 
 ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/eco/,eco.tcl clock_network.tcl) $(ECO_SDC) $(PROJECT_ROOT)/sdc/madtom_pts_func.sdc
 

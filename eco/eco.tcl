@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] ../tools/layout_commands.tcl]
 source [file join [file dirname [info script]] ../tools/top_commands.tcl]
 source [file join [file dirname [info script]] ../flow/top/outline.tcl]
+source [file join [file dirname [info script]] ../flow/top/extract.tcl]
 source [file join [file dirname [info script]] clock_network.tcl]
 
 define_corners slow fast
@@ -9,8 +10,6 @@ foreach lib $::env(TOP_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TOP_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -72,7 +71,7 @@ proc report_interfaces {file title} {
   puts [exec cat $file]
 }
 
-layout_extract $rules
+top_extract_like_signoff $report_dir/extract_1 $::env(ECO_SDC)
 report_interfaces $report_dir/timing_before.txt "Before the ECO: slow corner setup, fast corner hold, extracted wires"
 
 # The clock network is frozen: its cells take no change, and a trace that reaches one stops the ECO.
@@ -631,7 +630,7 @@ proc nearest_spot {x y} {
 
 # Buffers that share a spot stand ECO_SPOT_PITCH apart along it, so that they draw on more of the
 # channel's rails.
-layout_extract $rules
+top_extract_like_signoff $report_dir/extract_2
 set slow {}
 set taken {}
 set slow_log [open $report_dir/slow_edges.txt w]
@@ -660,7 +659,7 @@ puts "eco: [llength $slow] port buffers moved to their pins for slow edges"
 # can now miss hold at the fast corner. Each such pin gets delay cells beside it, as few and as
 # small as mend it within its setup slack.
 
-layout_extract $rules
+top_extract_like_signoff $report_dir/extract_3
 proc pin_slack {iterm kind} {
   get_property [top_sta_pin $iterm] [expr {$kind eq "hold" ? "slack_min" : "slack_max"}]
 }
@@ -764,5 +763,5 @@ global_connect
 write_db $::env(ECO_ODB_OUT)
 write_sdc $::env(ECO_SDC_OUT)
 
-layout_extract $rules
+top_extract_like_signoff $report_dir/extract_4
 report_interfaces $report_dir/timing_after.txt "After the ECO: slow corner setup, fast corner hold, extracted wires"
