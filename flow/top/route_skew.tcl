@@ -54,9 +54,13 @@ top_extract_like_signoff $work/before $::env(TOP_SDC)
 puts [format "route_skew: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # The port budgets count from the clock pin whose arrival was nearest the mean when the constraints
-# were read (at_mean_arrival). That register keeps its clock here, or the budgets would move with it;
-# sign-off picks its own such pin on the final layout.
+# were read (at_mean_arrival); sign-off picks its own such pin on the final layout. That register
+# keeps its clock while the groups are clocked later and the setup repair runs, or the budgets
+# would move with it, and joins its group's later clock before the hold repair (TR34 left it, an
+# arm capture, at -49.9 ps).
 set reference [get_full_name [lindex [at_mean_arrival clk] end]]
+set reference_leaf ""
+set reference_net ""
 puts "route_skew: port budgets count from $reference"
 
 # leaf groups: the registers of each pattern by the net on their clock pins
@@ -68,8 +72,12 @@ foreach {setting port} {TOP_ROUTE_SKEW_REGISTERS 0 TOP_ROUTE_SKEW_PORT_REGISTERS
     if {![llength $cells]} { error "route_skew: no register matches $pattern" }
     foreach reg $cells {
       set clock_pin [get_pins -of_objects $reg -filter "is_register_clock == 1"]
-      if {![llength $clock_pin] || [get_full_name $clock_pin] eq $reference} continue
+      if {![llength $clock_pin]} continue
       set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+      if {[get_full_name $clock_pin] eq $reference} {
+        set reference_leaf $leaf
+        continue
+      }
       dict lappend groups $leaf $clock_pin
       if {$port} { dict set port_leaves $leaf 1 }
     }
@@ -156,6 +164,9 @@ dict for {leaf clock_pins} $groups {
     set step [expr {max(10.0, [arrival $clock_pins] - $was)}]
     incr added
   }
+  if {$added && $leaf eq $reference_leaf} {
+    set reference_net [get_nets -of_objects [lindex $clock_pins 0]]
+  }
   if {$added} {
     lappend input_pins {*}[get_pins -of_objects $regs -filter "direction == input && is_register_clock == 0 && name != SI && name != SE"]
     puts [format "route_skew: %s, %d registers %d buffers later (%.1f ps): slack in %.1f to %.1f ps, out %.1f to %.1f ps" \
@@ -171,6 +182,15 @@ dict for {leaf clock_pins} $groups {
 # spine's chains keep their mark.
 repair_timing -setup -setup_margin [top_env TOP_ROUTE_SKEW_SETUP_MARGIN 5] -skip_pin_swap -skip_gate_cloning -max_passes 3
 puts [format "route_skew: after the setup repair, setup %.1f ps" [sta::worst_slack -max]]
+
+if {$reference_net ne ""} {
+  set iterm [sta::sta_to_db_pin [get_pins $reference]]
+  $iterm disconnect
+  $iterm connect [sta::sta_to_db_net $reference_net]
+  lappend input_pins {*}[get_pins -of_objects [get_cells -of_objects [get_pins $reference]] \
+    -filter "direction == input && is_register_clock == 0 && name != SI && name != SE"]
+  puts "route_skew: $reference joins [get_full_name $reference_net]"
+}
 
 # Hold at the groups' inputs after the later clock. A capture's short path comes from a near slice's
 # merge output, which shares the capture's data pin with the far slices' long paths, so a delay cell
