@@ -56,8 +56,8 @@ puts [format "route_skew: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack
 # The port budgets count from the clock pin whose arrival was nearest the mean when the constraints
 # were read (at_mean_arrival); sign-off picks its own such pin on the final layout. That register
 # keeps its clock while the groups are clocked later and the setup repair runs, or the budgets
-# would move with it, and joins its group's later clock before the hold repair (TR34 left it, an
-# arm capture, at -49.9 ps).
+# would move with it, and joins its group's later clock after the repairs (TR34 left it, an arm
+# capture, at -49.9 ps).
 set reference [get_full_name [lindex [at_mean_arrival clk] end]]
 set reference_leaf ""
 set reference_net ""
@@ -183,14 +183,6 @@ dict for {leaf clock_pins} $groups {
 repair_timing -setup -setup_margin [top_env TOP_ROUTE_SKEW_SETUP_MARGIN 5] -skip_pin_swap -skip_gate_cloning -max_passes 3
 puts [format "route_skew: after the setup repair, setup %.1f ps" [sta::worst_slack -max]]
 
-if {$reference_net ne ""} {
-  set iterm [sta::sta_to_db_pin [get_pins $reference]]
-  $iterm disconnect
-  $iterm connect [sta::sta_to_db_net $reference_net]
-  lappend input_pins {*}[get_pins -of_objects [get_cells -of_objects [get_pins $reference]] \
-    -filter "direction == input && is_register_clock == 0 && name != SI && name != SE"]
-  puts "route_skew: $reference joins [get_full_name $reference_net]"
-}
 
 # Hold at the groups' inputs after the later clock. A capture's short path comes from a near slice's
 # merge output, which shares the capture's data pin with the far slices' long paths, so a delay cell
@@ -217,29 +209,34 @@ proc slice_branch {pin} {
 }
 set delay_cell [top_env TOP_ROUTE_SKEW_DELAY_CELL HB2xp67_ASAP7_75t_R]
 set padded 0
-set unpadded {}
-foreach pin [lsort -unique $input_pins] {
-  set tries 0
-  set cost 60.0
-  while {[hold_slack $pin] < $hold_margin && $tries < 10} {
-    set load [slice_branch $pin]
-    if {$load eq "" || [worst $load slack_max] - $cost < $target} break
-    set net [get_nets -of_objects $load]
-    set held [get_cells -of_objects [get_pins -of_objects $net]]
-    set held [lmap inst $held { if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} { set inst } else { continue } }]
-    if {[llength $held]} { unset_dont_touch $held }
-    unset_dont_touch $net
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
-    set name hold_pad_[incr padded]_
-    set was [worst $load slack_max]
-    insert_buffer -buffer_cell $delay_cell -load_pins $load -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name $name -net_name ${name}_net
-    if {[llength $held]} { set_dont_touch $held }
-    set cost [expr {max(10.0, $was - [worst [get_pins -of_objects [get_cells $name*] -filter "direction == input"] slack_max])}]
-    incr tries
+proc pad_hold {pins} {
+  upvar #0 padded padded delay_cell delay_cell hold_margin hold_margin target target dbu dbu
+  set unpadded {}
+  foreach pin [lsort -unique $pins] {
+    set tries 0
+    set cost 60.0
+    while {[hold_slack $pin] < $hold_margin && $tries < 10} {
+      set load [slice_branch $pin]
+      if {$load eq "" || [worst $load slack_max] - $cost < $target} break
+      set net [get_nets -of_objects $load]
+      set held [get_cells -of_objects [get_pins -of_objects $net]]
+      set held [lmap inst $held { if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} { set inst } else { continue } }]
+      if {[llength $held]} { unset_dont_touch $held }
+      unset_dont_touch $net
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+      set name hold_pad_[incr padded]_
+      set was [worst $load slack_max]
+      insert_buffer -buffer_cell $delay_cell -load_pins $load -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      if {[llength $held]} { set_dont_touch $held }
+      set cost [expr {max(10.0, $was - [worst [get_pins -of_objects [get_cells $name*] -filter "direction == input"] slack_max])}]
+      incr tries
+    }
+    if {[hold_slack $pin] < $hold_margin} { lappend unpadded $pin }
   }
-  if {[hold_slack $pin] < $hold_margin} { lappend unpadded $pin }
+  return $unpadded
 }
+set unpadded [pad_hold $input_pins]
 puts "route_skew: $padded delay cells on near slices' branches, [llength $unpadded] inputs still under the hold margin"
 
 # The new clock buffers stay as placed; what hold is left is repaired at both corners.
@@ -248,6 +245,33 @@ if {[llength $inserted]} {
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $inserted]]
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Only now, with every repair that reads the port budgets done, the register that they count from
+# joins its group's later clock: joined before the hold repair, it moved the output budgets 100 ps
+# later in this session, and the repair padded ig_ready's path with hold buffers that sign-off then
+# read 90 ps late (TR35). Its own data pins get their delay cells on the near branches.
+if {$reference_net ne ""} {
+  set iterm [sta::sta_to_db_pin [get_pins $reference]]
+  set nets [list [get_nets -of_objects [get_pins $reference]] $reference_net]
+  unset_dont_touch $nets
+  $iterm disconnect
+  $iterm connect [sta::sta_to_db_net $reference_net]
+  set_dont_touch $nets
+  set unpadded [pad_hold [get_pins -of_objects [get_cells -of_objects [get_pins $reference]] \
+    -filter "direction == input && is_register_clock == 0 && name != SI && name != SE"]]
+  # its scan input, which the hold repair would otherwise have mended, gets delay cells at the pin
+  foreach si [get_pins -quiet -of_objects [get_cells -of_objects [get_pins $reference]] -filter "name == SI"] {
+    set tries 0
+    while {[hold_slack $si] < $hold_margin && [worst $si slack_max] > 100.0 && [incr tries] <= 6} {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $si]] getLocation] x y
+      set name hold_pad_[incr padded]_
+      insert_buffer -buffer_cell $delay_cell -load_pins $si -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    }
+    if {[hold_slack $si] < $hold_margin} { lappend unpadded $si }
+  }
+  puts "route_skew: $reference joins [get_full_name $reference_net], [llength $unpadded] of its inputs under the hold margin"
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
