@@ -32,6 +32,8 @@ set target [top_env TOP_ROUTE_SKEW_TARGET 15]
 set keep [top_env TOP_ROUTE_SKEW_KEEP 25]
 set cell [top_env TOP_ROUTE_SKEW_CELL BUFx6f_ASAP7_75t_R]
 set most [top_env TOP_ROUTE_SKEW_MOST 10]
+set big_cell [top_env TOP_ROUTE_SKEW_BIG_CELL BUFx12f_ASAP7_75t_R]
+set big_group [top_env TOP_ROUTE_SKEW_BIG_GROUP 20]
 set hold_margin [top_env TOP_ROUTE_SKEW_HOLD_MARGIN 10]
 
 proc worst {pins property} {
@@ -158,7 +160,11 @@ dict for {leaf clock_pins} $groups {
     lassign [[sta::sta_to_db_inst [lindex $regs 0]] getLocation] x y
     set name clock_route_skew_[incr total]_
     set was [arrival $clock_pins]
-    insert_buffer -buffer_cell $cell -load_pins $clock_pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    # A leaf of more than TOP_ROUTE_SKEW_BIG_GROUP registers takes the stronger cell: TR37's second
+    # pass put BUFx6f before leaves of 23 to 33 TM stage registers, at 65.5 ps of clock-pin slew at
+    # TT against 60 ps.
+    set master [expr {[llength $clock_pins] > $big_group ? $big_cell : $cell}]
+    insert_buffer -buffer_cell $master -load_pins $clock_pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name $name -net_name ${name}_net
     lappend inserted {*}[get_cells $name*]
     set step [expr {max(10.0, [arrival $clock_pins] - $was)}]
