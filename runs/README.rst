@@ -745,6 +745,78 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - 5,071
      - `Place of the TM stage <top_stage.rst>`_
+   * - TR30
+     - TR29 rebuilt from a clean checkout, then useful skew on the routed layout by sign-off's extraction; sign-off's slack, clocks, electrical
+     - -64.3
+     - -1,285
+     - +12.3
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR31
+     - TR30 with twice the spacing on the TM bus's 782 nets; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 39,278, stopped
+     - n/a
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR32
+     - as TR31, on M7 and the 520 stretches over the arm only; detailed route
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 49,482 after the third pass, stopped
+     - n/a
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR33
+     - route skew with the port window, the reference kept, setup repair and near-branch delay cells
+     - -53.7
+     - -862
+     - +12.3
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR34
+     - TR33 with the slow-edge pass
+     - -53.6
+     - -893
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR35
+     - TR34, the reference joins its group before the hold repair
+     - -90.3 (ig_ready)
+     - n/a
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR36
+     - the reference joins after the hold repair
+     - -53.6
+     - -842
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR37
+     - two passes of the route skew; the release's flow
+     - -50.8
+     - -467
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off
      - -32.9
@@ -774,10 +846,38 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - 4,968
      - `I/O ECO revision <eco.rst>`_
+   * - TE4
+     - TE3's script by make eco on TR29 rebuilt from a clean checkout; sign-off without its DRC (stopped)
+     - -147.0
+     - -3,671
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `I/O ECO revision <eco.rst>`_
+   * - TE5
+     - ECO on TR33, moves judged on sign-off's extraction; slack, electrical, frozen, ir
+     - -29.7
+     - -104
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `I/O ECO revision <eco.rst>`_
+   * - TE6
+     - ECO on TR34; slack, electrical, ir, clocks
+     - -30.3
+     - -109
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `I/O ECO revision <eco.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on
 the clocks are propagated through the built tree and hold is at FF, and TR1's
 figures are sign-off's, with the worst of the func and shift modes. TE1 to
-TE3 are the ECO revision, timed with its own budgets (TM 462 ps, exporter
-400 ps).
+TE6 are the ECO revision, timed with its own budgets (TM 462 ps, exporter
+400 ps). From TR30 on the useful skew and the ECO judge the routed layout
+by sign-off's extraction.

@@ -297,16 +297,39 @@ equivalence checker pass on TE3 too: 536 clock cells, 2,208 clock pins and
 and grants as in the base, and the clock gate path above. DRC, LVS and the
 other checks were not run on TE3.
 
+TE4 to TE6: the script on sign-off's extraction
+------------------------------------------------
+
+TE4 is ``make eco`` with TE3's script on TR29 rebuilt from a clean checkout
+(commit 09e01bb, a ``make signoff`` run stopped during its DRC): its sign-off
+read slack -147.0 ps on 106 endpoints, the base's captures and grants, and
+ir passed, so the pending row on the ECO's drop was out of date.
+
+The script now judges its moves on the layout as sign-off extracts it
+(``flow/top/extract.tcl``), with the constraints read once after the first
+parasitics (commit 8020766). TE5 is the ECO on TR33 and TE6 on TR34 (run
+record *Useful skew on the routed layout*). The script's own report of TE6,
+on sign-off's extraction:
+
+.. code-block:: text
+
+   After the ECO: slow corner setup, fast corner hold, extracted wires
+   group                setup (ps)   failing    hold (ps)   failing
+   TM inputs                 100.4     0/258          9.6     0/258
+   TM ready                  214.0       0/1         54.8       0/1
+   exporter ready            -12.5      1/17         37.0      0/17
+   exporter outputs           16.2     0/257         49.2     0/257
+
+Sign-off of TE5 (``--only slack,electrical,frozen,ir``) and TE6 (``--only
+slack,electrical,ir,clocks``): frozen passes (TE5), electrical passes, ir
+passes at 1.75% on VDD and 1.01% on VSS (TE6), clocks pass (TE6). Setup at SS
+misses by 30.3 ps on 7 endpoints (TE6; TE5 29.7 ps), the grants from slice
+3's counts, which the base misses too; the ``out_ready`` path to the clock
+gate meets by sign-off's reading, though the script reads -12.5 ps on it.
+
 Open items
 ----------
 
-- ``out_ready`` to the output stage's clock gate: TE1 keeps +5.9 ps at SS,
-  and on TR29 the revised repair brings it from -35.4 to -6.9 ps by
-  sign-off's reading, where the layout tool reads +3.9 ps and no move
-  gains more. The clock gate is clocked about 220 ps before the mean, so the
-  path has some 170 ps for the port, three gates and their wire.
-- TE3 has to go through ``make eco`` and the whole sign-off, DRC included,
-  to become the ECO's layout of record.
-- The script's margins (15 ps of setup, 10 ps of hold, 250 ps of edge) are on
-  the layout tool's extraction, which reads long wires faster than sign-off
-  does.
+- The grants, as in the base (pending list).
+- The ECO of record comes from the release's ``make signoff``; its figures
+  are in the README.

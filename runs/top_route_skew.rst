@@ -1,0 +1,158 @@
+Useful skew on the routed layout
+================================
+
+TR29's arm captures missed by 168.0 ps at sign-off, while the flow's own
+timing of the same routed layout, on the layout tool's extraction, read
+-9.4 ps. These runs find the cause and clock the far-reaching registers
+later on the routed layout, judged by sign-off's extraction.
+
+The flow's extraction and sign-off's
+------------------------------------
+
+TR29's flow was run again from a clean checkout (this session's ``make
+slice-final`` and the top's flow, flow of commit 09e01bb). The slice's DEF is
+the same file as the one of the release run's clean clone, byte for byte, and
+the top's sign-off slack is TR29's to the last digit (-167.98 ps on 223
+endpoints), so TR29 is rebuilt by the committed flow.
+
+The same path, TR29's worst, timed in one session of the layout tool on the
+routed database with the layout tool's extraction and then with sign-off's
+SPEF (``signoff run --only slack,clocks``, ``parasitics/SS.spef``):
+
+.. list-table:: Path from slice 3's ``mg_data[244]`` to the arm capture, SS
+   :header-rows: 1
+
+   * - Stretch
+     - Layout tool (ps)
+     - Sign-off's SPEF (ps)
+   * - clock trunk, slice 0's stop to slice 1's
+     - 37.5
+     - 63.9
+   * - clock trunk, slice 2's stop to slice 3's
+     - 36.4
+     - 62.3
+   * - slice 3's repeater to the merge gate at slice 2
+     - 41.0
+     - 64.5
+   * - merge gate at slice 2 to the one at slice 1
+     - 45.3
+     - 74.7
+   * - merge gate at slice 1 to the one at slice 0
+     - 54.6
+     - 81.6
+   * - slack
+     - -9.4
+     - -167.9
+
+The wires are not the difference: the stretch from the merge gate at slice 1
+to the one at slice 0 (``merge_mg_data_244_chain1``) has 2.78 kOhm and 42.1 fF
+in the layout tool's SPEF and 2.80 kOhm and 43.9 fF in sign-off's, of which
+36.4 fF is coupling to the spine wires beside it. The delay that the timer
+gives the same resistance and capacitance is 60% higher from sign-off's
+network. Sign-off runs OpenROAD's extractor with the platform's rules and its
+via resistances on the layout; the flow's repairs and the ECO judged the
+routed layout by the layout tool's extractor, and so saw neither the merge
+chain's miss nor the far slices' clock arriving 66 ps later than the flow
+had matched it.
+
+``flow/top/extract.tcl`` now extracts the routed layout as sign-off does
+(DEF, OpenROAD's extractor, SPEF read back) for the steps on the routed
+layout. In one session of the layout tool, sign-off's SPEF gives the TM
+stage -64.4 ps against sign-off's -64.3 ps, when the constraints are read
+after the SPEF: the port budgets count from the clock pin nearest the mean
+arrival when the constraints are read.
+
+Route skew
+----------
+
+``flow/top/route_skew.tcl`` runs after the route repair. Each leaf group of
+the arm captures, the capture-valid flags and the clear flag is clocked one
+BUFx6f later at a time while its incoming setup slack is under 15 ps and its
+outgoing slack stays over 15 ps. The grants (behind ``out_ready``) and the TM
+stage's slots (behind the TM pins) are registers on port paths, which
+sign-off holds within 44.4 ps of the mean arrival, so they move only while
+their mean arrival stays 36 ps after that of the registers on the ports'
+paths. The register whose clock pin the port budgets count from keeps its
+clock. A setup repair follows; the near slices' merge branches then get
+delay cells where the later clock cost hold, the hold repair does the rest,
+and the new cells are routed incrementally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - TR30
+     - route skew on TR29's route, every group free, no port window, hold
+       repair alone
+     - 31 leaf groups 1 to 10 buffers later (up to 210 ps); 3,843 hold
+       buffers, most on scan inputs beside the later registers; routed with
+       no marker. Sign-off (``--only slack,clocks,electrical``): setup at SS
+       -64.3 ps on 68 endpoints, all TM stage; ``scan_out[28]`` -2.2 ps;
+       hold met; electrical passes; clocks fail on port skew, 83.6 ps
+       against 44.4 ps, on the eight grants
+   * - TR31
+     - TR30's flow, with the TM bus's 782 nets given twice the spacing on
+       M4 to M7 before global routing
+     - the detailed route diverged: 311,467 markers before the first pass,
+       46,545 after the third, 39,278 left
+   * - TR32
+     - as TR31, with the rule on M7 alone and on the bus's 520 stretches
+       over the arm
+     - diverged again: 544,558, 70,247 and 49,482 markers after the first
+       three passes; stopped
+   * - TR33
+     - route skew as committed in 7947168 but for the slow-edge pass: grants
+       and TM slots within the port window, the register that the port
+       budgets count from kept, setup repair, hold delay cells on the near
+       slices' branches
+     - captures, their valid flags and the clear flag 1 to 10 buffers later
+       (up to 210 ps); grants and five TM slot leaves one buffer (29 to 43
+       ps); 31 delay cells on the near branches, 3,910 hold buffers, routed
+       with no marker. Sign-off (``--only slack,clocks,electrical``): setup at
+       SS -53.7 ps on 42 endpoints, all TM stage; hold met (+12.3 ps at FF);
+       port skew 26.2 ps; clock-pin slew 47.4 ps; ``scan_out[28]`` met;
+       electrical fails on one merge gate input at 320.3 ps against 320 ps
+   * - TR34
+     - TR33 with the slow-edge pass (commit 7947168)
+     - six nets buffered beside their drivers; sign-off: electrical passes;
+       setup at SS -53.6 ps on 48 endpoints, all TM stage
+   * - TR35
+     - TR34, and the register that the port budgets count from (an arm
+       capture, ``g_capture[0].record[84]``, which TR34 left at -49.9 ps)
+       joins its group's later clock before the hold repair
+     - the capture meets; ``ig_ready`` misses by 90.3 ps: with the reference
+       100 ps later in the session, the hold repair read the output budgets
+       late and put three hold buffers and a delay cell on its path
+   * - TR36
+     - the reference joins only after the hold repair, with its own delay
+       cells (commit 2bc2923)
+     - ``ig_ready`` meets; setup at SS -53.6 ps on 46 endpoints: TM stage
+       slots, six grants (-50.8 ps), six arm captures (about -10 ps) and a
+       capture-valid flag; electrical passes
+   * - TR37
+     - two passes of the route skew, the second on the first one's routed
+       layout (commit of ``TOP_ROUTE_SKEW_PASSES``)
+     - the second pass clocks 15 capture groups one or two buffers later and
+       the TM stage's first slot one buffer (-53.7 to -9.4 ps); sign-off:
+       setup at SS -50.8 ps on 27 endpoints (0.467 ns in all): the grants
+       (-50.8 ps), the TM stage's second slot (-44.6 ps), a capture-valid
+       flag (-24.2 ps by the layout tool on sign-off's SPEF) and one arm
+       capture (-0.5 ps); electrical passes
+
+What is left
+------------
+
+Every class that remains sits behind a port: the grants take ``out_ready``
+through the output buffer's room, and the TM stage's slots take the TM
+pins. Sign-off holds such registers within 44.4 ps (5% of the period) of
+the mean clock arrival, and TR30 showed the grants failing that check at
+83.6 ps, so the routed useful skew gives them one or two buffers at most.
+The grants' path from slice 3's counts runs four spine stretches of 72 to
+112 ps and the arbiter's compare and pick; the TM run four stretches of 86
+to 114 ps. Three attempts have been made at each (pending list).
+
+Flat timing across the hierarchy on TR34's layout (``make flat-timing``)
+reads the same classes, the TM slots 26 ps worse (-79.4 ps) since its mean
+clock arrival also counts the slices' registers; hold is met.

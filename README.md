@@ -28,36 +28,32 @@ with the current RTL's bench gives SIGNOFF PASS under the limits that split
 the IR budget 0.6% and 2.4% between the levels (commit 2863a61, `signoff run
 signoff/pts_slice.toml --record`).
 
-The top level `madtom_pts` is not signed off. Its layout of record is run
-TR29 (flow of commit 465007c): the TM stage at the hub's north-west corner,
-the supply mesh in the vertical arm's channels, routed with no router
-marker and merged with the slices' GDS. Sign-off on it, every check but DRC
-in one run, passes all but slack; its DRC run was stopped at 235 of 917
-windows for the session's end and is not judged
-([runs/top_stage.rst](runs/top_stage.rst)):
+The top level `madtom_pts` is not signed off. Since commit 2bc2923 (with
+two passes from the following commit) the flow ends its routing with useful
+skew judged by sign-off's own extraction of the routed layout: the flow's
+earlier timing had read the arm's coupled M7 stretches 60% faster than
+sign-off, which is why TR29's arm captures missed by 168 ps at sign-off
+while the flow saw 9 ps ([runs/top_route_skew.rst](runs/top_route_skew.rst)).
+Run TR37, this flow on TR29's routed layout, by sign-off's slack, clocks
+and electrical checks:
 
-- setup at SS misses by 168.0 ps on 223 of 12,516 endpoints: 167 arm
-  captures of the merge bus, whose OR2 chain over the vertical arm takes 134
-  to 171 ps a gate, the TM stage's registers (-59.4 ps) behind 600 um of M7,
-  six grants (-59.4 ps) and a capture-valid flag. TT and FF meet setup, and
-  hold is met at every corner.
-- `scan_out[28]` misses its output budget by 7.1 ps in the func mode, where
-  it carries nothing.
+- setup at SS misses by 50.8 ps on 27 of 12,516 endpoints (0.467 ns in all,
+  from 9.293 ns): the six grants (-50.8 ps) and the TM stage's second slot
+  (-44.6 ps), both registers on port paths, which the port-skew check holds
+  within 44.4 ps of the mean arrival, and a capture-valid flag (-24.2 ps)
+  and an arm capture (-0.5 ps). The other 165 arm captures and
+  `scan_out[28]` meet.
+- hold, clocks (port skew within its limit) and electrical pass.
 
-The TM stage was first placed in the channel between slices 0 and 1, which
-both pin positions reach; six runs there did not route (TR17 to TR19, TR23).
-The ECO revision is built on TR29 by `make eco` (run TE2): the TM pins move to
-the west edge beside the elbow, and its own checks pass (clock network
-unchanged, 1,093 cells disturbed of 1,500, proved equivalent to the frozen
-netlist). Its sign-off without DRC fails slack (-144.2 ps, the base's
-captures and grants; the TM paths meet their 462 ps) and IR (2.99% at a TM
-port buffer left at the west edge of channel 1, outside the channel mesh)
-([runs/eco.rst](runs/eco.rst)). The committed script spreads those buffers
-along the channel and repairs the exporter paths further; its run on a copy
-of TR29 (TE3, without the slices' power) read 1.75% of drop and -6.9 ps on
-`out_ready`, and still needs a `make eco` and sign-off. The release asks
-for one `make signoff` from a clean checkout; that was not run in this
-session, so no release is named.
+TR29 (flow of commit 465007c) was the layout of record before; a `make
+signoff` of that flow from a clean checkout (commit 09e01bb) gave SIGNOFF
+PASS for the slice and reproduced TR29's figures to the last digit; it was
+stopped during the top's DRC to make room for these runs.
+
+The ECO revision (TM pins on the west edge beside the elbow) now judges its
+moves by sign-off's extraction too. On TR34 (run TE6) it misses setup by 30.3
+ps on 7 endpoints, the grants as in the base; the TM paths meet their 462
+ps, and ir (1.75%), clocks and electrical pass ([runs/eco.rst](runs/eco.rst)).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -67,11 +63,11 @@ session, so no release is named.
 | Input rate, records of a packet 12 and 10 cycles apart | at least 99.9% (outside the stated traffic) | 98.72%, open | `make bench-short-lags`, 4340feb |
 | Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, 2863a61 |
 | Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, 2863a61 |
-| Top setup at SS, routed | slack at least 0 | -168.0 ps, open | top TR29 sign-off |
-| Top output budgets at SS | slack at least 0 | -7.1 ps on `scan_out[28]` in func, open | top TR29 sign-off |
+| Top setup at SS, routed | slack at least 0 | -50.8 ps on 27 endpoints (grants and the TM stage's second slot, port registers), open | TR37, sign-off's slack, flow of the commit after 2bc2923 |
+| Top output budgets at SS | slack at least 0 | met | TR37, sign-off's slack |
 | Top clocks | clock-pin slew at most 60 ps, port registers within 44.4 ps of the mean | latency 532 ps, skew 112 ps with the useful skew, port skew 32.0 ps, clock-pin slew 37.9 ps | top TR29 sign-off |
 | Top setup at TT and FF, hold at FF | slack at least 0 | +20.7 ps, +84.1 ps, +9.6 ps | top TR29 sign-off |
-| Flat timing across the hierarchy | slack at least 0 | func setup at SS -165.1 ps on 289 endpoints, open; func hold at FF met | `make flat-timing`, TR29 |
+| Flat timing across the hierarchy | slack at least 0 | func setup at SS -79.4 ps on the TM slots and grants, open; func hold at FF met | `make flat-timing`, TR34 |
 | Slice cells | at most 44,000 | 23,529 placed | slice R9 |
 | Top's own cells | at most 28,000 (synthesis, 1.5 times allowed) | 11,879 synthesized, 29,835 placed; 218,067 placed in all | top TR29 sign-off |
 | SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, slice R9, top TR29 |
@@ -86,11 +82,12 @@ session, so no release is named.
 | Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 90% | sign-off of both levels |
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 100% and 100% | sign-off of both levels |
 
-Open work: the arm captures of the merge bus need a faster chain over the
-vertical arm (a repeater at each merge gate diverged the detailed route in
-TR27), and the TM stage's 600 um run and the far slices' grants need 60 ps.
-The TM stage in the channel between slices 0 and 1 would give the TM run the
-margin, if the channel's routing can be made to close.
+Open work: the grants and the TM stage's slots. Both are registers on port
+paths, so useful skew can move them only within the port-skew limit; the
+grants' path from the far slices' counts and the TM run down the arm need
+about 50 ps more by another means (a faster arbiter path, or the TM stage
+nearer its pins, whose channel placement did not route). The top's DRC has
+not been judged on any layout since TR16.
 
 ## Layout
 
