@@ -139,7 +139,10 @@ and the new cells are routed incrementally.
        setup at SS -50.8 ps on 27 endpoints (0.467 ns in all): the grants
        (-50.8 ps), the TM stage's second slot (-44.6 ps), a capture-valid
        flag (-24.2 ps by the layout tool on sign-off's SPEF) and one arm
-       capture (-0.5 ps); electrical passes
+       capture (-0.5 ps); electrical passes; port skew 35.8 ps passes; the
+       clock-pin slew fails, 65.5 ps at TT on 18 pins of the TM stage's
+       first slot, leaves of 23 to 33 registers behind a BUFx6f (commit
+       4b11162 gives leaves of more than 20 a BUFx12f)
 
 What is left
 ------------

@@ -43,7 +43,10 @@ and electrical checks:
   within 44.4 ps of the mean arrival, and a capture-valid flag (-24.2 ps)
   and an arm capture (-0.5 ps). The other 165 arm captures and
   `scan_out[28]` meet.
-- hold, clocks (port skew within its limit) and electrical pass.
+- hold, port skew (35.8 ps against 44.4 ps) and electrical pass; the clock-pin
+  slew fails at 65.5 ps against 60 ps at TT on 18 pins of the TM stage's first
+  slot, whose leaves of 23 to 33 registers the second pass drove with BUFx6f
+  cells. Commit 4b11162 gives such leaves BUFx12f cells.
 
 TR29 (flow of commit 465007c) was the layout of record before; a `make
 signoff` of that flow from a clean checkout (commit 09e01bb) gave SIGNOFF
