@@ -43,10 +43,11 @@ test ci:
 
 # Every level from a clean checkout, then the sign-off command and the project's own checks, the ECO
 # revision and the hand-off views of both revisions. The slice's layout comes first, since the top
-# reads its views; the slice's sign-off then runs beside the top's layout. Once the top is routed, its
-# own checks and sign-off, the ECO revision with its checks and sign-off, and the hand-off views run
-# side by side. Each part logs to build/logs/signoff/PART.log, runs even if another part fails, and
-# the target fails if any part does.
+# reads its views; the slice's sign-off then runs beside the top's layout and the ECO's. The top's and
+# the ECO's sign-off wait for the slice's, whose report gives them each slice's power and the levels
+# check (started beside it, they read the slices at 0 mW); the top's own checks and the hand-off
+# views do not wait. Each part logs to build/logs/signoff/PART.log, runs even if another part fails,
+# and the target fails if any part does.
 SIGNOFF_LOGS = $(BUILD)/logs/signoff
 SIGNOFF_JOBS ?= 5
 signoff:
@@ -57,13 +58,14 @@ signoff:
 	  echo "signoff: $$name $$r $$(date +%T), $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; }; \
 	part slice-layout $(MAKE) --no-print-directory signoff-slice-layout; \
 	part slice $(MAKE) --no-print-directory signoff-slice-run & \
+	slice_done() { while [ ! -f $(SIGNOFF_LOGS)/slice.status ]; do sleep 20; done; }; \
 	part top-layout $(MAKE) --no-print-directory signoff-top-layout; \
 	part top-checks $(MAKE) --no-print-directory -k signoff-top-checks & \
-	part top $(MAKE) --no-print-directory signoff-top-run & \
+	{ slice_done; part top $(MAKE) --no-print-directory signoff-top-run; } & \
 	{ part eco-layout $(MAKE) --no-print-directory eco; \
 	  part eco-checks $(MAKE) --no-print-directory -k eco-check eco-check-bad & \
-	  part eco $(MAKE) --no-print-directory signoff-eco-run & \
 	  part handoff $(MAKE) --no-print-directory handoff handoff-check-bad TOP_CPU_SET=0-2 TOP_THREADS=3 & \
+	  slice_done; part eco $(MAKE) --no-print-directory signoff-eco-run; \
 	  wait; } & \
 	wait; \
 	status=0; \
