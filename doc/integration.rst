@@ -387,26 +387,29 @@ Every item below is open and is on the sign-off pending list.
    * - Item
      - Figure
      - Run
+   * - setup at SS, ECO revision
+     - -29.6 ps on 6 of 12,516 endpoints (0.094 ns in all), the grants as in
+       the base revision
+     - sign-off of TE7
    * - setup at SS
-     - -168.0 ps on 223 of 12,516 endpoints (9.293 ns in all): the arm
-       captures of the merge bus behind the OR2 chain over the vertical arm,
-       the TM stage's registers (-59.4 ps) behind 600 um of M7, six grants
-       (-59.4 ps) and a capture-valid flag. TT and FF meet setup, and hold is
-       met at every corner
-     - sign-off of TR29
-   * - output budget of ``scan_out[28]`` in ``func``
-     - -7.1 ps; the port carries nothing in that mode
-     - sign-off of TR29
+     - -50.8 ps on 32 of 12,516 endpoints (0.580 ns in all): the six grants,
+       behind the far slices' counts and ``out_ready``, and the TM stage's
+       slots, behind 600 um of M7 from the TM pins. Both are registers on
+       port paths, which may come at most 44.4 ps after the mean clock
+       arrival, so useful skew moves them by one or two buffers only. TT and
+       FF meet setup, and hold is met at every corner
+     - sign-off of TR38
    * - flat timing across the hierarchy
-     - ``func`` setup at SS -165.1 ps on 289 endpoints, on the same paths
-     - ``make flat-timing``, TR29
+     - ``func`` setup at SS -62.6 ps on 66 endpoints, the same two classes
+     - ``make flat-timing``, TR38
    * - input rate at short lags
      - 98.72% when a packet's TM and egress records follow its ingress record
        by 12 and 10 cycles, outside the traffic that the rate is stated for
      - ``make bench-short-lags``, commit 4340feb
 
-Static IR drop is within the top's 2.4% and LVS passes with no untapped well
-(sign-off of TR29). DRC of TR29 is recorded in the run table.
+Static IR drop is 1.90% on VDD and 1.73% on VSS with each slice at its own
+run's power, within the top's 2.4%, at both revisions, and LVS passes with no
+untapped well (TR38, TE7). The top's DRC of TR38 is recorded in the README.
 
 The ECO revision
 ----------------
@@ -426,7 +429,9 @@ every view that follows the layout: the database, DEF, GDS, abstract,
 netlist, parasitics, timing models and constraints. The outline, the other
 pins, the clocks, the supply straps and the scan chains stay as they are.
 ``make eco`` builds the revision on the base's routed database, and ``make
-handoff-eco`` then writes its views. On TR29 the ECO (run TE2) adds or moves
-421 cells and disturbs 1,093 of the 1,500 allowed, leaves the clock network
-unchanged and is proved equivalent to the frozen netlist (``make
-eco-check``); its sign-off is recorded in the run table.
+handoff-eco`` then writes its views. On TR38 the ECO (run TE7, in the ``make
+signoff`` run of commit c8dfd1b) adds or moves 407 cells and disturbs 1,070
+of the 1,500 allowed, leaves the clock network unchanged and is proved
+equivalent to the frozen netlist (``make eco-check``). Its sign-off misses
+setup at SS by 29.6 ps on 6 endpoints, the grants as in the base revision;
+the TM paths meet their 462 ps.

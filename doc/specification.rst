@@ -941,12 +941,15 @@ It is blocked for placement and on every layer from M1 to M9.
 
 The plan's trial estimate was about 22,000 cells a slice and 14,000 of top
 logic, about 190,000 placed cells in all. The routed runs place 23,529 cells
-in each slice (run R9) and 29,835 at the top (run TR29), 218,067 in all. The
+in each slice (run R9) and 34,410 at the top (run TR38), 222,642 in all. The
 slice is close to its estimate. At the top, synthesis gives 11,879 logic
-cells, below the estimate, and the layout adds about 18,000 that a logic
+cells, below the estimate, and the layout adds about 22,500 that a logic
 estimate does not count: the spine's repeaters in the channels and the strip
 (about 5,000), the clock trunks, trees and delay buffers, the scan-enable
-tree, hold and slew buffers, and the taps.
+tree, slew buffers, the taps, and about 3,900 hold buffers. Most of the hold
+buffers sit on the scan inputs of registers next to the arm captures in
+their chains, since the captures take their clock up to 250 ps later on the
+routed layout (see Clock tree); TR29, before that, placed 29,835.
 
 SLVT cells are at most 25% of the cells at each level, and LVT is not limited.
 
@@ -1102,11 +1105,11 @@ spine wires beside them, about 60% slower (run record *Useful skew on the
 routed layout*): the far slices' clock then arrives some 66 ps after the hub's,
 which costs the paths from the far slices into the hub as much. The merge
 bus's arm captures, their valid flags and the clear flag therefore take their
-clock up to ten buffers (about 210 ps) later on the routed layout, judged by
-sign-off's extraction, since the paths that leave them have 250 ps and more to
-spare. The grants and the TM stage's slots are registers on port paths, which
-must stay within 5% of the period of the mean arrival, so they move by one
-buffer at most.
+clock up to about 250 ps later on the routed layout (two passes of one buffer
+at a time), judged by sign-off's extraction, since the paths that leave them
+have 250 ps and more to spare. The grants and the TM stage's slots are
+registers on port paths, which must stay within 5% of the period of the mean
+arrival, so they move by one or two buffers at most.
 
 ``ring_clk`` has a small tree of its own with no matching, because ring
 transfers have a whole 5 ns cycle. In ``shift`` both clock ports carry the

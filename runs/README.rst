@@ -817,6 +817,15 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - not recorded
      - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR38
+     - TR37 with BUFx12f cells for large leaves; the release's flow
+     - -50.8
+     - -580
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off
      - -32.9
@@ -873,6 +882,15 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - not recorded
      - `I/O ECO revision <eco.rst>`_
+   * - TE7
+     - ECO on TR38 in the make signoff run of c8dfd1b; own checks, sign-off stopped during its DRC
+     - -29.6
+     - -94
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Release candidate <release.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on

@@ -144,6 +144,14 @@ and the new cells are routed incrementally.
        first slot, leaves of 23 to 33 registers behind a BUFx6f (commit
        4b11162 gives leaves of more than 20 a BUFx12f)
 
+   * - TR38
+     - TR37 with BUFx12f skew cells for leaves of more than 20 registers
+       (commit 4b11162); the flow of the release commit
+     - sign-off (``--only slack,clocks,electrical``): setup at SS -50.8 ps on
+       32 endpoints (0.580 ns in all), the grants and the TM stage's slots;
+       hold met; clocks pass (clock-pin slew 53.1 ps at TT, port skew 29.3
+       ps); electrical passes
+
 What is left
 ------------
 

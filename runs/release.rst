@@ -1,0 +1,97 @@
+Release candidate: make signoff of commit c8dfd1b
+==================================================
+
+``make signoff`` ran once in a fresh clone of commit c8dfd1b with an empty
+build folder (``build`` a link to a folder of its own), started at 08:54 UTC
+with the flows on CPUs 0 to 5 and the sign-off runs unpinned. The flow of
+that commit is TR38's (run record *Useful skew on the routed layout*): the
+top's final DEF of the clone is byte for byte TR38's.
+
+What the run gave
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - slice layout, floorplan check, scan shift and its bad case
+     - pass (08:54 to 08:59)
+   * - slice sign-off
+     - SIGNOFF PASS (29 checks passed; DRC, LVS, mutants, gatesim, record
+       among them), 10:00
+   * - top layout, views, floorplan check
+     - pass (08:59 to 09:36)
+   * - top's own checks (floorplan bad cases, scan shift of 62 chains and
+       its bad case, SLVT share, flat timing)
+     - see below
+   * - top sign-off
+     - every check that reported before it was stopped passes but slack,
+       which is open on the pending list: lock, size, structure, design,
+       placement, crossings, equiv, parasitics, electrical, corners, grid,
+       macros, rtl, coverage, exceptions, clocks, constrained, sdc, bench,
+       lvs, ir, routing, gatesim. It was stopped at 10:10 during its DRC
+       and mutants (below).
+   * - ECO layout, its own checks and bad cases
+     - pass (09:36 to 09:50)
+   * - hand-off views of both revisions and the SDC check's bad case
+     - pass (09:50 to 09:57)
+   * - ECO sign-off
+     - see below
+
+Slack at SS, the open item of both revisions:
+
+.. code-block:: text
+
+   top: fail setup/func/SS: -0.050807 ns (at least 0), g_slice[3].u_slice/mg_count[1]
+        to u_hub.u_arbiter.grant[6]$_DFF_P_/D; 32 of 12516 endpoints miss, by 0.5796 ns in all
+   ECO: fail setup/func/SS: -0.029629 ns (at least 0), g_slice[3].u_slice/mg_count[1]
+        to u_hub.u_arbiter.grant[6]$_DFF_P_/D; 6 of 12516 endpoints miss, by 0.0939 ns in all
+
+The top's own checks in the run: the floorplan check passes and fails its two
+bad cases (chain clocks swapped, a TM stage cell moved out of its box); the
+scan shift passes through all 62 chains (24,093 bits) and fails its broken
+chain; the SLVT share is 5.94% in the slice and 0% at the top, and the check
+fails its three bad cases; flat timing fails as before:
+
+.. code-block:: text
+
+   timing: func slow setup WNS -62.60 ps, TNS -1314.58 ps, 66 endpoints,
+           worst tm_data[18] -> u_hub.u_tm_stage.g_slot[1].slot_record[18]$_DFF_P_
+   worst hold, func fast: slices 10.21 ps at g_slice[6].u_slice/u_counters...;
+           top 12.33 ps at u_hub.u_intake.g_stream[1].head_record[75]$_DFF_P_/SI
+   FLAT TIMING FAIL
+
+The ECO revision (TE7) in the run: the script's own report on sign-off's
+extraction has the TM inputs at +83.4 ps, ``tm_ready`` at +238.1 ps, the
+exporter's outputs at +13.0 ps and ``out_ready`` at -21.0 ps (sign-off meets
+it); the clock network is unchanged, 407 cells are added or moved and 1,070
+disturbed (398 logic cells added, 652 removed, 20 resized and 9 moved), and
+the equivalence checker proves it equal to the frozen netlist. Each of the
+three checks fails on its damaged copy. Its sign-off passed every check that
+reported but slack (lock, size, structure, design, placement, equiv,
+crossings, frozen, coverage, parasitics, electrical, corners, bench, power,
+grid, rtl, macros, clocks, constrained, exceptions, sdc, routing, lvs,
+gatesim, ir) before it was stopped at 10:22 during its DRC and mutants.
+
+An ordering fault in the make target
+------------------------------------
+
+The target started the top's and the ECO's sign-off as soon as their layouts
+were done, beside the slice's sign-off, which then still ran its mutants.
+Their power checks therefore found no report of the slice and counted each
+slice at 0 mW, so that their power and IR figures leave the slices out, and
+their levels check would have found no judged slice GDS. Commit 6f62c00 makes
+both wait for the slice's sign-off. In the same clone, once the slice's sign-off had passed,
+``signoff run ... --only power,ir,levels`` ran again for both revisions
+(``build/signoff/madtom_pts_after_slice`` and ``..._eco_after_slice``);
+their figures are below.
+
+DRC
+---
+
+The top's DRC under the release run read about 21 MB of window GDS a minute
+on five processes beside the other runs, which put the 917 windows (4.9 GB)
+at four hours. The top's sign-off was stopped at 10:10 and its DRC started
+alone, ``signoff run signoff/madtom_pts.toml --only drc -j 10``
+(``build/signoff/madtom_pts_drc``).

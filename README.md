@@ -8,7 +8,7 @@ exporter. The block is a hierarchical ASAP7 design at 1.125 GHz: the top level
 and eight hardened `pts_slice` partitions, each with a two-way, 256-set join
 table in five SRAM macros.
 
-![routed top level, run TR29](doc/images/madtom_pts_routed.png)
+![routed top level, run TR38](doc/images/madtom_pts_routed.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -23,40 +23,50 @@ commit 255acf1, after the register stages on the three input streams
 A later RTL change needs its reason from a report, a review or a failing
 test, written in its commit.
 
-`pts_slice` is signed off. A whole sign-off run on its frozen layout (run R9)
-with the current RTL's bench gives SIGNOFF PASS under the limits that split
-the IR budget 0.6% and 2.4% between the levels (commit 2863a61, `signoff run
-signoff/pts_slice.toml --record`).
+`pts_slice` is signed off. A whole sign-off run on its layout (run R9, rebuilt
+byte for byte by the committed flow) gives SIGNOFF PASS, last in the `make
+signoff` run of commit c8dfd1b from a clean checkout
+([runs/release.rst](runs/release.rst)).
 
-The top level `madtom_pts` is not signed off. Since commit 2bc2923 (with
-two passes from the following commit) the flow ends its routing with useful
-skew judged by sign-off's own extraction of the routed layout: the flow's
-earlier timing had read the arm's coupled M7 stretches 60% faster than
-sign-off, which is why TR29's arm captures missed by 168 ps at sign-off
+The top level `madtom_pts` and its ECO revision are not signed off, and no
+release is named. The layout of record is run TR38, the committed flow of
+commit c8dfd1b: since commit 2bc2923 the flow ends its routing with useful
+skew judged by sign-off's own extraction of the routed layout, since the
+flow's earlier timing had read the arm's coupled M7 stretches 60% faster
+than sign-off. That is why TR29's arm captures missed by 168 ps at sign-off
 while the flow saw 9 ps ([runs/top_route_skew.rst](runs/top_route_skew.rst)).
-Run TR37, this flow on TR29's routed layout, by sign-off's slack, clocks
-and electrical checks:
 
-- setup at SS misses by 50.8 ps on 27 of 12,516 endpoints (0.467 ns in all,
-  from 9.293 ns): the six grants (-50.8 ps) and the TM stage's second slot
-  (-44.6 ps), both registers on port paths, which the port-skew check holds
-  within 44.4 ps of the mean arrival, and a capture-valid flag (-24.2 ps)
-  and an arm capture (-0.5 ps). The other 165 arm captures and
-  `scan_out[28]` meet.
-- hold, port skew (35.8 ps against 44.4 ps) and electrical pass; the clock-pin
-  slew fails at 65.5 ps against 60 ps at TT on 18 pins of the TM stage's first
-  slot, whose leaves of 23 to 33 registers the second pass drove with BUFx6f
-  cells. Commit 4b11162 gives such leaves BUFx12f cells.
+The `make signoff` run of commit c8dfd1b from a clean checkout
+([runs/release.rst](runs/release.rst)):
 
-TR29 (flow of commit 465007c) was the layout of record before; a `make
-signoff` of that flow from a clean checkout (commit 09e01bb) gave SIGNOFF
-PASS for the slice and reproduced TR29's figures to the last digit; it was
-stopped during the top's DRC to make room for these runs.
+- slice: SIGNOFF PASS.
+- top (TR38): every check that reported passes but slack, which is open:
+  setup at SS misses by 50.8 ps on 32 of 12,516 endpoints (0.580 ns in all),
+  the six grants behind the far slices' counts and `out_ready`, and the TM
+  stage's slots behind 600 um of M7. Both are registers on port paths,
+  which the port-skew check holds within 44.4 ps of the mean arrival, so
+  useful skew moves them by one or two buffers only. Clocks (clock-pin slew,
+  port skew), hold, electrical, LVS, equivalence, the bench and gate-level
+  simulation pass. The run was stopped during its DRC and mutants; the DRC
+  then ran on its own (below).
+- ECO revision (run TE7, TM pins on the west edge beside the elbow): its own
+  checks pass (clock network unchanged, 1,070 cells disturbed of 1,500,
+  proved equivalent); sign-off misses setup by 29.6 ps on 6 endpoints, the
+  grants as in the base (the TM paths meet their 462 ps); every other check
+  that reported passes. Stopped during its DRC and mutants.
+- hand-off views of both revisions: built, and the SDC check fails its bad
+  case as it should.
+- the project's own checks: floorplan, scan shift through all 62 chains, SLVT
+  share pass, each failing on its bad input; flat timing fails (func setup
+  at SS -62.6 ps on 66 endpoints, the same two classes).
 
-The ECO revision (TM pins on the west edge beside the elbow) now judges its
-moves by sign-off's extraction too. On TR34 (run TE6) it misses setup by 30.3
-ps on 7 endpoints, the grants as in the base; the TM paths meet their 462
-ps, and ir (1.75%), clocks and electrical pass ([runs/eco.rst](runs/eco.rst)).
+The make target then started the top's and the ECO's sign-off beside the
+slice's, so their power and IR checks counted the slices at 0 mW; run again
+in the same clone once the slice's sign-off had passed, IR is 1.90% on VDD
+and 1.73% on VSS (limit 2.4%) at both revisions and the levels check passes.
+Commit 6f62c00 makes the target wait for the slice. The release needs one
+`make signoff` of such a commit with its DRC done, which takes over an hour
+alone; it is the first step of the next session.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -64,25 +74,25 @@ ps, and ir (1.75%), clocks and electrical pass ([runs/eco.rst](runs/eco.rst)).
 | Output rate, workload | at least 99.9% | 99.975% | bench `workload`, 255acf1 |
 | Latency without contention | at most 14 cycles | 12 cycles (14 behind two evicting sweep steps) | bench `latency`, 255acf1 |
 | Input rate, records of a packet 12 and 10 cycles apart | at least 99.9% (outside the stated traffic) | 98.72%, open | `make bench-short-lags`, 4340feb |
-| Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, 2863a61 |
+| Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, 2863a61; again in the `make signoff` run of c8dfd1b |
 | Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, 2863a61 |
-| Top setup at SS, routed | slack at least 0 | -50.8 ps on 27 endpoints (grants and the TM stage's second slot, port registers), open | TR37, sign-off's slack, flow of the commit after 2bc2923 |
-| Top output budgets at SS | slack at least 0 | met | TR37, sign-off's slack |
-| Top clocks | clock-pin slew at most 60 ps, port registers within 44.4 ps of the mean | latency 532 ps, skew 112 ps with the useful skew, port skew 32.0 ps, clock-pin slew 37.9 ps | top TR29 sign-off |
-| Top setup at TT and FF, hold at FF | slack at least 0 | +20.7 ps, +84.1 ps, +9.6 ps | top TR29 sign-off |
-| Flat timing across the hierarchy | slack at least 0 | func setup at SS -79.4 ps on the TM slots and grants, open; func hold at FF met | `make flat-timing`, TR34 |
+| Top setup at SS, routed | slack at least 0 | -50.8 ps on 32 endpoints (0.580 ns in all): grants and TM stage slots, registers on port paths; open | TR38, `make signoff` of c8dfd1b |
+| Top output budgets at SS | slack at least 0 | +40.4 ps (`scan_out[28]` in func) | TR38, sign-off of the same layout in this checkout |
+| Top clocks | clock-pin slew at most 60 ps, port registers within 44.4 ps of the mean | latency 542 ps, skew 270 ps with the useful skew, port skew 29.3 ps, clock-pin slew 53.1 ps | TR38, sign-off of the same layout in this checkout |
+| Top setup at TT and FF, hold at FF | slack at least 0 | +43.9 ps, +89.5 ps, +12.3 ps | TR38, sign-off of the same layout in this checkout |
+| Flat timing across the hierarchy | slack at least 0 | func setup at SS -62.6 ps on 66 endpoints (TM slots and grants), open; func and shift hold at FF +10.2 ps | `make flat-timing`, TR38, `make signoff` of c8dfd1b |
 | Slice cells | at most 44,000 | 23,529 placed | slice R9 |
-| Top's own cells | at most 28,000 (synthesis, 1.5 times allowed) | 11,879 synthesized, 29,835 placed; 218,067 placed in all | top TR29 sign-off |
-| SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, slice R9, top TR29 |
+| Top's own cells | at most 28,000 (synthesis, 1.5 times allowed) | 11,879 synthesized, 34,410 placed (3,900 of them hold buffers after the useful skew); 222,642 placed in all | TR38, sign-off of the same layout in this checkout |
+| SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, `make signoff` of c8dfd1b |
 | Slice outline and starting utilization | 1:1.3, 52%, die at most 14,184 um2 | 104.436 x 135.810 um, 52.0%, 14,183 um2 | slice P10, slice sign-off |
 | Top die | L inside 579.744 x 780.300 um, at most 452,375 um2 | 452,374 um2 | top TR29 sign-off |
 | Channels between slices | at most 12 um | 11.61 to 11.88 um | `make top-check`, TR29 |
-| Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% | slice and TR29 sign-off |
-| Scan chains shift | every chain | 62 chains at the top, 7 in the slice | `make top-scan`, TR29; `make slice-scan` |
+| Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% (VDD) and 1.73% (VSS), ECO the same | slice sign-off; `--only power,ir,levels` after the slice in the clone of c8dfd1b |
+| Scan chains shift | every chain | 62 chains at the top (24,093 bits), 7 in the slice | `make top-scan` and `make slice-scan`, `make signoff` of c8dfd1b |
 | Slice DRC and LVS | clean | clean | slice sign-off |
-| Top DRC and LVS | clean | LVS clean (no untapped well); DRC of TR29 not finished (stopped at 235 of the 917 sampled windows for the session's end); TR16, with the same grid, passes DRC | top TR29 and TR16 sign-off |
-| ECO revision | 1,500 cells added or moved, clock tree frozen, equivalent | 421 added or moved (1,093 disturbed), clock network unchanged, equivalent | `make eco-check`, TE2 |
-| Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 90% | sign-off of both levels |
+| Top DRC and LVS | clean | LVS clean (no untapped well, TR38); DRC of TR38 see [runs/release.rst](runs/release.rst); TR16, with the same grid, passes DRC | `make signoff` of c8dfd1b; TR16 sign-off |
+| ECO revision | 1,500 cells added or moved, clock tree frozen, equivalent | 407 added or moved (1,070 disturbed), clock network unchanged, equivalent; setup at SS -29.6 ps on 6 endpoints (grants), open | `make eco-check` and sign-off, TE7 in the `make signoff` of c8dfd1b |
+| Mutants caught | 85% and 70% | top 100% and 100% (TR38 in this checkout); slice 86.7% and 95% (`make signoff` of c8dfd1b) | sign-off of both levels |
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 100% and 100% | sign-off of both levels |
 
 Open work: the grants and the TM stage's slots. Both are registers on port
