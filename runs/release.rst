@@ -95,3 +95,15 @@ on five processes beside the other runs, which put the 917 windows (4.9 GB)
 at four hours. The top's sign-off was stopped at 10:10 and its DRC started
 alone, ``signoff run signoff/madtom_pts.toml --only drc -j 10``
 (``build/signoff/madtom_pts_drc``).
+
+The record of figures
+---------------------
+
+At c8dfd1b ``runs/signoff.csv`` still held the top's figures of TR13, so a
+whole top run there would fail its record check. It was renewed on TR38's
+layout in this checkout (``signoff run ... --only bench,size,placement,
+routing,slack,sdc,constrained,exceptions,power,goals,levels --record``, then
+``--only power,levels --record`` once the slice's GDS judged by the clean
+run's slice sign-off was in place, for the slices' power: 241.6 mW), and
+rows for the ECO revision were added the same way on TE7's layout, whose DEF
+is byte for byte the clean run's.

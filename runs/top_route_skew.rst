@@ -162,7 +162,11 @@ the mean clock arrival, and TR30 showed the grants failing that check at
 83.6 ps, so the routed useful skew gives them one or two buffers at most.
 The grants' path from slice 3's counts runs four spine stretches of 72 to
 112 ps and the arbiter's compare and pick; the TM run four stretches of 86
-to 114 ps. Three attempts have been made at each (pending list).
+to 114 ps. Three attempts have been made at each (pending list). A third
+pass of the route skew on TR38 with a setup repair of 20 passes and no
+skipped moves (TR39, ``build/exp12``, not kept) took nothing off the grants:
+the repair reported -52.9 ps at ``grant[6]`` before and after and took its
+changes back.
 
 Flat timing across the hierarchy on TR34's layout (``make flat-timing``)
 reads the same classes, the TM slots 26 ps worse (-79.4 ps) since its mean

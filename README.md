@@ -75,18 +75,18 @@ alone; it is the first step of the next session.
 | Latency without contention | at most 14 cycles | 12 cycles (14 behind two evicting sweep steps) | bench `latency`, 255acf1 |
 | Input rate, records of a packet 12 and 10 cycles apart | at least 99.9% (outside the stated traffic) | 98.72%, open | `make bench-short-lags`, 4340feb |
 | Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, 2863a61; again in the `make signoff` run of c8dfd1b |
-| Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, 2863a61 |
+| Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, 2863a61; again in the `make signoff` run of c8dfd1b |
 | Top setup at SS, routed | slack at least 0 | -50.8 ps on 32 endpoints (0.580 ns in all): grants and TM stage slots, registers on port paths; open | TR38, `make signoff` of c8dfd1b |
 | Top output budgets at SS | slack at least 0 | +40.4 ps (`scan_out[28]` in func) | TR38, sign-off of the same layout in this checkout |
 | Top clocks | clock-pin slew at most 60 ps, port registers within 44.4 ps of the mean | latency 542 ps, skew 270 ps with the useful skew, port skew 29.3 ps, clock-pin slew 53.1 ps | TR38, sign-off of the same layout in this checkout |
 | Top setup at TT and FF, hold at FF | slack at least 0 | +43.9 ps, +89.5 ps, +12.3 ps | TR38, sign-off of the same layout in this checkout |
 | Flat timing across the hierarchy | slack at least 0 | func setup at SS -62.6 ps on 66 endpoints (TM slots and grants), open; func and shift hold at FF +10.2 ps | `make flat-timing`, TR38, `make signoff` of c8dfd1b |
 | Slice cells | at most 44,000 | 23,529 placed | slice R9 |
-| Top's own cells | at most 28,000 (synthesis, 1.5 times allowed) | 11,879 synthesized, 34,410 placed (3,900 of them hold buffers after the useful skew); 222,642 placed in all | TR38, sign-off of the same layout in this checkout |
+| Top's own cells | at most 28,000 (synthesis, 1.5 times allowed) | 11,879 synthesized, 34,410 placed (about 3,900 of them hold buffers after the useful skew); 222,642 placed in all | TR38, sign-off of the same layout in this checkout |
 | SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, `make signoff` of c8dfd1b |
 | Slice outline and starting utilization | 1:1.3, 52%, die at most 14,184 um2 | 104.436 x 135.810 um, 52.0%, 14,183 um2 | slice P10, slice sign-off |
-| Top die | L inside 579.744 x 780.300 um, at most 452,375 um2 | 452,374 um2 | top TR29 sign-off |
-| Channels between slices | at most 12 um | 11.61 to 11.88 um | `make top-check`, TR29 |
+| Top die | L inside 579.744 x 780.300 um, at most 452,375 um2 | 452,374 um2 | TR38, `make signoff` of c8dfd1b |
+| Channels between slices | at most 12 um | widest 11.88 um | `make top-check`, `make signoff` of c8dfd1b |
 | Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% (VDD) and 1.73% (VSS), ECO the same | slice sign-off; `--only power,ir,levels` after the slice in the clone of c8dfd1b |
 | Scan chains shift | every chain | 62 chains at the top (24,093 bits), 7 in the slice | `make top-scan` and `make slice-scan`, `make signoff` of c8dfd1b |
 | Slice DRC and LVS | clean | clean | slice sign-off |
