@@ -409,7 +409,9 @@ Every item below is open and is on the sign-off pending list.
 
 Static IR drop is 1.90% on VDD and 1.73% on VSS with each slice at its own
 run's power, within the top's 2.4%, at both revisions, and LVS passes with no
-untapped well (TR38, TE7). The top's DRC of TR38 is recorded in the README.
+untapped well (TR38, TE7). The top's DRC of TR38 passes on the sign-off
+command's sample of 917 of 4,582 windows; the ECO revision's DRC has not been
+run.
 
 The ECO revision
 ----------------

@@ -94,7 +94,19 @@ The top's DRC under the release run read about 21 MB of window GDS a minute
 on five processes beside the other runs, which put the 917 windows (4.9 GB)
 at four hours. The top's sign-off was stopped at 10:10 and its DRC started
 alone, ``signoff run signoff/madtom_pts.toml --only drc -j 10``
-(``build/signoff/madtom_pts_drc``).
+(``build/signoff/madtom_pts_drc``), which took 86 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5179 s
+           note: the deck ran on 917 of the die's 4582 windows; --seed draws others
+           note: 360129 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The ECO revision's sign-off was stopped at 10:22 during its DRC, and a DRC
+of its own was started and stopped again to leave the processors to the
+top's; the ECO's DRC has not been judged. Its layout differs from TR38's in
+the TM pins, their port buffers and wires, and 1,070 cells.
+
 
 The record of figures
 ---------------------

@@ -48,7 +48,8 @@ The `make signoff` run of commit c8dfd1b from a clean checkout
   useful skew moves them by one or two buffers only. Clocks (clock-pin slew,
   port skew), hold, electrical, LVS, equivalence, the bench and gate-level
   simulation pass. The run was stopped during its DRC and mutants; the DRC
-  then ran on its own (below).
+  then ran on its own in the same clone and passes (917 of the die's 4,582
+  windows, the command's sample; 86 minutes on ten processes).
 - ECO revision (run TE7, TM pins on the west edge beside the elbow): its own
   checks pass (clock network unchanged, 1,070 cells disturbed of 1,500,
   proved equivalent); sign-off misses setup by 29.6 ps on 6 endpoints, the
@@ -90,7 +91,7 @@ alone; it is the first step of the next session.
 | Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% (VDD) and 1.73% (VSS), ECO the same | slice sign-off; `--only power,ir,levels` after the slice in the clone of c8dfd1b |
 | Scan chains shift | every chain | 62 chains at the top (24,093 bits), 7 in the slice | `make top-scan` and `make slice-scan`, `make signoff` of c8dfd1b |
 | Slice DRC and LVS | clean | clean | slice sign-off |
-| Top DRC and LVS | clean | LVS clean (no untapped well, TR38); DRC of TR38 see [runs/release.rst](runs/release.rst); TR16, with the same grid, passes DRC | `make signoff` of c8dfd1b; TR16 sign-off |
+| Top DRC and LVS | clean | clean: DRC on 917 of 4,582 windows (the command's sample), LVS with no untapped well | TR38: `make signoff` of c8dfd1b, its DRC run on its own in the same clone |
 | ECO revision | 1,500 cells added or moved, clock tree frozen, equivalent | 407 added or moved (1,070 disturbed), clock network unchanged, equivalent; setup at SS -29.6 ps on 6 endpoints (grants), open | `make eco-check` and sign-off, TE7 in the `make signoff` of c8dfd1b |
 | Mutants caught | 85% and 70% | top 100% and 100% (TR38 in this checkout); slice 86.7% and 95% (`make signoff` of c8dfd1b) | sign-off of both levels |
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 100% and 100% | sign-off of both levels |
@@ -99,8 +100,9 @@ Open work: the grants and the TM stage's slots. Both are registers on port
 paths, so useful skew can move them only within the port-skew limit; the
 grants' path from the far slices' counts and the TM run down the arm need
 about 50 ps more by another means (a faster arbiter path, or the TM stage
-nearer its pins, whose channel placement did not route). The top's DRC has
-not been judged on any layout since TR16.
+nearer its pins, whose channel placement did not route). The ECO
+revision's DRC has not been run, and release 1.0 waits for one `make
+signoff` run of a commit with the slice-first ordering (6f62c00 on).
 
 ## Layout
 
