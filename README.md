@@ -30,7 +30,7 @@ signoff` run of commit c8dfd1b from a clean checkout
 
 The top level `madtom_pts` and its ECO revision are not signed off, and no
 release is named. The layout of record is run TR38, the committed flow of
-commit c8dfd1b: since commit 2bc2923 the flow ends its routing with useful
+commit c8dfd1b: since commit 7947168 the flow ends its routing with useful
 skew judged by sign-off's own extraction of the routed layout, since the
 flow's earlier timing had read the arm's coupled M7 stretches 60% faster
 than sign-off. That is why TR29's arm captures missed by 168 ps at sign-off
