@@ -9,7 +9,7 @@ later on the routed layout, judged by sign-off's extraction.
 The flow's extraction and sign-off's
 ------------------------------------
 
-TR29's flow was run again from a clean checkout (this session's ``make
+TR29's flow was run again from a clean checkout (a fresh ``make
 slice-final`` and the top's flow, flow of commit 09e01bb). The slice's DEF is
 the same file as the one of the release run's clean clone, byte for byte, and
 the top's sign-off slack is TR29's to the last digit (-167.98 ps on 223

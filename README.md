@@ -67,7 +67,7 @@ in the same clone once the slice's sign-off had passed, IR is 1.90% on VDD
 and 1.73% on VSS (limit 2.4%) at both revisions and the levels check passes.
 Commit 6f62c00 makes the target wait for the slice. The release needs one
 `make signoff` of such a commit with its DRC done, which takes over an hour
-alone; it is the first step of the next session.
+alone; it is the next step.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
