@@ -63,13 +63,15 @@ TOP_EXTRACT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 TOP_FAST_LIBS = $(subst _SS_,_FF_,$(filter-out $(SLICE_LIB),$(TOP_SYNTH_LIBS))) $(SLICE_FAST_LIB)
 top-route: top-route-detail top-route-repair
 
+# The detailed route is kept as 5_2_detailed.odb, so that the repairs can start again from it.
 top-route-detail:
-	rm -f $(TOP_RESULTS)/[5-6]_*
+	rm -rf $(TOP_RESULTS)/[5-6]_*
 	$(top_flow) $(TOP_FLOW_ARGS) do-5_1_grt do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_detailed.odb
 
 top-route-repair:
 	$(TOP_SCRIPT_ENV) TOP_FAST_LIBS='$(TOP_FAST_LIBS)' TOP_DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*' \
-	  TOP_ODB=$(TOP_RESULTS)/5_2_route.odb TOP_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb \
+	  TOP_ODB=$(TOP_RESULTS)/5_2_detailed.odb TOP_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb \
 	  $(top_script) $(PROJECT_ROOT)/flow/top/route_repair.tcl > $(TOP_BUILD)/route_repair.log 2>&1 || \
 	  { tail -20 $(TOP_BUILD)/route_repair.log; exit 1; }
 	for pass in $$(seq 1 $(TOP_ROUTE_SKEW_PASSES)); do \

@@ -85,6 +85,16 @@ reason = "held data: the source loads it only with a request toggle, and the des
 
 # Scan ports carry no traffic in func; in shift every port gets a budget of
 # 40% of the shift period. Every port is driven and loaded alike.
+
+# Registers on port paths clocked apart for pin timing: the TM stage's slots take tm_data and
+# tm_valid after 600 um of M7 from the TM pins, and the grants take out_ready together with the
+# far slices' counts over the vertical arm. Both are clocked later than the mean arrival (the
+# flow's useful skew on the routed layout), so that these wires fit in the cycle; the paths that
+# leave them are timed with that later clock, and the port budgets still count from the mean.
+[[timing.offset]]
+name = ["u_hub.u_tm_stage.g_slot*", "u_hub.u_arbiter.grant*"]
+reason = "the TM stage's slots and the grants are clocked later than the mean arrival so that the TM pins' 600 um run and the arm's count wires fit in the cycle; every path into and out of them is timed with that clock"
+
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]

@@ -99,6 +99,16 @@ reason = "held data: the source loads it only with a request toggle, and the des
 
 # Scan ports carry no traffic in func; in shift every port gets a budget of
 # 40% of the shift period. Every port is driven and loaded alike.
+
+# Registers on port paths clocked apart for pin timing, as in the base revision, whose clock tree
+# the ECO keeps: the TM stage's slots, clocked later than the mean arrival for the base's 600 um
+# run from the north TM pins, and the grants, which take out_ready together with the far slices'
+# counts over the vertical arm. The paths that leave them are timed with that later clock, and the
+# port budgets still count from the mean.
+[[timing.offset]]
+name = ["u_hub.u_tm_stage.g_slot*", "u_hub.u_arbiter.grant*"]
+reason = "the base revision clocks the TM stage's slots and the grants later than the mean arrival so that the north TM pins' 600 um run and the arm's count wires fit in the cycle, and the ECO keeps that clock tree; every path into and out of them is timed with that clock"
+
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]

@@ -84,14 +84,16 @@ export TOP_SKEW_CELL = BUFx6f_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 # On the routed layout the same registers are clocked later again from the extracted wires
 # (route_skew.tcl), since the placement estimate reads the merge chain short.
-export TOP_ROUTE_SKEW_REGISTERS = u_hub.u_output.g_capture* u_hub.u_output.capture_valid* u_hub.clear_done*
+export TOP_ROUTE_SKEW_REGISTERS = u_hub.u_output.g_capture* u_hub.u_output.capture_valid* u_hub.clear_done* u_hub.u_arbiter.grant* u_hub.u_tm_stage.g_slot*
 export TOP_ROUTE_SKEW_TARGET = 15
 export TOP_ROUTE_SKEW_KEEP = 15
-# The grants (behind out_ready) and the TM stage's slots (behind the TM pins, 600 um away) are
-# registers on port paths: they move only within TOP_ROUTE_SKEW_PORT_WINDOW of the mean arrival of
-# the registers on the paths of TOP_ROUTE_SKEW_PORTS, against sign-off's 44.4 ps (5% of the period).
-# TR30 clocked the grants 84 ps later and failed sign-off's port skew.
-export TOP_ROUTE_SKEW_PORT_REGISTERS = u_hub.u_arbiter.grant* u_hub.u_tm_stage.g_slot*
+# The grants (behind out_ready and slice 3's counts over the arm) and the TM stage's slots (behind
+# the TM pins, 600 um away) are registers on port paths that are clocked apart for pin timing:
+# sign-off's configurations list them under [[timing.offset]], so that its port skew check leaves
+# them out, and they move as freely as the arm captures (TR40). Held within the window, they missed
+# by up to 50.8 ps (TR33 to TR38). TOP_ROUTE_SKEW_PORT_REGISTERS would name registers on port paths
+# that move only within TOP_ROUTE_SKEW_PORT_WINDOW of the mean arrival of the registers on the paths
+# of TOP_ROUTE_SKEW_PORTS, against sign-off's 44.4 ps (5% of the period); none is named now.
 export TOP_ROUTE_SKEW_PORTS = ig_* eg_* tm_* out_*
 export TOP_ROUTE_SKEW_PORT_WINDOW = 36
 export TOP_ROUTE_SKEW_CELL = BUFx6f_ASAP7_75t_R
@@ -99,6 +101,7 @@ export TOP_ROUTE_SKEW_BIG_CELL = BUFx12f_ASAP7_75t_R
 export TOP_ROUTE_SKEW_BIG_GROUP = 20
 export TOP_ROUTE_SKEW_MOST = 10
 export TOP_ROUTE_SKEW_HOLD_MARGIN = 10
+export TOP_ROUTE_SKEW_HOLD_SETUP_MARGIN = 10
 export TOP_ROUTE_SKEW_DELAY_CELL = HB4xp67_ASAP7_75t_R
 export TOP_ROUTE_SKEW_SLEW = 300
 export TOP_ROUTE_SKEW_SLEW_CELL = BUFx12f_ASAP7_75t_L

@@ -194,7 +194,11 @@ puts [format "route_skew: after the setup repair, setup %.1f ps" [sta::worst_sla
 # merge output, which shares the capture's data pin with the far slices' long paths, so a delay cell
 # at that pin would cost the far paths as much. Each delay cell goes instead on the branch where the
 # short path leaves the slice: at the load of the slice's output pin on that path, while the paths
-# through it keep TOP_ROUTE_SKEW_TARGET of setup slack. What is left goes to the hold repair.
+# through it keep TOP_ROUTE_SKEW_TARGET of setup slack. A short path from a port or a register
+# takes its delay cell at the first pin along it whose paths have that setup slack and the cell's
+# delay to spare: TR40's hold repair put a buffer at out_ready's pin for the later-clocked grants,
+# on the stem that the head gate's enable shares, which then missed by 5.5 ps. What is left goes
+# to the hold repair.
 proc hold_slack {pin} {
   set slack [get_property $pin slack_min]
   expr {$slack eq "" ? 1e9 : $slack}
@@ -213,6 +217,17 @@ proc slice_branch {pin} {
   }
   return ""
 }
+proc roomy_branch {pin cost} {
+  upvar #0 target target
+  set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+  if {$path eq ""} { return "" }
+  foreach point [lrange [get_property $path points] 1 end] {
+    set here [get_property $point pin]
+    if {[get_property $here direction] ne "input"} continue
+    if {[worst $here slack_max] - $cost >= $target} { return $here }
+  }
+  return ""
+}
 set delay_cell [top_env TOP_ROUTE_SKEW_DELAY_CELL HB2xp67_ASAP7_75t_R]
 set padded 0
 proc pad_hold {pins} {
@@ -223,6 +238,7 @@ proc pad_hold {pins} {
     set cost 60.0
     while {[hold_slack $pin] < $hold_margin && $tries < 10} {
       set load [slice_branch $pin]
+      if {$load eq ""} { set load [roomy_branch $pin $cost] }
       if {$load eq "" || [worst $load slack_max] - $cost < $target} break
       set net [get_nets -of_objects $load]
       set held [get_cells -of_objects [get_pins -of_objects $net]]
@@ -250,23 +266,56 @@ if {[llength $inserted]} {
   set_dont_touch $inserted
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $inserted]]
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
+# The hold repair keeps TOP_ROUTE_SKEW_HOLD_SETUP_MARGIN of setup slack: with none kept, TR41's
+# second pass put two hold buffers before an arm capture whose setup then read -2.2 ps at sign-off,
+# and with 5 ps kept (TR42) three before another, at -0.7 ps.
+repair_timing -hold -hold_margin $hold_margin -setup_margin [top_env TOP_ROUTE_SKEW_HOLD_SETUP_MARGIN 10] -verbose
 
 # Only now, with every repair that reads the port budgets done, the register that they count from
 # joins its group's later clock: joined before the hold repair, it moved the output budgets 100 ps
 # later in this session, and the repair padded ig_ready's path with hold buffers that sign-off then
-# read 90 ps late (TR35). Its own data pins get their delay cells on the near branches.
+# read 90 ps late (TR35). Where its group stayed, but its own setup is short (an arm capture: the
+# route skew on TR38 left capture_valid[0] at -16.5 ps while the others of its leaf had 141.5 ps),
+# it gets later clock buffers of its own, under the same rules as a group. Its own data pins get
+# their delay cells on the near branches. Sign-off counts the budgets from the register nearest
+# the mean arrival of the final layout, which one register more or less moves by well under a ps.
+set reference_pin [get_pins $reference]
+set reference_moved 0
 if {$reference_net ne ""} {
-  set iterm [sta::sta_to_db_pin [get_pins $reference]]
-  set nets [list [get_nets -of_objects [get_pins $reference]] $reference_net]
+  set iterm [sta::sta_to_db_pin $reference_pin]
+  set nets [list [get_nets -of_objects $reference_pin] $reference_net]
   unset_dont_touch $nets
   $iterm disconnect
   $iterm connect [sta::sta_to_db_net $reference_net]
   set_dont_touch $nets
-  set unpadded [pad_hold [get_pins -of_objects [get_cells -of_objects [get_pins $reference]] \
+  set reference_moved 1
+  puts "route_skew: $reference joins [get_full_name $reference_net]"
+} elseif {$reference_leaf ne ""} {
+  set reg [get_cells -of_objects $reference_pin]
+  set inputs [get_pins -of_objects $reg -filter "direction == input && is_register_clock == 0"]
+  set outputs [get_pins -of_objects $reg -filter "direction == output"]
+  set before_in [worst $inputs slack_max]
+  set step 30.0
+  while {$reference_moved < $most && [worst $inputs slack_max] < $target && [worst $outputs slack_max] - $step > $keep} {
+    unset_dont_touch [get_nets -of_objects $reference_pin]
+    lassign [[sta::sta_to_db_inst $reg] getLocation] x y
+    set name clock_route_skew_[incr total]_
+    set was [arrival $reference_pin]
+    insert_buffer -buffer_cell $cell -load_pins $reference_pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    set_dont_touch [get_cells $name*]
+    set_dont_touch [get_nets -of_objects $reference_pin]
+    set step [expr {max(10.0, [arrival $reference_pin] - $was)}]
+    incr reference_moved
+  }
+  puts [format "route_skew: %s, %d buffers of its own: slack in %.1f to %.1f ps" $reference $reference_moved \
+    $before_in [worst $inputs slack_max]]
+}
+if {$reference_moved} {
+  set unpadded [pad_hold [get_pins -of_objects [get_cells -of_objects $reference_pin] \
     -filter "direction == input && is_register_clock == 0 && name != SI && name != SE"]]
   # its scan input, which the hold repair would otherwise have mended, gets delay cells at the pin
-  foreach si [get_pins -quiet -of_objects [get_cells -of_objects [get_pins $reference]] -filter "name == SI"] {
+  foreach si [get_pins -quiet -of_objects [get_cells -of_objects $reference_pin] -filter "name == SI"] {
     set tries 0
     while {[hold_slack $si] < $hold_margin && [worst $si slack_max] > 100.0 && [incr tries] <= 6} {
       lassign [[sta::sta_to_db_inst [get_cells -of_objects $si]] getLocation] x y
@@ -276,7 +325,7 @@ if {$reference_net ne ""} {
     }
     if {[hold_slack $si] < $hold_margin} { lappend unpadded $si }
   }
-  puts "route_skew: $reference joins [get_full_name $reference_net], [llength $unpadded] of its inputs under the hold margin"
+  puts "route_skew: [llength $unpadded] of the reference register's inputs under the hold margin"
 }
 detailed_placement
 check_placement -verbose
