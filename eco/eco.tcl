@@ -272,19 +272,36 @@ proc unclone {clone load original_net} {
   odb::dbNet_destroy $net
 }
 
+# Worst hold slack, at either corner, of the paths through the cell's outputs (and its copy's)
+proc cell_hold {insts} {
+  set worst 1e9
+  foreach inst $insts {
+    foreach pin [get_pins -of_objects [top_sta_inst $inst] -filter "direction == output"] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
 # Moves on one cell of a path, each tried and taken back: another size or threshold, a swap of the
-# path's input pin with a like pin, and a copy of the cell for the path's next pin alone
+# path's input pin with a like pin, and a copy of the cell for the path's next pin alone. No move
+# may take the hold slack through the cell under the hold margin, or under what it was: on TR41 a
+# hold delay cell before a later-clocked grant became a buffer for 33 ps of setup, and the grant
+# then missed hold at SS by 2.6 ps.
 proc try_moves {inst input load endpoint worst} {
-  global setup_margin
+  global setup_margin hold_margin
   set best {}
   set best_slack [get_property $endpoint slack_max]
   set master [[$inst getMaster] getName]
+  set hold_floor [expr {min([cell_hold [list $inst]], $hold_margin)}]
   foreach other [alternatives $inst] {
     replace_cell [top_sta_inst $inst] $other
     set slack [get_property $endpoint slack_max]
     set others [exporter_worst]
+    set hold [cell_hold [list $inst]]
     replace_cell [top_sta_inst $inst] $master
-    if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin)} {
+    if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin) && $hold >= $hold_floor} {
       set best [list size $other]
       set best_slack $slack
     }
@@ -297,8 +314,9 @@ proc try_moves {inst input load endpoint worst} {
       swap_pins $inst $pin $partner
       set slack [get_property $endpoint slack_max]
       set others [exporter_worst]
+      set hold [cell_hold [list $inst]]
       swap_pins $inst $pin $partner
-      if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin)} {
+      if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin) && $hold >= $hold_floor} {
         set best [list swap $pin $partner]
         set best_slack $slack
       }
@@ -309,8 +327,9 @@ proc try_moves {inst input load endpoint worst} {
     set clone [clone_for $inst $load]
     set slack [get_property $endpoint slack_max]
     set others [exporter_worst]
+    set hold [cell_hold [list $inst $clone]]
     unclone $clone $load $net
-    if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin)} {
+    if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin) && $hold >= $hold_floor} {
       set best [list clone]
       set best_slack $slack
     }
