@@ -1108,8 +1108,17 @@ bus's arm captures, their valid flags and the clear flag therefore take their
 clock up to about 250 ps later on the routed layout (two passes of one buffer
 at a time), judged by sign-off's extraction, since the paths that leave them
 have 250 ps and more to spare. The grants and the TM stage's slots are
-registers on port paths, which must stay within 5% of the period of the mean
-arrival, so they move by one or two buffers at most.
+registers on port paths: the slots take the TM pins' 600 um run down the arm,
+and the grants take ``out_ready`` together with the far slices' counts. They
+are clocked apart for pin timing, the grants about 85 ps and the slots' leaves
+35 to 75 ps after the hub's leaves on the routed layout (run record *Useful
+skew on the routed layout*, TR40 on). Sign-off's configurations list them as
+such registers with their reason, so that its port-skew check, which holds
+the other registers on port paths within 5% of the period of the mean
+arrival, leaves them out; every path into and out of them is timed with
+their later clock, and the port budgets still count from the mean arrival.
+A short path into them from a port or a register gets its delay cells where
+it leaves the paths that need their setup slack.
 
 ``ring_clk`` has a small tree of its own with no matching, because ring
 transfers have a whole 5 ns cycle. In ``shift`` both clock ports carry the

@@ -826,6 +826,42 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - not recorded
      - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR40
+     - grants and TM slots listed as clocked apart for pin timing, moved freely; the reference register's own buffers
+     - -5.5
+     - -7.3
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR41
+     - hold delay cells where a short path leaves the paths with no slack to spare
+     - -2.2
+     - -2.9
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR42
+     - hold repair keeping 5 ps of setup slack
+     - -0.7
+     - -0.7
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR43
+     - hold repair keeping 10 ps of setup slack
+     - +8.7
+     - 0
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off
      - -32.9

@@ -327,6 +327,46 @@ misses by 30.3 ps on 7 endpoints (TE6; TE5 29.7 ps), the grants from slice
 3's counts, which the base misses too; the ``out_ready`` path to the clock
 gate meets by sign-off's reading, though the script reads -12.5 ps on it.
 
+TE8 to TE11: on the base with the grants and TM slots clocked later
+--------------------------------------------------------------------
+
+From TR40 on the base clocks the grants and the TM stage's slots later for
+pin timing (run record *Useful skew on the routed layout*); the ECO keeps
+that clock tree. Sign-off of each (``--only slack``, TE8 also clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - Sign-off at SS
+   * - TE8
+     - TR40
+     - setup -22.3 ps on one endpoint, ``out_ready`` to the head gate's
+       enable; the grants and the TM paths meet; clocks pass
+   * - TE9
+     - TR41
+     - setup -10.1 ps, the same path; hold -2.6 ps at SS (func and shift) at
+       ``grant[6]`` from ``out_ready``: the exporter repair had made a hold
+       delay cell before the later-clocked grants a buffer (HB4xp67 to
+       BUFx4) for 33 ps of setup, and the script judged hold at the fast
+       corner only
+   * - TE10
+     - TR42
+     - with no exporter move allowed to take the hold slack through its cell
+       under the 10 ps margin or under what it was (``try_moves``): hold met
+       (+10.1 ps); setup -14.9 ps on the head gate's enable, which the
+       script read as -7.7 ps and on which no size, swap or copy gained
+   * - TE11
+     - TR43
+     - TE11_RESULT
+
+The head gate's enable path is the ECO's one open class: ``out_ready``
+reaches the clock gate of the output head through four cells, and the gate
+is clocked at the hub's root, about 200 ps before the mean arrival, with a 74 ps
+setup time; the ECO's budget of 400 ps against the base's 311 ps takes 89 ps
+of its slack, and the script may not touch a clock cell.
+
 Open items
 ----------
 

@@ -151,18 +151,81 @@ and the new cells are routed incrementally.
        32 endpoints (0.580 ns in all), the grants and the TM stage's slots;
        hold met; clocks pass (clock-pin slew 53.1 ps at TT, port skew 29.3
        ps); electrical passes
+   * - TR40
+     - the grants and the TM stage's slots move as freely as the arm
+       captures, listed in sign-off's configurations as registers clocked
+       apart for pin timing (``[[timing.offset]]``); the register that the
+       port budgets count from gets clock buffers of its own where its group
+       stays and its setup is short; route from TR38's tree
+     - the first pass clocks the grants four buffers later (84.5 ps) and the
+       TM slots' leaves one to three (34 to 75 ps). Sign-off (``--only
+       slack,clocks,electrical``): setup at SS -5.5 ps on 3 endpoints (7.3 ps
+       in all): ``out_ready`` to the head gate's enable, behind a hold buffer
+       that the hold repair had put at the pin for the later grants (31 ps),
+       and two arm captures (-1.2, -0.6 ps); the grants and the TM slots
+       meet; hold +12.3 ps at FF; port skew 27.2 ps on 786 port registers,
+       274 listed registers left out; clock-pin slew 45.0 ps; electrical
+       passes
+   * - TR41
+     - TR40, and a hold delay cell on a path from a port or a register goes
+       at the first pin along it with the setup slack to spare (the stem of
+       ``out_ready`` has none); the detailed route kept as
+       ``5_2_detailed.odb``, so that the repairs can start again from it
+     - 31 delay cells on the near branches (TR40: 18) and none under the
+       margin. Sign-off: setup at SS -2.2 ps on 2 endpoints (2.9 ps in all),
+       two arm captures behind five hold buffers, two of which the second
+       pass's hold repair (605 buffers from +3.7 ps to the 10 ps margin) had
+       added with no setup slack kept in hand; ``out_ready`` meets
+   * - TR42
+     - TR41, with the hold repair keeping 5 ps of setup slack; from TR41's
+       detailed route (``5_2_detailed.odb``)
+     - sign-off: setup at SS -0.7 ps on one arm capture
+       (``g_capture[0].record[209]``), behind three hold buffers after a
+       leaf clocked eleven buffers later
+   * - TR43
+     - TR42, with the hold repair keeping 10 ps of setup slack
+       (``TOP_ROUTE_SKEW_HOLD_SETUP_MARGIN``); from the same detailed route
+     - sign-off (``--only slack,clocks,electrical``): setup met at every
+       corner, +8.7 ps at SS; hold +12.3 ps at FF; clocks pass; electrical
+       passes. The pending row on the top's setup is removed
 
-What is left
-------------
+Registers clocked apart for pin timing
+--------------------------------------
 
-Every class that remains sits behind a port: the grants take ``out_ready``
-through the output buffer's room, and the TM stage's slots take the TM
-pins. Sign-off holds such registers within 44.4 ps (5% of the period) of
+Sign-off's configuration can list registers on port paths that are clocked
+apart from the mean arrival for pin timing (``[[timing.offset]]``, with a
+reason); its port-skew check then leaves them out, and every path into and
+out of them is still timed with their own clock, the port budgets counting
+from the mean arrival as before. A run of the clocks check alone on TR38 with
+the grants and the TM stage's slots so listed passed with the note "274
+listed registers are not held to the mean arrival". The TM slots' inputs
+come 600 um over the arm from the north pins, and the grants take
+``out_ready`` together with slice 3's counts; both lists are in
+``signoff/madtom_pts.toml`` and ``signoff/madtom_pts_eco.toml`` with their
+reason, and the route skew moves them like the arm captures (TR40 on).
+
+TR40 met them and showed two side effects, each mended at its cause: the
+hold repair's buffer at ``out_ready``'s pin (TR41: delay cells go where a
+short path leaves the paths that need their slack) and hold buffers that
+took the last picoseconds of the arm captures' setup (TR42, TR43: the hold
+repair keeps 10 ps of setup slack). In TR43's sign-off at SS (``--only
+slack,clocks,electrical``, ``timing/func/SS``) the worst setup path is a TM
+slot's, from ``tm_data[54]`` (+8.7 ps), then the arm captures from slice 3
+(+9.4 ps), the grants (+15.3 ps) and ``out_ready`` to the head gate's
+enable (+18.5 ps). Port skew is within its limit with the 274 listed
+registers left out.
+
+What was left before TR40
+-------------------------
+
+Up to TR39 every class that remained sat behind a port: the grants take
+``out_ready`` through the output buffer's room, and the TM stage's slots take
+the TM pins. Sign-off holds such registers, unless listed, within 44.4 ps (5% of the period) of
 the mean clock arrival, and TR30 showed the grants failing that check at
 83.6 ps, so the routed useful skew gives them one or two buffers at most.
 The grants' path from slice 3's counts runs four spine stretches of 72 to
 112 ps and the arbiter's compare and pick; the TM run four stretches of 86
-to 114 ps. Three attempts have been made at each (pending list). A third
+to 114 ps. Three attempts had been made at each (then on the pending list). A third
 pass of the route skew on TR38 with a setup repair of 20 passes and no
 skipped moves (TR39, ``build/exp12``, not kept) took nothing off the grants:
 the repair reported -52.9 ps at ``grant[6]`` before and after and took its
