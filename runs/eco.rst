@@ -359,7 +359,9 @@ that clock tree. Sign-off of each (``--only slack``, TE8 also clocks):
        script read as -7.7 ps and on which no size, swap or copy gained
    * - TE11
      - TR43
-     - TE11_RESULT
+     - setup -8.3 ps on the head gate's enable alone (the script read -8.4
+       ps, and no move gained), hold +9.2 ps; the grants and the TM paths
+       meet
 
 The head gate's enable path is the ECO's one open class: ``out_ready``
 reaches the clock gate of the output head through four cells, and the gate
