@@ -95,6 +95,9 @@ export TOP_ROUTE_SKEW_KEEP = 15
 # that move only within TOP_ROUTE_SKEW_PORT_WINDOW of the mean arrival of the registers on the paths
 # of TOP_ROUTE_SKEW_PORTS, against sign-off's 44.4 ps (5% of the period); none is named now.
 export TOP_ROUTE_SKEW_PORTS = ig_* eg_* tm_* out_*
+export TOP_ROUTE_SKEW_WIDE_REGISTERS = u_hub.u_tm_stage.g_slot*
+export TOP_ROUTE_SKEW_WIDE_TARGET = 45
+export TOP_ROUTE_SKEW_GATE_SLACK = 40
 export TOP_ROUTE_SKEW_PORT_WINDOW = 36
 export TOP_ROUTE_SKEW_CELL = BUFx6f_ASAP7_75t_R
 export TOP_ROUTE_SKEW_BIG_CELL = BUFx12f_ASAP7_75t_R

@@ -86,6 +86,20 @@ foreach {setting port} {TOP_ROUTE_SKEW_REGISTERS 0 TOP_ROUTE_SKEW_PORT_REGISTERS
   }
 }
 
+# Registers behind ports whose budgets flat timing counts from a later reference (the mean arrival
+# there also counts the slices' registers: 25 ps later on TR43) aim for TOP_ROUTE_SKEW_WIDE_TARGET
+# of incoming slack instead: TR43's TM slots met by 8.7 ps at sign-off and missed flat by 17.0 ps.
+set wide_target [top_env TOP_ROUTE_SKEW_WIDE_TARGET $target]
+set wide_leaves {}
+foreach pattern [top_env TOP_ROUTE_SKEW_WIDE_REGISTERS {}] {
+  set cells [get_cells -quiet $pattern]
+  if {![llength $cells]} { error "route_skew: no register matches $pattern" }
+  foreach reg $cells {
+    set clock_pin [get_pins -of_objects $reg -filter "is_register_clock == 1"]
+    if {[llength $clock_pin]} { dict set wide_leaves [get_full_name [get_nets -of_objects $clock_pin]] 1 }
+  }
+}
+
 # Registers on port paths must stay within 5% of the period of the mean clock arrival of such
 # registers (sign-off's clocks check). A group of them is clocked later only while its mean
 # arrival stays TOP_ROUTE_SKEW_PORT_WINDOW after that mean.
@@ -140,6 +154,28 @@ foreach net [get_nets *] {
 }
 puts "route_skew: $sharpened nets with edges over $slew_limit ps buffered beside their drivers"
 
+# Clock gates whose enable has under TOP_ROUTE_SKEW_GATE_SLACK of setup slack take the same gate in
+# the faster threshold, whose setup time is 14 ps shorter at SS (ICGx5: 47 against 61 ps at the
+# same slew): the output head's gate is clocked at the hub's root, about 200 ps before the mean
+# arrival, and its enable from out_ready met by 18.5 ps in TR43, which the ECO's budget (89 ps
+# less) turned into an 8.3 ps miss that no size or copy of the logic before it mended.
+set gate_slack [top_env TOP_ROUTE_SKEW_GATE_SLACK 40]
+set gates_swapped 0
+foreach gate [get_cells -quiet * -filter "ref_name =~ ICGx*_ASAP7_75t_R"] {
+  set enable [get_pins -quiet -of_objects $gate -filter "name == ENA"]
+  if {![llength $enable] || [worst $enable slack_max] >= $gate_slack} continue
+  set faster [string map {_75t_R _75t_L} [get_property $gate ref_name]]
+  if {![llength [get_lib_cells -quiet */$faster]]} continue
+  set kept [[sta::sta_to_db_inst $gate] isDoNotTouch]
+  if {$kept} { unset_dont_touch $gate }
+  set was [worst $enable slack_max]
+  replace_cell $gate $faster
+  if {$kept} { set_dont_touch $gate }
+  puts [format "route_skew: %s to %s, enable %.1f to %.1f ps" [get_full_name $gate] $faster $was [worst $enable slack_max]]
+  incr gates_swapped
+}
+puts "route_skew: $gates_swapped clock gates in the faster threshold"
+
 set inserted {}
 set input_pins {}
 set total 0
@@ -153,7 +189,8 @@ dict for {leaf clock_pins} $groups {
   set added 0
   set step 30.0
   set port [dict exists $port_leaves $leaf]
-  while {$added < $most && [worst $inputs slack_max] < $target && [worst $outputs slack_max] - $step > $keep &&
+  set aim [expr {[dict exists $wide_leaves $leaf] ? $wide_target : $target}]
+  while {$added < $most && [worst $inputs slack_max] < $aim && [worst $outputs slack_max] - $step > $keep &&
          (!$port || [port_room $clock_pins $step] >= 0)} {
     set net [get_nets -of_objects [lindex $clock_pins 0]]
     unset_dont_touch $net
