@@ -22,7 +22,7 @@ ECO_SETTINGS = ECO_TM_PORTS='tm_valid tm_data[*] tm_ready' ECO_EXPORTER_INPUTS=o
   ECO_PIN_FROM=188 ECO_PIN_TO=330 ECO_PIN_LAYERS='M4 M6' \
   ECO_INPUT_BUFFER=BUFx12f_ASAP7_75t_L ECO_OUTPUT_BUFFER=BUFx12f_ASAP7_75t_L ECO_INVERTER=INVx8_ASAP7_75t_L \
   ECO_DELAY_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' ECO_DELAY_CHAIN=3 \
-  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 ECO_EXPORTER_STEPS=60 ECO_SLEW_LIMIT=250 ECO_SPOT_PITCH=3 \
+  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 ECO_EXPORTER_STEPS=60 ECO_RELOCATE_PATHS=1 ECO_SLEW_LIMIT=250 ECO_SPOT_PITCH=3 \
   TOP_DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*' TOP_FAST_LIBS='$(TOP_FAST_LIBS)' \
   TOP_EXTRACT_LEFS='$(TOP_EXTRACT_LEFS)' TOP_THREADS=$(TOP_THREADS)
 

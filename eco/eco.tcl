@@ -761,10 +761,48 @@ if {[llength $short]} {
 close $delay_log
 puts "eco: [llength $delay_cells] delay cells for hold"
 
+# Paths into the exporter's logic that no size, swap or copy mended (TE12: out_ready to the output
+# head's clock gate, -7.1 ps, whose cells sat 90 um from the input buffer and 44 um from the gate)
+# get their cells placed again, each between its neighbours on the path, at most
+# ECO_RELOCATE_PATHS paths; clock cells, ports' buffers and registers stay.
+set relocated {}
+set relocate_paths [expr {[info exists ::env(ECO_RELOCATE_PATHS)] ? $::env(ECO_RELOCATE_PATHS) : 0}]
+set failing [lrange [exporter_failing] 0 [expr {$relocate_paths - 1}]]
+if {[llength $failing]} {
+  global_route -start_incremental
+  foreach path $failing {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[llength $cells] && [lindex $cells end] eq $inst} continue
+      lappend cells $inst
+    }
+    # the ends (the port's buffer or the launching register, and the capturing cell) stay put
+    for {set round 0} {$round < 3} {incr round} {
+      for {set index 1} {$index < [llength $cells] - 1} {incr index} {
+        set inst [lindex $cells $index]
+        if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] ||
+            [get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_sequential]} continue
+        lassign [box_center [[lindex $cells $index-1] getBBox]] x0 y0
+        lassign [box_center [[lindex $cells $index+1] getBBox]] x1 y1
+        set_place $inst [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        dict set relocated [$inst getName] $inst
+      }
+    }
+    puts [format "eco: cells of the path to %s placed between their neighbours (%.1f ps)" \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  legalize [dict values $relocated]
+  route_nets [cell_nets [dict values $relocated]]
+}
+puts "eco: [dict size $relocated] cells placed again"
+
 set listing [open $report_dir/cells.txt w]
 set listed {}
 foreach inst [concat $new_cells $clones] { dict set listed [$inst getName] [list added $inst] }
-foreach {kind cells} [list resized $resized swapped $swapped] {
+foreach {kind cells} [list resized $resized swapped $swapped moved $relocated] {
   dict for {name inst} $cells {
     if {![dict exists $listed $name]} { dict set listed $name [list $kind $inst] }
   }
