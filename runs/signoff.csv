@@ -29,11 +29,11 @@ madtom_pts_eco,core_area_um2,449777
 madtom_pts_eco,die_area_um2,452374
 madtom_pts_eco,excepted_endpoints,458
 madtom_pts_eco,exceptions,14
-madtom_pts_eco,hold_slack_ns,0.00919
+madtom_pts_eco,hold_slack_ns,0.007525
 madtom_pts_eco,max_delays_ns,7.664
 madtom_pts_eco,period_ns,0.888
 madtom_pts_eco,power_mw,239.247
-madtom_pts_eco,setup_slack_ns,-0.008335
+madtom_pts_eco,setup_slack_ns,0.014824
 madtom_pts_eco,synth_cells,34410
 madtom_pts_eco,timed_endpoints,25748
 madtom_pts_eco,wire_length_um,1.10078e+06
