@@ -123,20 +123,27 @@ Clocks and resets
    * - ``clk``
      - 888 ps (1.125 GHz)
      - 10 ns, the scan clock
-     - 526.65 / 376.94 / 289.65 ps
+     - 544.9 / 388.7 / 298.5 ps
    * - ``ring_clk``
      - 5 ns, asynchronous to ``clk``
      - 10 ns, the same scan clock as ``clk``
-     - 250.63 / 192.34 / 159.87 ps
+     - 212.4 / 162.5 / 134.6 ps
 
-The arrivals were measured on TR13 with the project's constraints and the
-hand-off parasitics, and they agree with sign-off's TR13 figures (526.57,
-376.93 and 289.66 ps for ``clk``) to within 0.1 ps. The chip's clock tree
-should launch the neighbours' data at these arrivals, because the budgets
-count from them. Inside the block the ``clk`` tree of TR13 has 30 ps of skew,
-the registers on port paths lie within 13.5 ps of the mean and the clock-pin
-slew is 24.6 ps at most (sign-off of TR13). Setup uncertainty is 27 ps and
-hold uncertainty 8 ps for both clocks in both modes.
+The arrivals are sign-off's mean arrivals at the hub's registers on run
+TR44, the flow of commit 07c5939 (``--only slack,clocks,electrical``). The chip's clock tree should launch the
+neighbours' data at these arrivals, because the budgets count from the
+register nearest to them. Inside the block the ``clk`` tree has 255 ps of
+skew with the useful skew; the registers on port paths lie within 41.6
+ps of the mean and the clock-pin slew is 49.7 ps at most. Two groups of
+registers on port paths are clocked later than the mean on purpose, and
+sign-off's configurations list them as such (registers clocked apart for pin
+timing): the TM stage's slots, about 30 to 115 ps later, so that the 600 um
+from the base revision's north TM pins fit in the cycle, and the grants,
+about 85 ps later, which take ``out_ready`` together with the far slices'
+counts. The timing models carry this: a TM input's setup time at the pin is
+shorter and its hold time longer than a register at the mean would give.
+Setup uncertainty is 27 ps and hold uncertainty 8 ps for both clocks in both
+modes.
 
 Both resets are active low, asserted asynchronously and released through
 two-flop synchronizers in each partition. Each must be held for at least
@@ -317,7 +324,7 @@ source. Each port delay in them is a number counted from the edge at the
 clock port. An input delay is the budget plus the mean arrival, and an output
 delay is the budget less it. The mean arrival differs by corner, so each
 corner has a file of its own. At SS, for example, the ingress ports of the
-base revision get
+base revision got, with TR13's mean arrival of 526.65 ps,
 
 .. code-block:: tcl
 
@@ -372,8 +379,8 @@ with the same parasitics.
      - +25.0
      - +18.5
 
-The TM inputs of the base revision thus miss setup at SS by 61.8 ps under the
-hand-off file, against 101.5 ps under the project's constraints. Sign-off's
+On TR13 the TM inputs of the base revision thus missed setup at SS by 61.8 ps
+under the hand-off file, against 101.5 ps under the project's constraints. Sign-off's
 figure is the one the block is judged by.
 
 Known misses
@@ -387,31 +394,19 @@ Every item below is open and is on the sign-off pending list.
    * - Item
      - Figure
      - Run
-   * - setup at SS, ECO revision
-     - -29.6 ps on 6 of 12,516 endpoints (0.094 ns in all), the grants as in
-       the base revision
-     - sign-off of TE7
-   * - setup at SS
-     - -50.8 ps on 32 of 12,516 endpoints (0.580 ns in all): the six grants,
-       behind the far slices' counts and ``out_ready``, and the TM stage's
-       slots, behind 600 um of M7 from the TM pins. Both are registers on
-       port paths, which may come at most 44.4 ps after the mean clock
-       arrival, so useful skew moves them by one or two buffers only. TT and
-       FF meet setup, and hold is met at every corner
-     - sign-off of TR38
-   * - flat timing across the hierarchy
-     - ``func`` setup at SS -62.6 ps on 66 endpoints, the same two classes
-     - ``make flat-timing``, TR38
    * - input rate at short lags
      - 98.72% when a packet's TM and egress records follow its ingress record
        by 12 and 10 cycles, outside the traffic that the rate is stated for
      - ``make bench-short-lags``, commit 4340feb
 
-Static IR drop is 1.90% on VDD and 1.73% on VSS with each slice at its own
-run's power, within the top's 2.4%, at both revisions, and LVS passes with no
-untapped well (TR38, TE7). The top's DRC of TR38 passes on the sign-off
-command's sample of 917 of 4,582 windows; the ECO revision's DRC has not been
-run.
+The base revision meets setup and hold at every corner (TR44: setup +9.2 ps
+at SS, hold +12.3 ps at FF), and flat timing across the hierarchy passes
+(setup +1.7 ps at SS, hold +10.2 ps at FF). The ECO revision meets setup
+and hold too (TE13: +14.8 and +7.5 ps). Static IR drop is 1.90% on VDD and 1.73% on VSS with each slice at its own
+run's power, within the top's 2.4%, at both revisions; LVS passes at both.
+The base revision's sign-off gives SIGNOFF PASS with its DRC on the sign-off
+command's sample of 917 of 4,582 windows (release run of commit e1c430f);
+the ECO revision's DRC has not been judged.
 
 The ECO revision
 ----------------
@@ -431,9 +426,10 @@ every view that follows the layout: the database, DEF, GDS, abstract,
 netlist, parasitics, timing models and constraints. The outline, the other
 pins, the clocks, the supply straps and the scan chains stay as they are.
 ``make eco`` builds the revision on the base's routed database, and ``make
-handoff-eco`` then writes its views. On TR38 the ECO (run TE7, in the ``make
-signoff`` run of commit c8dfd1b) adds or moves 407 cells and disturbs 1,070
-of the 1,500 allowed, leaves the clock network unchanged and is proved
-equivalent to the frozen netlist (``make eco-check``). Its sign-off misses
-setup at SS by 29.6 ps on 6 endpoints, the grants as in the base revision;
-the TM paths meet their 462 ps.
+handoff-eco`` then writes its views. On TR44 the ECO (run TE13, commit
+dc9a80a) adds or moves 579 cells and disturbs 1,243 of the 1,500 allowed, leaves the clock network unchanged and is proved
+equivalent to the frozen netlist (``make eco-check``). It meets setup at SS
+by 14.8 ps (``--only slack``) and hold by 7.5 ps; the TM paths meet their
+462 ps, and ``out_ready``'s path to the output head's clock gate, which the
+400 ps budget had left 7.1 ps short (TE12), meets by 24.4 ps once the ECO
+places that path's three cells again between their neighbours.

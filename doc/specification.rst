@@ -941,15 +941,18 @@ It is blocked for placement and on every layer from M1 to M9.
 
 The plan's trial estimate was about 22,000 cells a slice and 14,000 of top
 logic, about 190,000 placed cells in all. The routed runs place 23,529 cells
-in each slice (run R9) and 34,410 at the top (run TR38), 222,642 in all. The
-slice is close to its estimate. At the top, synthesis gives 11,879 logic
-cells, below the estimate, and the layout adds about 22,500 that a logic
-estimate does not count: the spine's repeaters in the channels and the strip
-(about 5,000), the clock trunks, trees and delay buffers, the scan-enable
-tree, slew buffers, the taps, and about 3,900 hold buffers. Most of the hold
-buffers sit on the scan inputs of registers next to the arm captures in
-their chains, since the captures take their clock up to 250 ps later on the
-routed layout (see Clock tree); TR29, before that, placed 29,835.
+in each slice (run R9) and 34,771 at the top (run TR44), 223,003 in all,
+counted without taps, decaps and fillers. The slice is close to its
+estimate. At the top, synthesis gives 11,879 logic cells, below the
+estimate, and the layout adds about 22,900 that a logic estimate does not
+count: the spine's repeaters in the channels and the strip (about 5,000),
+the clock trunks, trees, delay and useful-skew buffers, the scan-enable
+tree, slew buffers, and 10,318 hold buffers (TR38: 9,987), counted by name
+in the final DEF. Most of the hold buffers sit on the scan inputs of
+registers next to the later-clocked groups in their chains, since the arm
+captures take their clock up to 250 ps later on the routed layout, and the
+grants and TM slots up to about 115 ps (see Clock tree); TR29, before the
+routed useful skew, placed 29,835.
 
 SLVT cells are at most 25% of the cells at each level, and LVT is not limited.
 
@@ -1111,14 +1114,16 @@ have 250 ps and more to spare. The grants and the TM stage's slots are
 registers on port paths: the slots take the TM pins' 600 um run down the arm,
 and the grants take ``out_ready`` together with the far slices' counts. They
 are clocked apart for pin timing, the grants about 85 ps and the slots' leaves
-35 to 75 ps after the hub's leaves on the routed layout (run record *Useful
+30 to 115 ps after the hub's leaves on the routed layout (run record *Useful
 skew on the routed layout*, TR40 on). Sign-off's configurations list them as
 such registers with their reason, so that its port-skew check, which holds
 the other registers on port paths within 5% of the period of the mean
 arrival, leaves them out; every path into and out of them is timed with
 their later clock, and the port budgets still count from the mean arrival.
 A short path into them from a port or a register gets its delay cells where
-it leaves the paths that need their setup slack.
+it leaves the paths that need their setup slack. The output head's clock gate, clocked
+at the hub's root about 200 ps before the mean arrival, takes its enable from
+``out_ready`` and is the LVT gate (14 ps less setup time than the RVT one).
 
 ``ring_clk`` has a small tree of its own with no matching, because ring
 transfers have a whole 5 ns cycle. In ``shift`` both clock ports carry the
@@ -1221,6 +1226,14 @@ The ECO must meet these rules:
 - The result is proved equivalent to the frozen netlist.
 - The run reports the clock network unchanged and gives the count of
   disturbed cells.
+
+The input side of the exporter does need work: ``out_ready`` reaches the
+output head's clock gate, which is clocked at the hub's root, through four
+cells, and the 400 ps budget takes 89 ps of that path's slack. The ECO sizes,
+swaps like pins of and copies the cells of such paths while no move takes
+the hold slack through its cell under the margin, and places the cells of a
+path that these moves leave short again between their neighbours on it
+(run TE13: 579 cells added or moved, 1,243 disturbed, setup +14.8 ps at SS).
 
 The ECO revision has its own sign-off configuration with the same limits, a
 table of frozen objects and its own port targets. Both revisions ship.

@@ -862,6 +862,15 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - not recorded
      - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR44
+     - TM slots aim for 45 ps, tight clock gates in LVT; flat timing passes; the release's flow
+     - +9.2
+     - 0
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Useful skew on the routed layout <top_route_skew.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off
      - -32.9
@@ -927,6 +936,60 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - not recorded
      - `Release candidate <release.rst>`_
+   * - TE8
+     - ECO on TR40; slack, clocks
+     - -22.3
+     - -22
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `I/O ECO revision <eco.rst>`_
+   * - TE9
+     - ECO on TR41; slack
+     - -10.1
+     - -10
+     - -2.6 (SS)
+     - 0
+     - 0
+     - not recorded
+     - `I/O ECO revision <eco.rst>`_
+   * - TE10
+     - ECO on TR42, no exporter move under the hold margin; slack
+     - -14.9
+     - -15
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `I/O ECO revision <eco.rst>`_
+   * - TE11
+     - ECO on TR43; slack
+     - -8.3
+     - -8
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `I/O ECO revision <eco.rst>`_
+   * - TE12
+     - ECO on TR44; slack
+     - -7.1
+     - -7
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `I/O ECO revision <eco.rst>`_
+   * - TE13
+     - ECO on TR44, the worst exporter path's cells placed again; slack
+     - +14.8
+     - 0
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `I/O ECO revision <eco.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on

@@ -362,16 +362,34 @@ that clock tree. Sign-off of each (``--only slack``, TE8 also clocks):
      - setup -8.3 ps on the head gate's enable alone (the script read -8.4
        ps, and no move gained), hold +9.2 ps; the grants and the TM paths
        meet
+   * - TE12
+     - TR44
+     - the base's head gate in LVT (20.5 ps less setup time), but the port
+       budgets now count from a register 17.6 ps later (run record *Useful
+       skew on the routed layout*): setup -7.1 ps on the head gate's enable
+       (the script read -7.2 ps), hold +7.5 ps; the grants and the TM paths
+       meet
+   * - TE13
+     - TR44
+     - the cells of the worst exporter path that no move mended placed again
+       between their neighbours on it (``ECO_RELOCATE_PATHS``, commit
+       dc9a80a): the AND2 copy, the OR2 copy and the OA21 before the head
+       gate, which sat 90 um from the input buffer and 44 um from the gate.
+       Sign-off: setup +14.8 ps at SS (the gate's enable +24.4 ps, and
+       ``out_valid``, whose net the AND2 copy shares, +14.8 ps), hold
+       +7.5 ps; the pending row on the ECO's setup is removed. The script's
+       own report reads the exporter outputs at -22.6 ps, against sign-off's
+       +14.8 ps; sign-off decides
 
-The head gate's enable path is the ECO's one open class: ``out_ready``
+Up to TE12 the head gate's enable path was the ECO's one open class: ``out_ready``
 reaches the clock gate of the output head through four cells, and the gate
 is clocked at the hub's root, about 200 ps before the mean arrival, with a 74 ps
 setup time; the ECO's budget of 400 ps against the base's 311 ps takes 89 ps
-of its slack, and the script may not touch a clock cell.
+of its slack, and the script may not touch a clock cell. TE13 closes it by
+placement.
 
 Open items
 ----------
 
-- The grants, as in the base (pending list).
-- The ECO of record comes from the release's ``make signoff``; its figures
-  are in the README.
+- None on timing since TE13. The ECO of record comes from the release's
+  ``make signoff``; its figures are in the README and in the release record.

@@ -1,5 +1,92 @@
-Release candidate: make signoff of commit c8dfd1b
-==================================================
+Release 1.0: make signoff of commit e1c430f
+===========================================
+
+``make signoff SIGNOFF_JOBS=6`` ran once in a fresh clone of commit e1c430f
+with an empty build folder (``build`` a link to a folder of its own),
+started at 15:41:54 UTC. The clone's slice DEF, the top's final DEF (run
+TR44) and the ECO revision's final DEF (run TE13) are byte for byte the
+files of the development runs that the run records name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - slice layout, floorplan check, scan shift and its bad case
+     - pass (15:41:54 to 15:45:42)
+   * - slice sign-off
+     - SIGNOFF PASS (29 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults), 16:29:34
+   * - top layout, views, floorplan check
+     - pass (15:45:42 to 16:15:14)
+   * - top's own checks (floorplan bad cases, scan shift of 62 chains and
+       its bad case, SLVT share and its bad cases, flat timing and its bad
+       cases)
+     - pass: the floorplan check and its two bad cases, scan shift through
+       all 62 chains and its broken chain, SLVT share (slice 5.94%, top 0%)
+       and its three bad cases, flat timing (func setup +1.7 ps at SS, hold
+       +10.2 ps at FF) and its bad cases
+   * - ECO layout (TE13), its own checks and their bad cases
+     - pass (16:15:14 to 16:23:10): clock network unchanged; 579 cells
+       added or moved, 1,243 disturbed of 1,500; equivalent to the frozen
+       netlist; each check fails on its damaged copy
+   * - hand-off views of both revisions and the SDC check's bad case
+     - pass (16:22:45 to 16:26:23)
+   * - top sign-off, in the make target
+     - 27 checks passed before it was stopped at 16:58:47 during its DRC
+       and mutants: lock, size, structure, placement, design, crossings,
+       equiv, grid, parasitics, electrical, slack, corners, macros, rtl,
+       coverage, bench, clocks, constrained, exceptions, sdc, power,
+       routing, gatesim, lvs, ir (rebuilt, frozen and antenna not
+       applicable)
+   * - ECO sign-off, in the make target
+     - 28 checks passed before it was stopped at 16:58:47 during its DRC
+       and mutants: lock, size, structure, design, placement, equiv,
+       frozen, parasitics, electrical, slack, corners, crossings, grid,
+       macros, rtl, power, bench, clocks, exceptions, constrained, sdc,
+       coverage, gatesim, routing, ir, lvs (rebuilt and antenna not
+       applicable); IR 1.90% on VDD and 1.73% on VSS. Its DRC, mutants,
+       levels, goals, faults and record were not judged
+   * - top sign-off, whole, again in the same clone
+     - SIGNOFF PASS, 30 checks passed (frozen, antenna, rebuilt and faults
+       not applicable), 18:05, 63 minutes
+
+Why the sign-off runs were stopped: at 16:58 the two DRCs, side by side on
+six processes each beside the mutants, had done 40 and 33 of their 917
+windows in about twelve minutes, which put them past 21:00. The top's
+whole sign-off then ran again alone in the same clone, ``signoff run
+signoff/madtom_pts.toml -j 13 --out build/signoff/madtom_pts`` (the make
+target's command with more processes), started at 16:58:56.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 194 s
+   PASS  clocks       16 of 16 items passed, 506 s
+   PASS  ir           2 of 2 items passed, 944 s
+   PASS  lvs          7 of 7 items passed, 1051 s
+   PASS  mutants      2 of 2 items passed, 652 s
+   PASS  drc          3 of 3 items passed, 3757 s
+           note: the deck ran on 917 of the die's 4582 windows; --seed draws others
+           note: 359954 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS madtom_pts: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures of that run (``report.json``): setup +9.2 ps and hold +12.3 ps,
+clock latency 544.9 ps, skew 254.8 ps, port skew 41.6 ps, clock-pin slew
+49.7 ps, power 241.8 mW with each slice at its own run's power, IR 1.90%,
+mutants 100% and 100%, no DRC violation. The slice's run: setup +15.4 ps,
+hold +9.5 ps, IR 0.34%, mutants 86.7% and 95%, no DRC violation.
+
+The ECO revision's DRC was not run again: at the DRC's pace alone (917
+windows in 63 minutes on 13 processes) it needs another hour, which this
+session did not have. Its layout differs from TR44's in the TM pins, their
+port buffers and wires, and 1,243 cells. Its mutants, levels, goals and
+record were not judged either; its RTL and bench are the base's, whose
+mutants the top's run caught in full.
+
+Earlier release candidate: make signoff of commit c8dfd1b
+---------------------------------------------------------
 
 ``make signoff`` ran once in a fresh clone of commit c8dfd1b with an empty
 build folder (``build`` a link to a folder of its own), started at 08:54 UTC
@@ -8,7 +95,7 @@ that commit is TR38's (run record *Useful skew on the routed layout*): the
 top's final DEF of the clone is byte for byte TR38's.
 
 What the run gave
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +162,7 @@ grid, rtl, macros, clocks, constrained, exceptions, sdc, routing, lvs,
 gatesim, ir) before it was stopped at 10:22 during its DRC and mutants.
 
 An ordering fault in the make target
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The target started the top's and the ECO's sign-off as soon as their layouts
 were done, beside the slice's sign-off, which then still ran its mutants.
@@ -88,7 +175,7 @@ both wait for the slice's sign-off. In the same clone, once the slice's sign-off
 their figures are below.
 
 DRC
----
+~~~
 
 The top's DRC under the release run read about 21 MB of window GDS a minute
 on five processes beside the other runs, which put the 917 windows (4.9 GB)
@@ -109,7 +196,7 @@ the TM pins, their port buffers and wires, and 1,070 cells.
 
 
 The record of figures
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 At c8dfd1b ``runs/signoff.csv`` still held the top's figures of TR13, so a
 whole top run there would fail its record check. It was renewed on TR38's

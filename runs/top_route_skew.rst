@@ -187,7 +187,22 @@ and the new cells are routed incrementally.
        (``TOP_ROUTE_SKEW_HOLD_SETUP_MARGIN``); from the same detailed route
      - sign-off (``--only slack,clocks,electrical``): setup met at every
        corner, +8.7 ps at SS; hold +12.3 ps at FF; clocks pass; electrical
-       passes. The pending row on the top's setup is removed
+       passes. The pending row on the top's setup is removed. Flat timing
+       (``make flat-timing``) fails: -17.0 ps on 21 endpoints, the TM slots
+       and ``out_ready`` to the output head's clock gate enable, since flat
+       the port budgets count from a slice register 25 ps after the top's
+       reference
+   * - TR44
+     - TR43, with the TM slots' leaves aiming for 45 ps of incoming slack
+       (``TOP_ROUTE_SKEW_WIDE_REGISTERS``) and clock gates whose enable has
+       under 40 ps of setup slack in LVT (the output head's, 24.1 to 44.8 ps
+       in the flow's view); the flow of the release commit 07c5939
+     - sign-off (``--only slack,clocks,electrical``): setup met at every
+       corner, +9.2 ps at SS (arm captures from slice 3; TM slots +9.5 ps),
+       +91.4 ps at TT, +134.3 ps at FF; hold +12.3 ps at FF; port skew 41.6
+       ps against 44.4 ps (the head registers behind the faster gate now
+       come 14 ps earlier); clock-pin slew 49.7 ps; electrical passes. Flat
+       timing passes: func setup +1.7 ps at SS, hold +10.2 ps at FF
 
 Registers clocked apart for pin timing
 --------------------------------------
@@ -214,6 +229,15 @@ slot's, from ``tm_data[54]`` (+8.7 ps), then the arm captures from slice 3
 (+9.4 ps), the grants (+15.3 ps) and ``out_ready`` to the head gate's
 enable (+18.5 ps). Port skew is within its limit with the 274 listed
 registers left out.
+
+Sign-off counts the port budgets from the register nearest the mean arrival
+at every corner, which is itself part of the layout: on TR43 a TM slot
+register (``g_slot[0].slot_record[98]``, 577.6 ps late at SS), on TR44,
+whose TM slots moved further, another (``g_slot[1].slot_record[100]``, 595.2
+ps). Every input path loses what the reference moves later, which is why
+TR44's TM slots gained less than their clock moved, and why the ECO's clock
+gate enable (TE12) gained only 1.2 ps net: 20.5 ps of shorter setup time
+against 17.6 ps of later reference.
 
 What was left before TR40
 -------------------------
