@@ -79,8 +79,8 @@ mutants 100% and 100%, no DRC violation. The slice's run: setup +15.4 ps,
 hold +9.5 ps, IR 0.34%, mutants 86.7% and 95%, no DRC violation.
 
 The ECO revision's DRC was not run again: at the DRC's pace alone (917
-windows in 63 minutes on 13 processes) it needs another hour, which this
-session did not have. Its layout differs from TR44's in the TM pins, their
+windows in 63 minutes on 13 processes) it needs another hour, which was not
+given to it before the release was named. Its layout differs from TR44's in the TM pins, their
 port buffers and wires, and 1,243 cells. Its mutants, levels, goals and
 record were not judged either; its RTL and bench are the base's, whose
 mutants the top's run caught in full.
