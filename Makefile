@@ -43,30 +43,32 @@ test ci:
 
 # Every level from a clean checkout, then the sign-off command and the project's own checks, the ECO
 # revision and the hand-off views of both revisions. The slice's layout comes first, since the top
-# reads its views; the slice's sign-off then runs beside the top's layout and the ECO's. The top's and
-# the ECO's sign-off wait for the slice's, whose report gives them each slice's power and the levels
-# check (started beside it, they read the slices at 0 mW); the top's own checks and the hand-off
-# views do not wait. Each part logs to build/logs/signoff/PART.log, runs even if another part fails,
-# and the target fails if any part does.
+# reads its views; the slice's sign-off then runs beside the top's layout and the ECO's. The top's
+# sign-off waits for the slice's, whose report gives it each slice's power and the levels check
+# (started beside it, it reads the slices at 0 mW), and the ECO's sign-off follows the top's: each
+# DRC alone on SIGNOFF_JOBS processes, since two side by side beside the mutants went at about a
+# quarter of the pace each. The top's own checks, the ECO's and the hand-off views do not wait. Each
+# part logs to build/logs/signoff/PART.log, runs even if another part fails, and the target fails if
+# any part does.
 SIGNOFF_LOGS = $(BUILD)/logs/signoff
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 12
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; \
 	part() { name=$$1; shift; echo "signoff: $$name started $$(date +%T)"; \
 	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo 0 > $(SIGNOFF_LOGS)/$$name.status; r=pass; \
 	  else echo 1 > $(SIGNOFF_LOGS)/$$name.status; r=FAIL; fi; \
 	  echo "signoff: $$name $$r $$(date +%T), $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; }; \
+	finished() { while [ ! -f $(SIGNOFF_LOGS)/$$1.status ]; do sleep 20; done; }; \
 	part slice-layout $(MAKE) --no-print-directory signoff-slice-layout; \
 	part slice $(MAKE) --no-print-directory signoff-slice-run & \
-	slice_done() { while [ ! -f $(SIGNOFF_LOGS)/slice.status ]; do sleep 20; done; }; \
 	part top-layout $(MAKE) --no-print-directory signoff-top-layout; \
 	part top-checks $(MAKE) --no-print-directory -k signoff-top-checks & \
-	{ slice_done; part top $(MAKE) --no-print-directory signoff-top-run; } & \
 	{ part eco-layout $(MAKE) --no-print-directory eco; \
 	  part eco-checks $(MAKE) --no-print-directory -k eco-check eco-check-bad & \
 	  part handoff $(MAKE) --no-print-directory handoff handoff-check-bad TOP_CPU_SET=0-2 TOP_THREADS=3 & \
-	  slice_done; part eco $(MAKE) --no-print-directory signoff-eco-run; \
 	  wait; } & \
+	{ finished slice; part top $(MAKE) --no-print-directory signoff-top-run; \
+	  finished eco-layout; part eco $(MAKE) --no-print-directory signoff-eco-run; } & \
 	wait; \
 	status=0; \
 	for name in slice-layout slice top-layout top-checks top eco-layout eco-checks eco handoff; do \

@@ -124,12 +124,14 @@ hierarchy, each with its bad input) and the sign-off command on the top; the
 ECO revision (`make eco`), its own checks (clock network unchanged, cells
 disturbed, equivalence, each with its bad input) and its sign-off; and the
 hand-off views of both revisions (`make handoff`). The slice's sign-off runs
-beside the top's layout, and once the top is routed its checks and sign-off,
-the ECO revision and the hand-off views run side by side; each part logs to
-`build/logs/signoff/`, runs even if another fails, and the target fails if
-any does. The command's DRC of the top alone takes 50 to 110 minutes on four
-to nine cores, 63 minutes on 13 (release run); the target's two DRCs side by
-side beside the mutants went at about a quarter of that pace each.
+beside the top's layout; once the top is routed, its own checks, the ECO
+revision, the ECO's checks and the hand-off views run side by side, and the
+sign-off command runs on the top once the slice's has ended, then on the ECO
+revision, each alone on `SIGNOFF_JOBS` processes (12 unless set). Each part
+logs to `build/logs/signoff/`, runs even if another fails, and the target
+fails if any does. The command's DRC of the top alone took 63 minutes on 13
+processes (release run); two sign-offs side by side beside the mutants went
+at about a quarter of that pace each, which is why they follow each other.
 
 Make `build/` a link to a folder with room (for example under `/var/cache`)
 before the first run.
