@@ -339,11 +339,14 @@ proc try_moves {inst input load endpoint worst} {
 
 # One move at a time: of the moves on the cells of the worst path below the margin, the one that
 # gains most on that path, without losing on the others, is made. A path on which nothing gains is
-# left, and the next one is taken.
+# left, and the next one is taken. Returns the cells that were resized or copied, and the copies.
 set resized {}
 set clones {}
 set swapped {}
-set left_alone {}
+proc exporter_repair {} {
+  global clock_cells resized clones swapped
+  set left_alone {}
+  set placed {}
 for {set step 1} {$step <= $::env(ECO_EXPORTER_STEPS)} {incr step} {
   set path {}
   foreach candidate [exporter_failing] {
@@ -396,11 +399,16 @@ for {set step 1} {$step <= $::env(ECO_EXPORTER_STEPS)} {incr step} {
     clone {
       set clone [clone_for $inst $load]
       lappend clones $clone
+      lappend placed $clone
       set done "copied as [$clone getName]"
     }
   }
+  if {[lindex $move 0] eq "size"} { lappend placed $inst }
   puts [format "eco: %s %s, %s %.1f -> %.1f ps" [$inst getName] $done [get_full_name $endpoint] $before $best_slack]
 }
+  return $placed
+}
+exporter_repair
 
 # TM ports: trace, then one port buffer at each port in place of the old run
 
@@ -799,6 +807,23 @@ if {[llength $failing]} {
 }
 puts "eco: [dict size $relocated] cells placed again"
 
+# The relocation moves cells whose input nets other exporter paths share: in TE13 the AND2 copy, moved
+# towards the head gate, put 15 fF more on the NOR2 that drives out_valid, whose edge slowed to 260 ps,
+# and the script read out_valid at -22.6 ps (the base: +7.6 ps). The routed layout is extracted again
+# and the moves are tried once more on the paths below the margin.
+if {[llength $failing]} {
+  top_extract_like_signoff $report_dir/extract_4
+  global_route -start_incremental
+  set placed [exporter_repair]
+  puts "eco: [llength $placed] cells resized or copied after the relocation"
+  if {[llength $placed]} {
+    legalize $placed
+    route_nets [cell_nets $placed]
+  } else {
+    global_route -end_incremental
+  }
+}
+
 set listing [open $report_dir/cells.txt w]
 set listed {}
 foreach inst [concat $new_cells $clones] { dict set listed [$inst getName] [list added $inst] }
@@ -820,5 +845,5 @@ global_connect
 write_db $::env(ECO_ODB_OUT)
 write_sdc $::env(ECO_SDC_OUT)
 
-top_extract_like_signoff $report_dir/extract_4
+top_extract_like_signoff $report_dir/extract_5
 report_interfaces $report_dir/timing_after.txt "After the ECO: slow corner setup, fast corner hold, extracted wires"
