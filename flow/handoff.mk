@@ -14,6 +14,9 @@ HANDOFF_ECO_FINAL ?= $(PROJECT_ROOT)/build/eco/final
 HANDOFF_ECO_SDC ?= $(PROJECT_ROOT)/sdc
 HANDOFF_ECO_TM_BUDGET ?= 462
 HANDOFF_ECO_EXPORTER_BUDGET ?= 400
+# the project's functional constraints of each revision, which the comparison times the ports under
+HANDOFF_BASE_PROJECT_SDC ?= $(HANDOFF_BASE_SDC)/madtom_pts_func.sdc
+HANDOFF_ECO_PROJECT_SDC ?= $(PROJECT_ROOT)/sdc/madtom_pts_eco_func.sdc
 
 HANDOFF_VIEWS_SCRIPT = $(PROJECT_ROOT)/flow/top/views.tcl
 HANDOFF_SDC_SCRIPT = $(PROJECT_ROOT)/scripts/handoff_sdc.tcl
@@ -112,8 +115,9 @@ handoff-$(1): $(addprefix $(HANDOFF_BUILD)/$(1)/,$(HANDOFF_FILES))
 
 # Worst port slacks at each corner in the func mode under the project's constraints and under the
 # hand-off's, side by side
-$(HANDOFF_BUILD)/$(1)/logs/slack_project_%.txt: $(HANDOFF_$(2)_FINAL)/madtom_pts.odb $(HANDOFF_BUILD)/$(1)/extract/madtom_pts.spef $(HANDOFF_VIEWS_SCRIPT) $(HANDOFF_$(2)_SDC)/madtom_pts_func.sdc
-	$$(call handoff_session,$(1),$(2),$$*,$(HANDOFF_$(2)_SDC)/madtom_pts_func.sdc,TOP_VIEWS=$$(@D) TOP_PORT_SLACK=$$@.partial,$$(@D)/slack_project_$$*.log)
+$(HANDOFF_BUILD)/$(1)/logs/slack_project_%.txt: $(HANDOFF_$(2)_FINAL)/madtom_pts.odb $(HANDOFF_BUILD)/$(1)/extract/madtom_pts.spef $(HANDOFF_VIEWS_SCRIPT) $(HANDOFF_$(2)_PROJECT_SDC)
+	mkdir -p $$(@D)
+	$$(call handoff_session,$(1),$(2),$$*,$(HANDOFF_$(2)_PROJECT_SDC),TOP_VIEWS=$$(@D) TOP_PORT_SLACK=$$@.partial,$$(@D)/slack_project_$$*.log)
 	mv $$@.partial $$@
 
 $(HANDOFF_BUILD)/$(1)/logs/slack_handoff_%.txt: $(HANDOFF_$(2)_FINAL)/madtom_pts.odb $(HANDOFF_BUILD)/$(1)/extract/madtom_pts.spef $(HANDOFF_VIEWS_SCRIPT) $(HANDOFF_BUILD)/$(1)/madtom_pts_func_%.sdc
