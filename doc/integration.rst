@@ -324,14 +324,15 @@ source. Each port delay in them is a number counted from the edge at the
 clock port. An input delay is the budget plus the mean arrival, and an output
 delay is the budget less it. The mean arrival differs by corner, so each
 corner has a file of its own. At SS, for example, the ingress ports of the
-base revision got, with TR13's mean arrival of 526.65 ps,
+base revision got, with TR44's mean arrival of 545.04 ps (release run of
+commit e1c430f),
 
 .. code-block:: tcl
 
-   set_input_delay -clock clk -max 926.65 [get_ports {ig_valid ig_data[*]}]
-   set_input_delay -clock clk -min 526.65 [get_ports {ig_valid ig_data[*]}]
-   set_output_delay -clock clk -max -126.65 [get_ports {ig_ready}]
-   set_output_delay -clock clk -min -526.65 [get_ports {ig_ready}]
+   set_input_delay -clock clk -max 945.04 [get_ports {ig_valid ig_data[*]}]
+   set_input_delay -clock clk -min 545.04 [get_ports {ig_valid ig_data[*]}]
+   set_output_delay -clock clk -max -145.04 [get_ports {ig_ready}]
+   set_output_delay -clock clk -min -545.04 [get_ports {ig_ready}]
 
 The ECO revision's files carry its TM budget of 462 ps and exporter budget of
 400 ps in place of 356 and 311. Each file holds the clocks with
@@ -348,40 +349,114 @@ register near the mean, with the on-chip variation derate applied to that
 register's clock path, so it takes the late arrival for setup and the early
 one for hold. Input paths are therefore tighter in sign-off than under the
 hand-off file, and output paths launched in the hub a little looser. ``make
-handoff-compare-base`` times the ports of TR13 under both sets of constraints
-with the same parasitics.
+handoff-compare-base`` and ``make handoff-compare-eco`` time each revision's
+ports under its project constraints and under its hand-off files, with the
+same parasitics, in the layout tool with the slices' timing views. The
+change from the first to the second, base revision (TR44, release run of
+commit e1c430f):
 
-.. list-table:: Hand-off constraints against the project's, worst slack change (ps)
+.. list-table:: Hand-off constraints against the project's, worst slack change (ps), TR44
    :header-rows: 1
 
    * - Ports
      - SS
      - TT
      - FF
-   * - ``clk`` inputs, setup and hold
-     - +39.7
-     - +27.8
-     - +20.5
+   * - ``clk`` inputs, setup
+     - +50.5
+     - +30.9
+     - +20.2
+   * - ``clk`` inputs, hold
+     - +32.9
+     - +23.6
+     - +20.1
    * - ``ring_in_*``, setup and hold
-     - +18.4 to +19.1
-     - +13.9
-     - +11.2
-   * - ``*_ready``, ``ring_out_*``
-     - -2.9 to -5.4
-     - -3.0
-     - -2.0 to -2.9
-   * - ``out_valid``, ``out_data``
-     - -13.9
-     - -3.0
-     - -2.0
+     - +16.0
+     - +11.8
+     - +9.3 to +9.7
+   * - ``*_ready``, ``out_valid``, ``out_data``, setup
+     - -12.3
+     - -7.3
+     - -2.7
+   * - ``*_ready``, ``out_valid``, ``out_data``, hold
+     - +5.3
+     - 0.0
+     - -2.6
+   * - ``ring_out_*``
+     - -1.6
+     - -1.5 to -1.6
+     - -1.4 to -1.8
    * - ``scan_out``, ``func``
-     - +35.3
-     - +25.0
-     - +18.5
+     - +28.5 to +46.0
+     - +20.8 to +28.1
+     - +18.0 to +18.1
 
-On TR13 the TM inputs of the base revision thus missed setup at SS by 61.8 ps
-under the hand-off file, against 101.5 ps under the project's constraints. Sign-off's
-figure is the one the block is judged by.
+The ECO revision (TE14) shows the same changes within 0.3 ps. Worst slack
+under the hand-off files, setup at SS and hold at FF, in ps (base: TR44,
+release run of commit e1c430f; ECO: TE14, ``build/handoff/eco``):
+
+.. list-table:: Port slack under the hand-off constraints
+   :header-rows: 1
+
+   * - Ports
+     - Base, setup / hold
+     - ECO, setup / hold
+   * - ``ig_valid``, ``ig_data``
+     - +115.1 / +57.2
+     - +113.9 / +56.8
+   * - ``tm_valid``, ``tm_data``
+     - +59.7 / +93.3
+     - +84.2 / +27.7
+   * - ``eg_valid``, ``eg_data``
+     - +136.7 / +57.8
+     - +136.6 / +57.9
+   * - ``out_ready``
+     - +87.9 / +59.9
+     - +74.5 / +35.6
+   * - ``ig_ready``
+     - +138.0 / +65.7
+     - +136.5 / +66.4
+   * - ``tm_ready``
+     - +15.0 / +205.3
+     - +204.0 / +52.9
+   * - ``eg_ready``
+     - +136.5 / +60.1
+     - +133.1 / +60.0
+   * - ``out_valid``, ``out_data``
+     - +84.4 / +40.9
+     - +4.5 / +40.2
+   * - ``scan_in``
+     - +189.0 / +58.1
+     - +195.9 / +58.2
+   * - ``scan_out``, ``func``
+     - -1.0 / +171.2
+     - +18.9 / +171.1
+   * - ``ring_in_*``, ``ring_out_*``
+     - +2,110.7 / +35.1, +2,530.0 / +103.4
+     - the same within 0.1
+
+One reading in this table misses where sign-off passes, and one nearly
+does; both are outputs at SS, and the cause is how the budget is counted.
+The hand-off file counts an output's budget from the mean arrival as a
+number (545.0 ps at SS on TR44), while sign-off counts it from the reference
+register's clock pin with the late derate (595.3 ps at SS for
+``u_hub.u_tm_stage.g_slot[1].slot_record[100]``), which leaves output paths
+about 50 ps more at SS. ``scan_out[28]`` in the func mode reads -1.0 ps
+under the hand-off file and +49.3 ps under the project's constraints in
+OpenROAD on the same extraction, as sign-off reads them (TR44). Its path
+starts at slice 3's last scan register, 472 ps from the slice's clock pin to
+its ``scan_out[1]`` in the slice's timing view, and runs 435 ps along the
+spine to the pin. ``scan_out`` carries data only in the shift mode, at 100
+MHz, where sign-off passes it by 5.26 ns (release run of commit e1c430f). The
+ECO revision's ``out_valid`` and ``out_data`` read +4.5 ps; on TE13, the ECO
+before its last step, ``out_valid`` read -34.7 ps under the hand-off file
+and +14.8 ps in sign-off (run record *I/O ECO revision*, TE14).
+
+The project column is the layout tool's reading, which on some output paths
+is well below OpenROAD's under the same constraints and extraction:
+``scan_out[28]`` -29.5 against +49.3 ps (TR44), ``out_valid`` -22.6 against
++14.8 ps (TE13). The cause was not traced. Sign-off's figure is the one the
+block is judged by.
 
 Known misses
 ------------
@@ -402,7 +477,7 @@ Every item below is open and is on the sign-off pending list.
 The base revision meets setup and hold at every corner (TR44: setup +9.2 ps
 at SS, hold +12.3 ps at FF), and flat timing across the hierarchy passes
 (setup +1.7 ps at SS, hold +10.2 ps at FF). The ECO revision meets setup
-and hold too (TE13: +14.8 and +7.5 ps). Static IR drop is 1.90% on VDD and 1.73% on VSS with each slice at its own
+and hold too (TE14: +16.1 and +7.5 ps). Static IR drop is 1.90% on VDD and 1.73% on VSS with each slice at its own
 run's power, within the top's 2.4%, at both revisions; LVS passes at both.
 The base revision's sign-off gives SIGNOFF PASS with its DRC on the sign-off
 command's sample of 917 of 4,582 windows (release run of commit e1c430f);
@@ -426,10 +501,15 @@ every view that follows the layout: the database, DEF, GDS, abstract,
 netlist, parasitics, timing models and constraints. The outline, the other
 pins, the clocks, the supply straps and the scan chains stay as they are.
 ``make eco`` builds the revision on the base's routed database, and ``make
-handoff-eco`` then writes its views. On TR44 the ECO (run TE13, commit
-dc9a80a) adds or moves 579 cells and disturbs 1,243 of the 1,500 allowed, leaves the clock network unchanged and is proved
-equivalent to the frozen netlist (``make eco-check``). It meets setup at SS
-by 14.8 ps (``--only slack``) and hold by 7.5 ps; the TM paths meet their
-462 ps, and ``out_ready``'s path to the output head's clock gate, which the
-400 ps budget had left 7.1 ps short (TE12), meets by 24.4 ps once the ECO
-places that path's three cells again between their neighbours.
+handoff-eco`` then writes its views. On TR44 the ECO (run TE14, commit
+172b7cc) adds or moves 580 cells and disturbs 1,244 of the 1,500 allowed,
+leaves the clock network unchanged and is proved equivalent to the frozen
+netlist (``make eco-check``). It meets setup at SS by 16.1 ps (``--only
+slack``) and hold by 7.5 ps; the TM paths meet their 462 ps, and
+``out_ready``'s path to the output head's clock gate, which the 400 ps
+budget had left 7.1 ps short (TE12), meets by 24.4 ps once the ECO places
+that path's three cells again between their neighbours. The ECO then tries
+its moves once more on the routed layout, which copies the NOR2 that drives
+``out_valid``: the relocated cells had slowed it to -34.7 ps under the
+hand-off constraints (TE13), and it now has +127.6 ps by OpenROAD under the
+project's constraints.

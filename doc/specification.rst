@@ -1232,8 +1232,10 @@ output head's clock gate, which is clocked at the hub's root, through four
 cells, and the 400 ps budget takes 89 ps of that path's slack. The ECO sizes,
 swaps like pins of and copies the cells of such paths while no move takes
 the hold slack through its cell under the margin, and places the cells of a
-path that these moves leave short again between their neighbours on it
-(run TE13: 579 cells added or moved, 1,243 disturbed, setup +14.8 ps at SS).
+path that these moves leave short again between their neighbours on it.
+It then extracts the routed layout again and tries the moves once more,
+since a cell placed again also moves the load of the nets it shares (run
+TE14: 580 cells added or moved, 1,244 disturbed, setup +16.1 ps at SS).
 
 The ECO revision has its own sign-off configuration with the same limits, a
 table of frozen objects and its own port targets. Both revisions ship.

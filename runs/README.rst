@@ -990,6 +990,15 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - not recorded
      - `I/O ECO revision <eco.rst>`_
+   * - TE14
+     - ECO on TR44, exporter moves tried again on the routed layout; slack
+     - +16.1
+     - 0
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `I/O ECO revision <eco.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on

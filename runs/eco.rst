@@ -380,6 +380,29 @@ that clock tree. Sign-off of each (``--only slack``, TE8 also clocks):
        +7.5 ps; the pending row on the ECO's setup is removed. The script's
        own report reads the exporter outputs at -22.6 ps, against sign-off's
        +14.8 ps; sign-off decides
+   * - TE14
+     - TR44
+     - after the relocation the routed layout is extracted again and the
+       exporter moves are tried once more (commit 172b7cc). In TE13 the AND2
+       copy, moved towards the head gate, had put 15 fF more on the NOR2
+       (``_14489_``) that drives ``out_valid``: its edge slowed from 58 to
+       260 ps, and ``out_valid`` fell from +114.9 ps on the base to +14.8 ps
+       with the ECO's budgets (OpenROAD on the hand-off extraction, the
+       project's constraints). Under the hand-off constraints, which count
+       the budget from the mean arrival as a number, it missed by 34.7 ps
+       at SS (``make handoff-compare-eco`` on TE13). The script read it at
+       -22.6 ps and now copies the NOR2 for ``out_valid`` alone. Sign-off
+       (``build/signoff_te14``, ``--only
+       slack,clocks,electrical,frozen,equiv,corners``): setup +16.1 ps at SS
+       (``grant[2]`` to slice 2, a base path), hold +7.5 ps at FF, clocks,
+       electrical, frozen and equiv pass; ``out_valid`` +127.6 ps by
+       OpenROAD as above. The script's own report: exporter outputs +16.5
+       ps. Hand-off constraints at SS: exporter outputs +4.5 ps, exporter
+       ready +74.5 ps, TM inputs +84.2 ps. 580 cells added or moved, 1,244
+       disturbed, clock network unchanged, equivalent (``make eco-check``);
+       sign-off's frozen check: cells_added 575, cells_removed 662,
+       cells_resized 6, cells_moved 5, nets_rerouted 1,811, ports, clock
+       tree, logic, pins and outline unchanged
 
 Up to TE12 the head gate's enable path was the ECO's one open class: ``out_ready``
 reaches the clock gate of the output head through four cells, and the gate
@@ -391,5 +414,10 @@ placement.
 Open items
 ----------
 
-- None on timing since TE13. The ECO of record comes from the release's
-  ``make signoff``; its figures are in the README and in the release record.
+- None on timing since TE13, and none under the hand-off constraints since
+  TE14. The ECO of record comes from the release's ``make signoff``; its
+  figures are in the README and in the release record.
+- The script's own reading of the exporter outputs differed from
+  sign-off's by 37 ps on TE13 (-22.6 against +14.8 ps), while OpenROAD on
+  the same kind of extraction with the same constraints read +14.8 ps as
+  sign-off did; the cause in the script's session was not traced.
