@@ -324,8 +324,8 @@ source. Each port delay in them is a number counted from the edge at the
 clock port. An input delay is the budget plus the mean arrival, and an output
 delay is the budget less it. The mean arrival differs by corner, so each
 corner has a file of its own. At SS, for example, the ingress ports of the
-base revision got, with TR44's mean arrival of 545.04 ps (release run of
-commit e1c430f),
+base revision got, with TR44's mean arrival of 545.04 ps (run of the earlier
+release candidate, commit e1c430f),
 
 .. code-block:: tcl
 
@@ -352,8 +352,8 @@ hand-off file, and output paths launched in the hub a little looser. ``make
 handoff-compare-base`` and ``make handoff-compare-eco`` time each revision's
 ports under its project constraints and under its hand-off files, with the
 same parasitics, in the layout tool with the slices' timing views. The
-change from the first to the second, base revision (TR44, release run of
-commit e1c430f):
+change from the first to the second, base revision (TR44, run of the earlier
+release candidate, commit e1c430f):
 
 .. list-table:: Hand-off constraints against the project's, worst slack change (ps), TR44
    :header-rows: 1
@@ -393,7 +393,7 @@ commit e1c430f):
 
 The ECO revision (TE14) shows the same changes within 0.3 ps. Worst slack
 under the hand-off files, setup at SS and hold at FF, in ps (base: TR44,
-release run of commit e1c430f; ECO: TE14, ``build/handoff/eco``):
+run of the earlier release candidate, commit e1c430f; ECO: TE14, ``build/handoff/eco``):
 
 .. list-table:: Port slack under the hand-off constraints
    :header-rows: 1
@@ -447,7 +447,7 @@ OpenROAD on the same extraction, as sign-off reads them (TR44). Its path
 starts at slice 3's last scan register, 472 ps from the slice's clock pin to
 its ``scan_out[1]`` in the slice's timing view, and runs 435 ps along the
 spine to the pin. ``scan_out`` carries data only in the shift mode, at 100
-MHz, where sign-off passes it by 5.26 ns (release run of commit e1c430f). The
+MHz, where sign-off passes it by 5.26 ns (run of the earlier release candidate, commit e1c430f). The
 ECO revision's ``out_valid`` and ``out_data`` read +4.5 ps; on TE13, the ECO
 before its last step, ``out_valid`` read -34.7 ps under the hand-off file
 and +14.8 ps in sign-off (run record *I/O ECO revision*, TE14).
@@ -479,9 +479,12 @@ at SS, hold +12.3 ps at FF), and flat timing across the hierarchy passes
 (setup +1.7 ps at SS, hold +10.2 ps at FF). The ECO revision meets setup
 and hold too (TE14: +16.1 and +7.5 ps). Static IR drop is 1.90% on VDD and 1.73% on VSS with each slice at its own
 run's power, within the top's 2.4%, at both revisions; LVS passes at both.
-The base revision's sign-off gives SIGNOFF PASS with its DRC on the sign-off
-command's sample of 917 of 4,582 windows (release run of commit e1c430f);
-the ECO revision's DRC has not been judged.
+Both revisions' sign-off gives SIGNOFF PASS, each with its DRC on the
+sign-off command's sample of 917 of 4,582 windows (release run of commit
+dd1829c). Under the hand-off constraints the base revision's
+``scan_out[28]`` reads -1.0 ps in the func mode at SS, where the project's
+constraints, read as sign-off reads them, leave it +49.3 ps; the cause and
+why it does not matter in use are under Constraints above.
 
 The ECO revision
 ----------------

@@ -415,7 +415,9 @@ Open items
 ----------
 
 - None on timing since TE13, and none under the hand-off constraints since
-  TE14. The ECO of record comes from the release's ``make signoff``; its
+  TE14. TE14's whole sign-off, in the release run of commit dd1829c, gives
+  SIGNOFF PASS with 31 checks passed, DRC (917 of 4,582 windows), mutants,
+  levels, goals and record among them (run record *Release 1.0*). The ECO of record comes from the release's ``make signoff``; its
   figures are in the README and in the release record.
 - The script's own reading of the exporter outputs differed from
   sign-off's by 37 ps on TE13 (-22.6 against +14.8 ps), while OpenROAD on

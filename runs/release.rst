@@ -1,5 +1,118 @@
-Release 1.0: make signoff of commit e1c430f
+Release 1.0: make signoff of commit dd1829c
 ===========================================
+
+``make signoff`` (its default of 12 processes for each sign-off run) ran
+once in a fresh clone of commit dd1829c with an empty build folder
+(``build`` a link to a folder of its own), started at 19:19:19 UTC. Since
+commit fb1ee11 the target runs the top's sign-off once the slice's has
+ended and the ECO revision's after the top's, each DRC alone. The clone's
+slice DEF, the top's final DEF (run TR44) and the ECO revision's final DEF
+(run TE14) are byte for byte the files of the development runs that the run
+records name. Later commits change documents only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - slice layout, floorplan check, scan shift and its bad case
+     - pass (19:19:19 to 19:23:40)
+   * - slice sign-off
+     - SIGNOFF PASS (29 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults), 19:23:40 to 20:10:54
+   * - top layout, views, floorplan check
+     - pass (19:23:40 to 19:58:35)
+   * - top's own checks (floorplan bad cases, scan shift of 62 chains and
+       its bad case, SLVT share and its bad cases, flat timing and its bad
+       cases)
+     - pass (19:58:35 to 20:44:35): the floorplan check fails its two bad
+       cases; scan shift passes through all 62 chains and fails its broken
+       chain; SLVT share 5.94% in the slice and 0% at the top, failing its
+       three bad cases; flat timing passes (func setup +1.71 ps at SS, hold
+       +10.21 ps at FF in the slices and +12.33 ps at the top) and fails its
+       bad cases
+   * - ECO layout (TE14), its own checks and their bad cases
+     - pass (19:58:35 to 20:07:35): clock network unchanged; 580 cells
+       added or moved, 1,244 disturbed of 1,500; equivalent to the frozen
+       netlist; each check fails on its damaged copy (clock gate moved,
+       2,744 cells disturbed, not equivalent)
+   * - hand-off views of both revisions and the SDC check's bad case
+     - pass (20:07:10 to 20:10:28)
+   * - top sign-off
+     - SIGNOFF PASS, 30 checks passed (not applicable: frozen, antenna,
+       rebuilt, faults), 20:10:55 to 21:25:42
+   * - ECO sign-off
+     - SIGNOFF PASS, 31 checks passed (not applicable: antenna, rebuilt,
+       faults), 21:25:42 to 22:42
+
+The top's sign-off in the run (``build/logs/signoff/top.log``):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 200 s
+   PASS  clocks       16 of 16 items passed, 514 s
+   PASS  mutants      2 of 2 items passed, 765 s
+   PASS  ir           2 of 2 items passed, 935 s
+   PASS  lvs          7 of 7 items passed, 1095 s
+   PASS  drc          3 of 3 items passed, 4479 s
+           note: the deck ran on 917 of the die's 4582 windows; --seed draws others
+           note: 359954 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS madtom_pts: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures (``report.json``) are those of the earlier candidate's run on the
+same layout: setup +9.2 ps at SS, +91.4 ps at TT and +134.3 ps at FF, hold
++12.3 ps at FF, clock latency 544.9 ps, skew 254.8 ps, port skew 41.6 ps,
+clock-pin slew 49.7 ps, power 241.8 mW, IR 1.90%, mutants 100% and 100%. The
+slice's run: setup +15.4 ps, hold +9.5 ps, IR 0.34%, mutants 86.7% and 95%,
+power 26.3 mW.
+
+The ECO revision's sign-off in the run (``build/logs/signoff/eco.log``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  frozen       6 of 6 items passed, 338 s
+   PASS  mutants      2 of 2 items passed, 828 s
+   PASS  ir           2 of 2 items passed, 1120 s
+   PASS  lvs          7 of 7 items passed, 1381 s
+   PASS  drc          3 of 3 items passed, 4580 s
+           note: the deck ran on 917 of the die's 4582 windows; --seed draws others
+           note: 360771 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS madtom_pts_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures: setup +16.1 ps at SS and hold +7.5 ps at FF, clock latency
+545.1 ps, skew 254.8 ps, port skew 41.7 ps, clock-pin slew 50.2 ps, power
+239.5 mW, IR 1.90% on VDD and 1.73% on VSS, mutants 100% and 100%;
+frozen: cells_added 575, cells_removed 662, cells_resized 6, cells_moved 5.
+The record check compared the ECO's figures with TE13's record in
+``runs/signoff.csv`` (setup +14.8 ps), which it accepts within its bounds;
+the record was not renewed for TE14.
+
+The whole target took 203 minutes and ended with exit status 0:
+
+.. code-block:: text
+
+   signoff: slice-layout pass
+   signoff: slice pass
+   signoff: top-layout pass
+   signoff: top-checks pass
+   signoff: top pass
+   signoff: eco-layout pass
+   signoff: eco-checks pass
+   signoff: eco pass
+   signoff: handoff pass
+   SIGNOFF PASS pts_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS madtom_pts: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS madtom_pts_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Earlier release candidate: make signoff of commit e1c430f
+---------------------------------------------------------
 
 ``make signoff SIGNOFF_JOBS=6`` ran once in a fresh clone of commit e1c430f
 with an empty build folder (``build`` a link to a folder of its own),
@@ -78,12 +191,17 @@ clock latency 544.9 ps, skew 254.8 ps, port skew 41.6 ps, clock-pin slew
 mutants 100% and 100%, no DRC violation. The slice's run: setup +15.4 ps,
 hold +9.5 ps, IR 0.34%, mutants 86.7% and 95%, no DRC violation.
 
-The ECO revision's DRC was not run again: at the DRC's pace alone (917
-windows in 63 minutes on 13 processes) it needs another hour, which was not
-given to it before the release was named. Its layout differs from TR44's in the TM pins, their
-port buffers and wires, and 1,243 cells. Its mutants, levels, goals and
-record were not judged either; its RTL and bench are the base's, whose
-mutants the top's run caught in full.
+The ECO revision's sign-off (TE13) then ran alone in the same clone,
+``signoff run signoff/madtom_pts_eco.toml -j 13 --out
+build/signoff/madtom_pts_eco``, from 18:28. Its checks passed up to its
+DRC: lock, size, structure, placement, crossings, equiv, design, bench,
+parasitics, electrical, slack, coverage, corners, frozen, grid, macros, rtl,
+gatesim, clocks, constrained, exceptions, power, sdc, mutants, routing, ir
+and lvs. It was stopped at 19:09 with 193 of the DRC's 917 windows done,
+since the hand-off comparison had by then shown TE13's ``out_valid`` 34.7
+ps short under the hand-off constraints, and TE14 took its place (run
+record *I/O ECO revision*). TE13's DRC, levels, goals and record were not
+judged.
 
 Earlier release candidate: make signoff of commit c8dfd1b
 ---------------------------------------------------------

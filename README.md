@@ -23,14 +23,12 @@ commit 255acf1, after the register stages on the three input streams
 A later RTL change needs its reason from a report, a review or a failing
 test, written in its commit.
 
-Release 1.0 is commit e1c430f. Its `make signoff` from a clean clone
-([runs/release.rst](runs/release.rst)) built every level; `pts_slice` and
-`madtom_pts` give SIGNOFF PASS (the top's sign-off run again alone in the
-same clone on 13 processes, after the make target's two sign-offs had been
-stopped during their DRCs for time), and the project's own checks pass. The
-ECO revision is not signed off: its sign-off passed every check it reached
-(28, timing, frozen, equivalence, LVS and IR among them) but its DRC,
-mutants, levels, goals and record were not judged.
+Release 1.0 is commit dd1829c. Its `make signoff` from a clean clone
+([runs/release.rst](runs/release.rst)) built every level and both
+revisions, and gave SIGNOFF PASS for `pts_slice`, `madtom_pts` and the ECO
+revision `madtom_pts_eco`; the project's own checks pass and each fails its
+bad input. Commits after dd1829c change documents only. Commit e1c430f, the
+earlier candidate, left the ECO revision's DRC unjudged.
 
 `pts_slice` is signed off: its layout (run R9) is rebuilt byte for byte by
 the committed flow and its whole sign-off gives SIGNOFF PASS.
@@ -45,12 +43,14 @@ and the TM pins' 600 um run, are clocked later for pin timing and listed as
 such in the sign-off configurations, so that the port-skew check leaves
 them out. Flat timing across the hierarchy passes too (commit 07c5939).
 
-The ECO revision (TM pins on the west edge beside the elbow, run TE13)
-keeps its own checks (clock network unchanged, cells within 1,500, proved
-equivalent) and meets timing: `out_ready`'s path to the output head's clock
+The ECO revision (TM pins on the west edge beside the elbow, run TE14) is
+signed off and keeps its own checks (clock network unchanged, cells within
+1,500, proved equivalent). `out_ready`'s path to the output head's clock
 gate, which the ECO's 400 ps budget had left 7.1 ps short, meets once the
 ECO places that path's cells again between their neighbours (commit
-dc9a80a, [runs/eco.rst](runs/eco.rst)).
+dc9a80a), and a last round of moves on the routed layout mends `out_valid`,
+which that placement had slowed to -34.7 ps under the hand-off constraints
+(commit 172b7cc, [runs/eco.rst](runs/eco.rst)).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -58,30 +58,33 @@ dc9a80a, [runs/eco.rst](runs/eco.rst)).
 | Output rate, workload | at least 99.9% | 99.975% | bench `workload`, 255acf1 |
 | Latency without contention | at most 14 cycles | 12 cycles (14 behind two evicting sweep steps) | bench `latency`, 255acf1 |
 | Input rate, records of a packet 12 and 10 cycles apart | at least 99.9% (outside the stated traffic) | 98.72%, open | `make bench-short-lags`, 4340feb |
-| Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, 2863a61; `make signoff` of e1c430f |
-| Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, 2863a61; `make signoff` of e1c430f |
-| Top setup at SS, TT, FF, routed | slack at least 0 | +9.2 ps, +91.4 ps, +134.3 ps | TR44, 07c5939; `make signoff` of e1c430f |
-| Top hold at FF | slack at least 0 | +12.3 ps | TR44, 07c5939; `make signoff` of e1c430f |
+| Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, 2863a61; `make signoff` of dd1829c |
+| Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, 2863a61; `make signoff` of dd1829c |
+| Top setup at SS, TT, FF, routed | slack at least 0 | +9.2 ps, +91.4 ps, +134.3 ps | TR44, 07c5939; `make signoff` of dd1829c |
+| Top hold at FF | slack at least 0 | +12.3 ps | TR44, 07c5939; `make signoff` of dd1829c |
 | Top clocks | clock-pin slew at most 60 ps, port registers within 44.4 ps of the mean but those listed | latency 545 ps, skew 255 ps with the useful skew, port skew 41.6 ps (274 registers listed as clocked apart), clock-pin slew 49.7 ps | TR44, 07c5939 |
 | Flat timing across the hierarchy | slack at least 0 | func setup at SS +1.7 ps, hold at FF +10.2 ps | `make flat-timing`, TR44, 07c5939 |
 | Slice cells | at most 44,000 | 23,529 placed | slice R9 |
 | Top's own cells | at most 28,000 (synthesis, 1.5 times allowed) | 11,879 synthesized, 34,771 placed (10,318 of them hold buffers); 223,003 placed in all | TR44 |
-| SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, `make signoff` of e1c430f |
+| SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, `make signoff` of dd1829c |
 | Slice outline and starting utilization | 1:1.3, 52%, die at most 14,184 um2 | 104.436 x 135.810 um, 52.0%, 14,183 um2 | slice P10, slice sign-off |
 | Top die | L inside 579.744 x 780.300 um, at most 452,375 um2 | 452,374 um2 | TR44 |
-| Channels between slices | at most 12 um | widest 11.88 um | `make top-check`, `make signoff` of e1c430f |
-| Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% (VDD) and 1.73% (VSS), ECO the same | slice sign-off; `make signoff` of e1c430f |
-| Scan chains shift | every chain | 62 chains at the top (24,093 bits), 7 in the slice | `make top-scan` and `make slice-scan`, `make signoff` of e1c430f |
-| Slice DRC and LVS | clean | clean | slice sign-off, `make signoff` of e1c430f |
-| Top DRC and LVS | clean | clean: DRC on 917 of 4,582 windows (the command's sample), LVS with no untapped well | `make signoff` of e1c430f |
-| ECO revision | 1,500 cells added or moved, clock tree frozen, equivalent | 579 added or moved (1,243 disturbed), clock network unchanged, equivalent; setup +14.8 ps at SS, hold +7.5 ps; every sign-off check that it reached passes, DRC not judged | `make eco-check` and sign-off, TE13, `make signoff` of e1c430f |
-| Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 95% | sign-off of both levels, `make signoff` of e1c430f |
+| Channels between slices | at most 12 um | widest 11.88 um | `make top-check`, `make signoff` of dd1829c |
+| Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% (VDD) and 1.73% (VSS), ECO the same | slice sign-off; `make signoff` of dd1829c |
+| Scan chains shift | every chain | 62 chains at the top (24,093 bits), 7 in the slice | `make top-scan` and `make slice-scan`, `make signoff` of dd1829c |
+| Slice DRC and LVS | clean | clean | slice sign-off, `make signoff` of dd1829c |
+| Top DRC and LVS | clean | clean: DRC on 917 of 4,582 windows (the command's sample), LVS with no untapped well | `make signoff` of dd1829c |
+| ECO revision | 1,500 cells added or moved, clock tree frozen, equivalent | 580 added or moved (1,244 disturbed), clock network unchanged, equivalent; SIGNOFF PASS: setup +16.1 ps at SS, hold +7.5 ps, IR 1.90% and 1.73%, DRC and LVS clean | `make eco-check` and sign-off, TE14, 172b7cc; `make signoff` of dd1829c |
+| Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 95% | sign-off of both levels, `make signoff` of dd1829c |
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 100% and 100% | sign-off of both levels |
 
-Open: the ECO revision's DRC, mutants, levels, goals and record checks in a
-whole sign-off run (its other checks pass), and the input rate at short
-lags, outside the traffic that the rate is stated for, on the pending list
-with its figure.
+Open: the input rate at short lags, outside the traffic that the rate is
+stated for, on the pending list with its figure. Under the hand-off
+constraints, which count the port budgets from the mean clock arrival as a
+number rather than from sign-off's reference register, the base revision's
+`scan_out[28]` reads -1.0 ps in the functional mode at SS, where OpenROAD,
+reading the project's constraints as sign-off does, passes it by 49 ps; and
+`scan_out` carries data only in the shift mode ([doc/integration.rst](doc/integration.rst), Constraints).
 
 ## Layout
 
@@ -129,7 +132,7 @@ revision, the ECO's checks and the hand-off views run side by side, and the
 sign-off command runs on the top once the slice's has ended, then on the ECO
 revision, each alone on `SIGNOFF_JOBS` processes (12 unless set). Each part
 logs to `build/logs/signoff/`, runs even if another fails, and the target
-fails if any does. The command's DRC of the top alone took 63 minutes on 13
+fails if any does. The command's DRC of the top alone took 75 minutes on 12
 processes (release run); two sign-offs side by side beside the mutants went
 at about a quarter of that pace each, which is why they follow each other.
 
