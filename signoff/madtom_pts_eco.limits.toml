@@ -68,3 +68,11 @@ max = 14
 [[goal]]
 figure = "die_area_um2"              # bounding box of the L, 579.744 x 780.300 um
 max = 452375
+
+[[goal]]
+figure = "cell_area_um2"             # the top's own cells; release 1.0: 5,506 um2, 878 of it in 10,318 hold buffers
+max = 4950
+
+[[goal]]
+figure = "power_mw"                  # each slice at its own run's power; release 1.0: 241.8 mW
+max = 237.0

@@ -31,3 +31,11 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "die_area_um2"              # 104.436 x 135.810 um: 1:1.3 at 52% starting utilization
 max = 14184
+
+[[goal]]
+figure = "cell_area_um2"             # release 1.0: 3,850.5 um2, 388 of it in 4,865 hold buffers
+max = 3600
+
+[[goal]]
+figure = "power_mw"                  # release 1.0: 26.27 mW, 0.75 of it in hold buffers
+max = 25.8
