@@ -294,8 +294,8 @@ arc.
        rules, so the three files are the same
    * - ``madtom_pts_func_CORNER.sdc``, ``madtom_pts_shift_CORNER.sdc``
      - stand-alone constraints of each mode at each corner
-     - the project's constraints, written back with the port budgets resolved
-       to numbers
+     - the project's constraints, written back to stand alone, each port budget
+       counted from its corner's reference register as a ``-reference_pin``
    * - ``pts_slice.lef``, ``pts_slice_CORNER.lib``
      - the slice's abstract and models (run R9), which the top's netlist and
        DEF instantiate
@@ -318,145 +318,184 @@ they may be a little tight on the crossings between ``clk`` and ``ring_clk``.
 Constraints
 ~~~~~~~~~~~
 
-The project's constraints count each budget from the mean clock arrival
-through a helper of the sign-off command, which the hand-off files do not
-source. Each port delay in them is a number counted from the edge at the
-clock port. An input delay is the budget plus the mean arrival, and an output
-delay is the budget less it. The mean arrival differs by corner, so each
-corner has a file of its own. At SS, for example, the ingress ports of the
-base revision got, with TR44's mean arrival of 545.04 ps (run of the earlier
-release candidate, commit e1c430f),
+The project's constraints count each port budget from a reference register,
+through a helper of the sign-off command that the hand-off files do not
+source. At each corner the helper takes the hub register whose clock arrival
+is nearest the mean and gives its clock pin to every port delay as the
+``-reference_pin``. The hand-off files name that pin and keep each budget as
+the specification gives it, so the chip's timer counts from the same register
+as sign-off. OpenSTA, the timer that sign-off runs, takes the pin's late
+arrival for setup and its early arrival for hold, with the derates applied.
+At SS the base revision's ingress ports, for example, read
 
 .. code-block:: tcl
 
-   set_input_delay -clock clk -max 945.04 [get_ports {ig_valid ig_data[*]}]
-   set_input_delay -clock clk -min 545.04 [get_ports {ig_valid ig_data[*]}]
-   set_output_delay -clock clk -max -145.04 [get_ports {ig_ready}]
-   set_output_delay -clock clk -min -545.04 [get_ports {ig_ready}]
+   set_input_delay -clock clk -reference_pin [get_pins {u_hub.u_tm_stage.g_slot[1].slot_record[100]$_DFF_P_/CLK}] -max 400 [get_ports {ig_valid ig_data[*]}]
+   set_input_delay -clock clk -reference_pin [get_pins {u_hub.u_tm_stage.g_slot[1].slot_record[100]$_DFF_P_/CLK}] -min 0 [get_ports {ig_valid ig_data[*]}]
+   set_output_delay -clock clk -reference_pin [get_pins {u_hub.u_tm_stage.g_slot[1].slot_record[100]$_DFF_P_/CLK}] -max 400 [get_ports {ig_ready}]
+   set_output_delay -clock clk -reference_pin [get_pins {u_hub.u_tm_stage.g_slot[1].slot_record[100]$_DFF_P_/CLK}] -min 0 [get_ports {ig_ready}]
+
+The register may change with the corner, so each corner has a file of its
+own. The hand-off's arrival session picks the same registers as sign-off, at
+every corner and in both modes of both revisions (TR44 and TE14, this
+change). It ranks the registers by the layout tool's arrivals, so on a new
+layout its pick should be compared with the pins in sign-off's constraints as
+read.
+
+.. list-table:: Reference registers of the hand-off files, TR44 and TE14
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``ring_clk``
+   * - SS
+     - ``u_hub.u_tm_stage.g_slot[1].slot_record[100]``
+     - ``u_hub.u_registers.u_node.out_data[7]``
+   * - TT and FF
+     - ``u_hub.u_output.g_capture[1].record[111]``
+     - ``u_hub.u_registers.u_snapshot.dst_data[4]``
 
 The ECO revision's files carry its TM budget of 462 ps and exporter budget of
 400 ps in place of 356 and 311. Each file holds the clocks with
 ``set_propagated_clock``, the derates, case analysis, drivers and loads, the
 reset bounds and the crossings of the project's constraints, with their
 comments. ``make handoff`` passes a revision only if every one of its files
-sources nothing, holds nothing but constraints, names no port that the
+sources nothing, holds nothing but constraints, names no port or pin that the
 netlist lacks, and constrains every one of the netlist's 864 port bits. The
-check fails on a copy that sources the helper and on one without
-``out_ready`` (``make handoff-check-bad``).
+check fails on a copy that sources the helper, on one without ``out_ready``
+and on one whose reference register is renamed (``make handoff-check-bad``).
+The port delays do not enter the timing models, which are the same as with
+the earlier files.
 
-Sign-off reads a budget differently. It counts from the clock arrival at one
-register near the mean, with the on-chip variation derate applied to that
-register's clock path, so it takes the late arrival for setup and the early
-one for hold. Input paths are therefore tighter in sign-off than under the
-hand-off file, and output paths launched in the hub a little looser. ``make
-handoff-compare-base`` and ``make handoff-compare-eco`` time each revision's
-ports under its project constraints and under its hand-off files, with the
-same parasitics, in the layout tool with the slices' timing views. The
-change from the first to the second, base revision (TR44, run of the earlier
-release candidate, commit e1c430f):
+The earlier files wrote each delay as a number counted from the mean arrival
+at the clock port (545.0 ps at SS on TR44). Sign-off counts from the reference
+register's late arrival, 595.2 ps at SS, so those files left input paths about
+50 ps looser than sign-off and output paths about 50 ps tighter.
+``scan_out[28]`` read -1.0 ps in the func mode at SS, where sign-off leaves it
++49.3 ps.
 
-.. list-table:: Hand-off constraints against the project's, worst slack change (ps), TR44
+``make handoff-compare-base`` and ``make handoff-compare-eco`` time each
+revision's ports in both modes at every corner, under its project constraints
+and under its hand-off files, with the same parasitics, in the layout tool
+with the slices' timing views. On TR44 and TE14 the two readings are the same
+to 0.01 ps for every group of ports (this change). The hand-off files were
+also timed in OpenROAD on the DEF, the same parasitics and the same timing
+views, which reads a reference pin as sign-off does. Every port meets there,
+in both modes at every corner of both revisions.
+
+.. list-table:: Worst port slack under the hand-off constraints in OpenROAD, setup / hold (ps), TR44 and TE14, this change
    :header-rows: 1
 
-   * - Ports
+   * - Revision, mode
      - SS
      - TT
      - FF
-   * - ``clk`` inputs, setup
-     - +50.5
-     - +30.9
-     - +20.2
-   * - ``clk`` inputs, hold
-     - +32.9
-     - +23.6
-     - +20.1
-   * - ``ring_in_*``, setup and hold
-     - +16.0
-     - +11.8
-     - +9.3 to +9.7
-   * - ``*_ready``, ``out_valid``, ``out_data``, setup
-     - -12.3
-     - -7.3
-     - -2.7
-   * - ``*_ready``, ``out_valid``, ``out_data``, hold
-     - +5.3
-     - 0.0
-     - -2.6
-   * - ``ring_out_*``
-     - -1.6
-     - -1.5 to -1.6
-     - -1.4 to -1.8
-   * - ``scan_out``, ``func``
-     - +28.5 to +46.0
-     - +20.8 to +28.1
-     - +18.0 to +18.1
+   * - base, ``func``
+     - +9.5 / +60.9
+     - +91.4 / +39.3
+     - +134.3 / +25.5
+   * - base, ``shift``
+     - +5,026.0 / +54.7
+     - +5,228.0 / +39.5
+     - +5,347.1 / +28.7
+   * - ECO, ``func``
+     - +24.4 / +10.4
+     - +159.2 / +12.0
+     - +225.1 / +7.5
+   * - ECO, ``shift``
+     - +5,069.1 / +54.8
+     - +5,271.4 / +39.6
+     - +5,388.9 / +28.8
 
-The ECO revision (TE14) shows the same changes within 0.3 ps. Worst slack
-under the hand-off files, setup at SS and hold at FF, in ps (base: TR44,
-run of the earlier release candidate, commit e1c430f; ECO: TE14, ``build/handoff/eco``):
+The ECO revision's worst ports are the ones that sign-off of TE14 names,
+``out_ready`` in setup at SS (24.4 ps) and the TM inputs in hold at FF
+(7.5 ps). In the ``shift`` mode OpenROAD finds no timed path from or to the
+four interfaces or from the resets under the mode's case analysis, so only
+the ring and scan ports count there. By group of ports, in the ``func`` mode:
 
-.. list-table:: Port slack under the hand-off constraints
+.. list-table:: Port slack under the hand-off constraints in OpenROAD, setup at SS / hold at FF (ps), TR44 and TE14, this change
    :header-rows: 1
 
    * - Ports
-     - Base, setup / hold
-     - ECO, setup / hold
+     - Base
+     - ECO
    * - ``ig_valid``, ``ig_data``
-     - +115.1 / +57.2
-     - +113.9 / +56.8
+     - +64.7 / +37.2
+     - +63.7 / +36.7
    * - ``tm_valid``, ``tm_data``
-     - +59.7 / +93.3
-     - +84.2 / +27.7
+     - +9.5 / +73.3
+     - +34.2 / +7.5
    * - ``eg_valid``, ``eg_data``
-     - +136.7 / +57.8
-     - +136.6 / +57.9
+     - +86.4 / +37.7
+     - +86.5 / +37.7
    * - ``out_ready``
-     - +87.9 / +59.9
-     - +74.5 / +35.6
+     - +37.7 / +39.9
+     - +24.4 / +15.4
    * - ``ig_ready``
-     - +138.0 / +65.7
-     - +136.5 / +66.4
+     - +188.3 / +85.8
+     - +186.5 / +86.6
    * - ``tm_ready``
-     - +15.0 / +205.3
-     - +204.0 / +52.9
+     - +65.4 / +225.4
+     - +254.2 / +73.0
    * - ``eg_ready``
-     - +136.5 / +60.1
-     - +133.1 / +60.0
+     - +186.2 / +80.2
+     - +182.6 / +80.2
    * - ``out_valid``, ``out_data``
-     - +84.4 / +40.9
-     - +4.5 / +40.2
+     - +134.7 / +61.0
+     - +54.9 / +60.4
    * - ``scan_in``
-     - +189.0 / +58.1
-     - +195.9 / +58.2
-   * - ``scan_out``, ``func``
-     - -1.0 / +171.2
-     - +18.9 / +171.1
+     - +138.8 / +38.0
+     - +145.9 / +38.0
+   * - ``scan_out``
+     - +49.3 / +191.3
+     - +68.9 / +191.3
    * - ``ring_in_*``, ``ring_out_*``
-     - +2,110.7 / +35.1, +2,530.0 / +103.4
+     - +2,094.8 / +25.5, +2,545.9 / +113.1
      - the same within 0.1
 
-One reading in this table misses where sign-off passes, and one nearly
-does; both are outputs at SS, and the cause is how the budget is counted.
-The hand-off file counts an output's budget from the mean arrival as a
-number (545.0 ps at SS on TR44), while sign-off counts it from the reference
-register's clock pin with the late derate (595.3 ps at SS for
-``u_hub.u_tm_stage.g_slot[1].slot_record[100]``), which leaves output paths
-about 50 ps more at SS. ``scan_out[28]`` in the func mode reads -1.0 ps
-under the hand-off file and +49.3 ps under the project's constraints in
-OpenROAD on the same extraction, as sign-off reads them (TR44). Its path
-starts at slice 3's last scan register, 472 ps from the slice's clock pin to
-its ``scan_out[1]`` in the slice's timing view, and runs 435 ps along the
-spine to the pin. ``scan_out`` carries data only in the shift mode, at 100
-MHz, where sign-off passes it by 5.26 ns (run of the earlier release candidate, commit e1c430f). The
-ECO revision's ``out_valid`` and ``out_data`` read +4.5 ps; on TE13, the ECO
-before its last step, ``out_valid`` read -34.7 ps under the hand-off file
-and +14.8 ps in sign-off (run record *I/O ECO revision*, TE14).
+The layout tool reads a reference pin on an output the other way round. It
+treats the pin as the capturing clock, taking its early arrival for setup and
+its late arrival for hold, and credits the clock path that the launching
+register shares with it. In the ``func`` mode the data inputs read within
+0.3 ps in the two tools. The
+``clk`` outputs launched in the hub read 38 ps lower at SS and 17 ps lower at
+FF, in setup and in hold, and ``ring_out_*`` 14 and 8 ps lower. ``scan_out``
+is launched in the slices, whose clock path leaves the hub's at
+the root, so it earns almost no credit and reads 79 ps lower at SS. For
+``scan_out[28]`` on TR44 the layout tool counts the required time from
+512.1 ps plus 4.4 ps of credit, where OpenROAD counts it from 595.2 ps. A
+chip timer that reads reference pins as the layout tool does will therefore
+show misses on the ``scan_out`` bits of slice 3's chains in the ``func`` mode
+at SS.
 
-The project column is the layout tool's reading, which on some output paths
-is well below OpenROAD's under the same constraints and extraction:
-``scan_out[28]`` -29.5 against +49.3 ps (TR44), ``out_valid`` -22.6 against
-+14.8 ps (TE13). The cause was not traced. Sign-off's figure is the one the
-block is judged by.
+.. list-table:: Hand-off port misses in the layout tool's reading, TR44 and TE14, this change
+   :header-rows: 1
+
+   * - Revision
+     - Port
+     - Layout tool
+     - OpenROAD
+   * - base
+     - ``scan_out[28]``, ``[30]``, ``[27]``, ``[31]``, setup at SS, ``func``
+     - -29.5, -14.4, -9.1, -3.6 ps
+     - +49.3 ps for ``scan_out[28]``
+   * - ECO
+     - ``scan_out[28]``, setup at SS, ``func``
+     - -9.8 ps
+     - +68.9 ps
+
+Neither matters in use. In the ``func`` mode each ``scan_out`` is the last
+flop of its chain ANDed with ``scan_en`` inside the partition, and ``scan_en``
+is held at 0, so the port stays at 0. The slices' timing models can't carry
+the case analysis through to the port, which is why the path is timed at all.
+The hand-off files keep the project's nominal 100 ps on these ports rather
+than a false path, so that they time as sign-off does. In the ``shift`` mode,
+where ``scan_out`` carries the chains, it meets setup by more than 5 ns and
+hold by more than 53 ps in both tools. Every other port meets in the layout tool's reading too. Its worst
+are the base's TM inputs in setup at SS (+9.2 ps) and the ECO's TM inputs in
+hold at FF (+7.5 ps), within 0.3 ps of OpenROAD. The reset bounds read 140
+to 350 ps more in the layout tool than in OpenROAD and meet by at least
+755 ps in both.
 
 Known misses
 ------------
@@ -481,10 +520,11 @@ and hold too (TE14: +16.1 and +7.5 ps). Static IR drop is 1.90% on VDD and 1.73%
 run's power, within the top's 2.4%, at both revisions; LVS passes at both.
 Both revisions' sign-off gives SIGNOFF PASS, each with its DRC on the
 sign-off command's sample of 917 of 4,582 windows (release run of commit
-dd1829c). Under the hand-off constraints the base revision's
-``scan_out[28]`` reads -1.0 ps in the func mode at SS, where the project's
-constraints, read as sign-off reads them, leave it +49.3 ps; the cause and
-why it does not matter in use are under Constraints above.
+dd1829c). Under the hand-off constraints every port of both revisions meets
+in both modes at every corner as sign-off's timer reads them (TR44 and TE14, this
+change). A timer that reads reference pins as the layout tool does shows
+``scan_out`` short by 29.5 ps (TR44) and 9.8 ps (TE14) in the func mode at
+SS, where the ports carry no data. The cause is under Constraints above.
 
 The ECO revision
 ----------------

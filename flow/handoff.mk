@@ -3,6 +3,7 @@
 HANDOFF_BUILD ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
+HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 TCLSH ?= tclsh
 
 # revisions: routed layout, constraints, and the TM and exporter budgets in ps
@@ -14,9 +15,11 @@ HANDOFF_ECO_FINAL ?= $(PROJECT_ROOT)/build/eco/final
 HANDOFF_ECO_SDC ?= $(PROJECT_ROOT)/sdc
 HANDOFF_ECO_TM_BUDGET ?= 462
 HANDOFF_ECO_EXPORTER_BUDGET ?= 400
-# the project's functional constraints of each revision, which the comparison times the ports under
-HANDOFF_BASE_PROJECT_SDC ?= $(HANDOFF_BASE_SDC)/madtom_pts_func.sdc
-HANDOFF_ECO_PROJECT_SDC ?= $(PROJECT_ROOT)/sdc/madtom_pts_eco_func.sdc
+# the project's constraints of each revision and mode, which the comparison times the ports under
+HANDOFF_BASE_PROJECT_SDC_func ?= $(HANDOFF_BASE_SDC)/madtom_pts_func.sdc
+HANDOFF_BASE_PROJECT_SDC_shift ?= $(HANDOFF_BASE_SDC)/madtom_pts_shift.sdc
+HANDOFF_ECO_PROJECT_SDC_func ?= $(PROJECT_ROOT)/sdc/madtom_pts_eco_func.sdc
+HANDOFF_ECO_PROJECT_SDC_shift ?= $(HANDOFF_ECO_SDC)/madtom_pts_shift.sdc
 
 HANDOFF_VIEWS_SCRIPT = $(PROJECT_ROOT)/flow/top/views.tcl
 HANDOFF_SDC_SCRIPT = $(PROJECT_ROOT)/scripts/handoff_sdc.tcl
@@ -113,33 +116,37 @@ handoff-$(1): $(addprefix $(HANDOFF_BUILD)/$(1)/,$(HANDOFF_FILES))
 	$(HANDOFF_CHECK) --netlist $(HANDOFF_BUILD)/$(1)/madtom_pts.v $(HANDOFF_BUILD)/$(1)/madtom_pts_*_*.sdc
 	cd $(HANDOFF_BUILD)/$(1) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 
-# Worst port slacks at each corner in the func mode under the project's constraints and under the
-# hand-off's, side by side
-$(HANDOFF_BUILD)/$(1)/logs/slack_project_%.txt: $(HANDOFF_$(2)_FINAL)/madtom_pts.odb $(HANDOFF_BUILD)/$(1)/extract/madtom_pts.spef $(HANDOFF_VIEWS_SCRIPT) $(HANDOFF_$(2)_PROJECT_SDC)
+# Worst port slacks of each mode and corner under the project's constraints and under the hand-off's,
+# side by side
+$(HANDOFF_BUILD)/$(1)/logs/slack_project_%.txt: $(HANDOFF_$(2)_FINAL)/madtom_pts.odb $(HANDOFF_BUILD)/$(1)/extract/madtom_pts.spef $(HANDOFF_VIEWS_SCRIPT) \
+  $(HANDOFF_$(2)_PROJECT_SDC_func) $(HANDOFF_$(2)_PROJECT_SDC_shift)
 	mkdir -p $$(@D)
-	$$(call handoff_session,$(1),$(2),$$*,$(HANDOFF_$(2)_PROJECT_SDC),TOP_VIEWS=$$(@D) TOP_PORT_SLACK=$$@.partial,$$(@D)/slack_project_$$*.log)
+	$$(call handoff_session,$(1),$(2),$$(word 2,$$(subst _, ,$$*)),$$(HANDOFF_$(2)_PROJECT_SDC_$$(word 1,$$(subst _, ,$$*))),TOP_VIEWS=$$(@D) TOP_PORT_SLACK=$$@.partial,$$(@D)/slack_project_$$*.log)
 	mv $$@.partial $$@
 
-$(HANDOFF_BUILD)/$(1)/logs/slack_handoff_%.txt: $(HANDOFF_$(2)_FINAL)/madtom_pts.odb $(HANDOFF_BUILD)/$(1)/extract/madtom_pts.spef $(HANDOFF_VIEWS_SCRIPT) $(HANDOFF_BUILD)/$(1)/madtom_pts_func_%.sdc
-	$$(call handoff_session,$(1),$(2),$$*,$(HANDOFF_BUILD)/$(1)/madtom_pts_func_$$*.sdc,TOP_VIEWS=$$(@D) TOP_PORT_SLACK=$$@.partial,$$(@D)/slack_handoff_$$*.log)
+$(HANDOFF_BUILD)/$(1)/logs/slack_handoff_%.txt: $(HANDOFF_$(2)_FINAL)/madtom_pts.odb $(HANDOFF_BUILD)/$(1)/extract/madtom_pts.spef $(HANDOFF_VIEWS_SCRIPT) $(HANDOFF_BUILD)/$(1)/madtom_pts_%.sdc
+	$$(call handoff_session,$(1),$(2),$$(word 2,$$(subst _, ,$$*)),$(HANDOFF_BUILD)/$(1)/madtom_pts_$$*.sdc,TOP_VIEWS=$$(@D) TOP_PORT_SLACK=$$@.partial,$$(@D)/slack_handoff_$$*.log)
 	mv $$@.partial $$@
 
-handoff-compare-$(1): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(1)/logs/slack_project_$(corner).txt $(HANDOFF_BUILD)/$(1)/logs/slack_handoff_$(corner).txt)
-	$(PYTHON) $(PROJECT_ROOT)/scripts/compare_port_slack.py $(HANDOFF_BUILD)/$(1)/logs $(HANDOFF_CORNERS) \
+handoff-compare-$(1): $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_BUILD)/$(1)/logs/slack_project_$(session).txt $(HANDOFF_BUILD)/$(1)/logs/slack_handoff_$(session).txt)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/compare_port_slack.py $(HANDOFF_BUILD)/$(1)/logs $(HANDOFF_SESSIONS) \
 	  | tee $(HANDOFF_BUILD)/$(1)/port_slack.txt
 endef
 
 $(eval $(call handoff_revision,base,BASE))
 $(eval $(call handoff_revision,eco,ECO))
 
-# The check must fail on a hand-off SDC that sources the sign-off helper, and on one that leaves
-# out_ready unconstrained.
+# The check must fail on a hand-off SDC that sources the sign-off helper, on one that leaves
+# out_ready unconstrained, and on one whose reference register the netlist lacks.
 HANDOFF_BAD = $(HANDOFF_BUILD)/bad
 handoff-check-bad: $(HANDOFF_BUILD)/base/madtom_pts_func_slow.sdc $(HANDOFF_BUILD)/base/madtom_pts.v
 	mkdir -p $(HANDOFF_BAD)
-	sed '/^# Port delays count/i source /opt/signoff/sdc.tcl' $< > $(HANDOFF_BAD)/sources.sdc
+	sed '/^# Port budgets count/i source /opt/signoff/sdc.tcl' $< > $(HANDOFF_BAD)/sources.sdc
 	grep -v 'get_ports {out_ready}' $< > $(HANDOFF_BAD)/unconstrained.sdc
+	sed '/get_ports {ig_ready}/s/_DFF[A-Z_]*\/CLK}/_moved\/CLK}/' $< > $(HANDOFF_BAD)/reference.sdc
 	! $(HANDOFF_CHECK) --netlist $(HANDOFF_BUILD)/base/madtom_pts.v $(HANDOFF_BAD)/sources.sdc > $(HANDOFF_BAD)/sources.txt
 	! $(HANDOFF_CHECK) --netlist $(HANDOFF_BUILD)/base/madtom_pts.v $(HANDOFF_BAD)/unconstrained.sdc > $(HANDOFF_BAD)/unconstrained.txt
+	! $(HANDOFF_CHECK) --netlist $(HANDOFF_BUILD)/base/madtom_pts.v $(HANDOFF_BAD)/reference.sdc > $(HANDOFF_BAD)/reference.txt
 	grep -H "not a constraint: source" $(HANDOFF_BAD)/sources.txt
 	grep -H "out_ready: no max or min set_input_delay" $(HANDOFF_BAD)/unconstrained.txt
+	grep -H "_moved/CLK is no pin of the netlist" $(HANDOFF_BAD)/reference.txt

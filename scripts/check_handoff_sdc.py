@@ -42,6 +42,21 @@ def netlist_ports(path, module):
     return ports
 
 
+def netlist_pins(path, module):
+    """Connected pins of the module's instances as {instance: {pin}}."""
+    with open(path) as netlist:
+        text = netlist.read()
+    body = re.search(rf"^\s*module\s+{re.escape(module)}\b(.*?)^\s*endmodule", text, re.M | re.S)
+    if not body:
+        return {}
+    pins = {}
+    statement = re.compile(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+    for instance in statement.finditer(body.group(1)):
+        name = instance.group(1).lstrip("\\")
+        pins[name] = set(re.findall(r"\.(\w+)\s*\(", instance.group(2)))
+    return pins
+
+
 def words(text):
     """Splits one command into Tcl words, keeping braces and bracketed commands whole."""
     result, index = [], 0
@@ -101,7 +116,7 @@ def object_patterns(word):
     return inner[0], patterns
 
 
-def check(path, ports):
+def check(path, ports, pins):
     failures = []
     clocks = set()
     cases = set()
@@ -120,8 +135,15 @@ def check(path, ports):
             found += matched
         return found
 
+    def find_pins(patterns, line):
+        for pattern in patterns:
+            instance, _, pin = pattern.rpartition("/")
+            if pin not in pins.get(instance, ()):
+                failures.append(f"line {line}: {pattern} is no pin of the netlist")
+
     for line, text in commands(path):
-        if "$" in text:
+        # A dollar sign inside braces is part of a name, as in the registers' $_DFF_P_.
+        if "$" in re.sub(r"\{[^{}]*\}", "", text):
             failures.append(f"line {line}: a variable: {text[:80]}")
             continue
         if re.search(r"(^|[\s{\"])/[A-Za-z]", text):
@@ -144,6 +166,8 @@ def check(path, ports):
                 continue
             if query and query[0] in ("get_ports", "all_inputs", "all_outputs"):
                 targets.append(expand(query[0], query[1], line))
+            elif query and query[0] == "get_pins":
+                find_pins(query[1], line)
         flags = set(part for part in parts if part.startswith("-"))
         if name == "create_clock" and targets:
             clocks.update(targets[-1])
@@ -172,12 +196,13 @@ def main():
     arguments = parser.parse_args()
 
     ports = netlist_ports(arguments.netlist, arguments.module)
-    if not ports:
-        print(f"FAIL {arguments.netlist}: no ports of {arguments.module}")
+    pins = netlist_pins(arguments.netlist, arguments.module)
+    if not ports or not pins:
+        print(f"FAIL {arguments.netlist}: no ports or instances of {arguments.module}")
         return 1
     status = 0
     for path in arguments.sdc:
-        failures = check(path, ports)
+        failures = check(path, ports, pins)
         for failure in failures[:20]:
             print(f"FAIL {path}: {failure}")
         if len(failures) > 20:

@@ -1,4 +1,4 @@
-# Hand-off constraints: the project's SDC run with stand-in commands and written back with numbers
+# Hand-off constraints: the project's SDC run with stand-in commands and written back to stand alone
 #
 #   tclsh handoff_sdc.tcl -sdc SDC -arrivals FILE -title TEXT -out FILE [-budget tm=462 ...] [-no_drivers]
 
@@ -20,7 +20,9 @@ foreach required {-sdc -arrivals -title -out} {
 set arrivals {}
 set file [open [dict get $options -arrivals]]
 foreach line [split [read $file] \n] {
-  if {[llength $line] >= 2} { dict set arrivals [lindex $line 0] [lindex $line 1] }
+  if {[llength $line] == 0} continue
+  if {[llength $line] != 3} { error "handoff_sdc: not a clock, arrival and register pin: $line" }
+  dict set arrivals [lindex $line 0] [lrange $line 1 2]
 }
 close $file
 
@@ -42,6 +44,7 @@ proc render {word} {
   switch -- [lindex $word 0] {
     ::ports { return "\[get_ports {[join [lindex $word 1]]}\]" }
     ::clocks { return "\[get_clocks {[join [lindex $word 1]]}\]" }
+    ::pins { return "\[get_pins {[lindex $word 1]}\]" }
     ::all_inputs - ::all_outputs - ::all_clocks { return "\[[string range [lindex $word 0] 2 end]\]" }
   }
   if {[regexp {[\s\[\]$\{\};"\\]} $word]} { return "{$word}" }
@@ -92,30 +95,31 @@ proc set_driving_cell {args} {
   emit [caller_line] [list set_driving_cell {*}$args]
 }
 
-# The sign-off helper is not read. Its at_mean_arrival only marks a delay, which port_delay then
-# moves by this layout's arrival.
+# The sign-off helper is not read. Its at_mean_arrival becomes the reference pin that the arrival
+# session took at this corner, written out by name.
 rename source tcl_source
 proc source {path} {
   if {![string match */signoff/sdc.tcl $path]} { error "handoff_sdc: the constraints source $path" }
   global output arrivals
   set line [caller_line]
   comments_before $line
-  set numbers [join [lmap {clock time} $arrivals { format "%.2f ps for %s" $time $clock }] " and "]
   lappend output "" \
-    "# Port delays count from the edge at the clock port. An input delay is the interface's budget plus the" \
-    "# mean clock arrival at the registers, and an output delay the budget less it. At this corner the mean" \
-    "# arrival is $numbers."
+    "# Port budgets count from the clock pin of the register nearest the mean clock arrival, as in sign-off," \
+    "# so each delay is the interface's budget with that pin as its -reference_pin. Sign-off's timer" \
+    "# (OpenSTA) takes the pin's late arrival for setup and its early one for hold. At this corner:"
+  dict for {clock reference} $arrivals {
+    lappend output [format "#   %s, mean arrival %.2f ps, %s" $clock {*}$reference]
+  }
 }
 proc at_mean_arrival {clock} { list -clock $clock -at_mean_arrival }
 
-proc arrival_of {clock} {
+proc reference_of {clock} {
   global arrivals
-  if {![dict exists $arrivals $clock]} { error "handoff_sdc: no mean arrival for $clock" }
-  dict get $arrivals $clock
+  if {![dict exists $arrivals $clock]} { error "handoff_sdc: no reference register for $clock" }
+  list ::pins [lindex [dict get $arrivals $clock] 1]
 }
 
-# Inputs arrive the mean arrival later than the budget says, and outputs are required that much later.
-proc port_delay {direction words} {
+proc port_delay {words} {
   global budgets_used
   set clock ""
   set at_mean 0
@@ -153,16 +157,16 @@ proc port_delay {direction words} {
       dict incr budgets_used $interface
     }
   }
-  if {$at_mean} {
-    set shift [arrival_of $clock]
-    set value [format %.2f [expr {$direction eq "input" ? $value + $shift : $value - $shift}]]
-  }
   set words [lreplace $words $value_index $value_index $value]
-  lsearch -all -inline -not -exact $words -at_mean_arrival
+  if {$at_mean} {
+    set at [lsearch -exact $words -at_mean_arrival]
+    set words [lreplace $words $at $at -reference_pin [reference_of $clock]]
+  }
+  return $words
 }
 
-proc set_input_delay {args} { emit [caller_line] [list set_input_delay {*}[port_delay input $args]] }
-proc set_output_delay {args} { emit [caller_line] [list set_output_delay {*}[port_delay output $args]] }
+proc set_input_delay {args} { emit [caller_line] [list set_input_delay {*}[port_delay $args]] }
+proc set_output_delay {args} { emit [caller_line] [list set_output_delay {*}[port_delay $args]] }
 
 set header [lindex $source_lines 0]
 if {[string index $header 0] ne "#"} { set header "# [file rootname [file tail [dict get $options -sdc]]]" }
