@@ -106,12 +106,13 @@ slice_reports = \
 
 slice-cts: $(SLICE_BUILD)/cts.def
 
-SLICE_CTS_HOOKS := $(addprefix $(PROJECT_DIR)/flow/slice/,cts_prepare.tcl cts_repair.tcl)
+SLICE_CTS_HOOKS := $(addprefix $(PROJECT_DIR)/flow/slice/,cts_prepare.tcl cts_repair.tcl) $(PROJECT_DIR)/flow/scan_order.tcl
 
 $(SLICE_BUILD)/cts.def: $(SLICE_BUILD)/place.def $(SLICE_CTS_HOOKS)
 	rm -f $(SLICE_RESULTS)/[4-9]_*
 	$(slice_orfs_step) $(SLICE_RESULTS)/4_cts.odb
 	cp $(SLICE_RESULTS)/4_cts.odb $(SLICE_BUILD)/cts.odb
+	cp $(SLICE_BUILD)/orfs/reports/asap7/pts_slice/base/scan_chains.txt $(SLICE_BUILD)/scan_chains.txt
 	$(call slice_reports,cts,$(SLICE_BUILD)/cts.odb,SLICE_CLOCKED=1)
 
 # Routing, fill, the GDS and the final netlist. The fakeram macros have no

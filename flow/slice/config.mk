@@ -69,7 +69,16 @@ export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 6 ps over the 8 ps uncertainty: at 99.9% of the endpoints the placement and
+# global-route estimates read hold no more than 5.6 and 5.8 ps above sign-off's extraction (run
+# record Hold buffer recovery). The delay comes from the hold cells, and the chains take the order
+# of clock arrival once the tree is built.
+export HOLD_SLACK_MARGIN ?= 6
+export SRAM_CLOCK_LEVELS ?= 1
+export SRAM_CLOCK_OFFSET ?= 12
+export SCAN_ORDER ?= arrival
+export SCAN_ORDER_TOLERANCE ?= 5
+export HOLD_CELLS ?= */HB*xp67_ASAP7_75t_R
 # Repairs keep the port buffers, which sign-off wants at every switching port.
 export SKIP_BUFFER_REMOVAL = 1
 

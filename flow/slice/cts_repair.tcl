@@ -41,9 +41,16 @@ proc net_driver {net} {
   return NULL
 }
 
-# Each SRAM gets a strong buffer of its own beside the leaf buffer nearest
-# to it and on that buffer's input net, so that its clock arrives with the
-# registers' and its 25 fF pin slows no register's leaf.
+# Each SRAM gets a strong buffer of its own, so that its 25 fF pin slows no
+# register's leaf. The buffer is fed SRAM_CLOCK_LEVELS tree levels above the
+# leaf buffer nearest to the SRAM and stands SRAM_CLOCK_OFFSET from that
+# level's buffer towards the SRAM, so that the level's net takes one more pin
+# and a short wire, and the five buffers stand apart (side by side they drew
+# the slice's static drop to 0.69%, against its 0.6%). An SRAM needs 50 ps of hold at
+# its inputs. Fed at the leaf level its clock came 14 to 32 ps after the
+# registers' mean arrival at SS, and one level higher 8 to 33 ps before it,
+# so its write data and address need less hold delay and its read data
+# arrive that much earlier.
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 foreach {name root_name} $::slice_macro_clocks {
   set inst [$block findInst $name]
@@ -66,19 +73,29 @@ foreach {name root_name} $::slice_macro_clocks {
   if {$best eq "NULL"} {
     error "cts_repair.tcl: no leaf of $root_name for $name"
   }
+  set source $best
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set upper [net_driver [[$source findITerm A] getNet]]
+    if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} break
+    set source $upper
+  }
 
   set index [incr ::slice_macro_buffers]
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect [[$source findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   [$buffer findITerm VDD] connect [$block findNet VDD]
   [$buffer findITerm VSS] connect [$block findNet VSS]
   $clock_pin connect $net
-  $buffer setLocation {*}[$best getLocation]
+  lassign [$source getLocation] source_x source_y
+  set gap [expr {abs($pin_x - $source_x) + abs($pin_y - $source_y)}]
+  set step [expr {$gap > 0 ? min(1.0, double($::env(SRAM_CLOCK_OFFSET)) * $dbu / $gap) : 0.0}]
+  $buffer setLocation [expr {round($source_x + $step * ($pin_x - $source_x))}] \
+    [expr {round($source_y + $step * ($pin_y - $source_y))}]
   $buffer setPlacementStatus PLACED
-  puts "cts_repair: $name clock on [$buffer getName], beside [$best getName] at [format %.1f [expr {double($best_distance) / $dbu}]] um"
+  puts "cts_repair: $name clock on [$buffer getName], beside [$best getName] at [format %.1f [expr {double($best_distance) / $dbu}]] um, fed ahead of [$source getName]"
 }
 detailed_placement
 
@@ -105,6 +122,13 @@ foreach inst [$block getInsts] {
     -buffer_name clkbuf_gate_skew -net_name clknet_gate_skew
   puts "cts_repair: [$inst getName] clocked one buffer later, enable slack [format %.1f $before] ps before, [format %.1f [get_property $enable slack_max]] ps after"
 }
+
+if {$::env(SCAN_ORDER) eq "arrival"} {
+  estimate_parasitics -placement
+  source [file join [file dirname [info script]] .. scan_order.tcl]
+}
+
+source [file join [file dirname [info script]] .. hold_repair.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
