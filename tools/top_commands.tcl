@@ -47,3 +47,8 @@ proc top_fanout_endpoints {from} {
 proc top_fanin_startpoints {to} {
   return [get_fanin -to $to -startpoints_only]
 }
+
+# cells in the fan-in cones of pins, up to registers (all_fanin -flat -only_cells in OpenSTA)
+proc top_fanin_cells {to} {
+  return [get_fanin -to $to -flat -only_cells]
+}
