@@ -50,8 +50,9 @@ top-place: $(TOP_NETLIST)
 # placement before its last timing repair, so the repaired one takes its place.
 top-cts:
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
-	rm -f $(TOP_RESULTS)/[4-6]_*
+	rm -rf $(TOP_RESULTS)/[4-6]_*
 	$(top_flow) $(TOP_FLOW_ARGS) do-cts
+	cp $(TOP_REPORTS)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
 	TOP_ODB=$(TOP_RESULTS)/4_cts.odb TOP_DEF=$(TOP_BUILD)/cts.def $(top_script) $(PROJECT_ROOT)/flow/top/write_def.tcl
 
 # global route with repair on its parasitics, detailed route, repair on the extracted routes, useful

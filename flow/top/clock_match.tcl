@@ -267,7 +267,14 @@ set matched [get_cells -quiet {clock_trunk_* ring_trunk_* clock_delay_* ring_del
 set_dont_touch $matched
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $matched]]
 
+if {$::env(SCAN_ORDER) eq "arrival"} {
+  source [file join [file dirname [info script]] .. scan_order.tcl]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # timing repair on the built tree
+source [file join [file dirname [info script]] .. hold_repair.tcl]
 repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement

@@ -81,7 +81,14 @@ export TOP_SKEW_REGISTERS = u_hub.u_arbiter.grant* u_hub.u_output.g_capture* u_h
 export TOP_SKEW_MARGIN = 150
 export TOP_SKEW_KEEP = 60
 export TOP_SKEW_CELL = BUFx6f_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN ?= 10
+# Hold delay comes from the hold cells alone, and the hub's chains are put in order of clock arrival
+# on the built tree, the registers that the routed layout clocks later first.
+export HOLD_CELLS ?= */HB*xp67_ASAP7_75t_R
+export TOP_HOLD_CELLS = */HB*xp67_ASAP7_75t_R
+export SCAN_ORDER ?= arrival
+export SCAN_ORDER_TOLERANCE ?= 5
+export SCAN_ORDER_FIRST ?= u_hub.u_output.g_capture* u_hub.u_output.capture_valid* u_hub.clear_done* u_hub.u_arbiter.grant* u_hub.u_tm_stage.g_slot*
 # On the routed layout the same registers are clocked later again from the extracted wires
 # (route_skew.tcl), since the placement estimate reads the merge chain short.
 export TOP_ROUTE_SKEW_REGISTERS = u_hub.u_output.g_capture* u_hub.u_output.capture_valid* u_hub.clear_done* u_hub.u_arbiter.grant* u_hub.u_tm_stage.g_slot*

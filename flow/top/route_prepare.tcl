@@ -50,3 +50,5 @@ if {[llength $spaced_ports]} {
   }
   puts "route_prepare: $count nets of [join $spaced_ports {, }] over the vertical arm with twice the spacing"
 }
+
+source [file join [file dirname [info script]] .. hold_repair.tcl]

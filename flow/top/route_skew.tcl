@@ -131,6 +131,15 @@ global_route -start_incremental
 # the library's 320 ps gets a buffer beside its driver (TR33: 320.3 ps at a merge gate's input,
 # which the route repair had read under its own margin).
 set slew_limit [top_env TOP_ROUTE_SKEW_SLEW 300]
+proc over_block {x y} {
+  upvar #0 dbu dbu
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} { return 1 }
+  }
+  return 0
+}
 set sharpened 0
 foreach net [get_nets *] {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -148,6 +157,18 @@ foreach net [get_nets *] {
   set box [[sta::sta_to_db_pin $driver] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  # A net with one load gets its buffer halfway along, where the wire is long: beside a driver as
+  # strong as the buffer it gained nothing (TT2: spine repeaters' inputs at 386 ps, sign-off).
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1} {
+    set load_box [[sta::sta_to_db_pin $loads] getBBox]
+    set half_x [expr {($x + ([$load_box xMin] + [$load_box xMax]) / 2.0 / $dbu) / 2}]
+    set half_y [expr {($y + ([$load_box yMin] + [$load_box yMax]) / 2.0 / $dbu) / 2}]
+    if {![over_block $half_x $half_y]} {
+      set x $half_x
+      set y $half_y
+    }
+  }
   insert_buffer -buffer_cell [top_env TOP_ROUTE_SKEW_SLEW_CELL BUFx12f_ASAP7_75t_L] -net $net -location [list $x $y] \
     -buffer_name sharp_edge_[incr sharpened]_ -net_name sharp_edge_net_${sharpened}_
   if {[llength $held]} { set_dont_touch $held }
@@ -175,6 +196,24 @@ foreach gate [get_cells -quiet * -filter "ref_name =~ ICGx*_ASAP7_75t_R"] {
   incr gates_swapped
 }
 puts "route_skew: $gates_swapped clock gates in the faster threshold"
+
+# Hold cells that the earlier repairs put into the groups' data cones, while the groups were clocked
+# less late, can sit where a short path shares the long one, and cost the long one setup (three
+# before grant[3]'s last OR gate took 60 ps off slice 3's count path, -26.3 ps at sign-off). Those on
+# paths with less setup slack than the groups aim for come out here, and the hold that they covered
+# is padded again below on the short branches.
+set group_inputs [get_pins -of_objects [get_cells -of_objects [concat {*}[dict values $groups]]] \
+  -filter "direction == input && is_register_clock == 0 && name != SI && name != SE"]
+set unpadded_cells {}
+foreach hold_cell [get_cells -quiet [top_fanin_cells $group_inputs] -filter "name =~ hold*"] {
+  if {[[sta::sta_to_db_inst $hold_cell] isDoNotTouch]} continue
+  set output [get_pins -of_objects $hold_cell -filter "direction == output"]
+  if {[worst $output slack_max] < $target} { lappend unpadded_cells $hold_cell }
+}
+if {[llength $unpadded_cells]} {
+  remove_buffers $unpadded_cells
+}
+puts "route_skew: [llength $unpadded_cells] hold cells taken off the groups' late paths"
 
 set inserted {}
 set input_pins {}
@@ -306,7 +345,11 @@ if {[llength $inserted]} {
 # The hold repair keeps TOP_ROUTE_SKEW_HOLD_SETUP_MARGIN of setup slack: with none kept, TR41's
 # second pass put two hold buffers before an arm capture whose setup then read -2.2 ps at sign-off,
 # and with 5 ps kept (TR42) three before another, at -0.7 ps.
-repair_timing -hold -hold_margin $hold_margin -setup_margin [top_env TOP_ROUTE_SKEW_HOLD_SETUP_MARGIN 10] -verbose
+set ::env(HOLD_CELLS) [top_env TOP_HOLD_CELLS {}]
+source [file join [file dirname [info script]] .. hold_repair.tcl]
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin [top_env TOP_ROUTE_SKEW_HOLD_SETUP_MARGIN 10] -verbose
+}
 
 # Only now, with every repair that reads the port budgets done, the register that they count from
 # joins its group's later clock: joined before the hold repair, it moved the output budgets 100 ps
