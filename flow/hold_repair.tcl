@@ -3,14 +3,17 @@
 # The stock repair pads hold with the buffers that setup repair uses. The
 # hold cells (HOLD_CELLS) give about twice the delay of a buffer of the same
 # area, so setup is repaired first with every buffer, and hold then with the
-# buffers barred and the hold cells allowed. Each stage that repairs timing
-# sources this file, and its calls of the stock step take this path.
+# small buffers that served as hold delay (BUFx2 to BUFx4) barred and the
+# hold cells allowed. The larger buffers stay, so that the hold repair can
+# still size a buffer up where its delay cells cost setup. Each stage that
+# repairs timing sources this file, and its calls of the stock step take this
+# path.
 proc with_hold_cells {body} {
   if {$::env(HOLD_CELLS) eq ""} {
     uplevel 1 $body
     return
   }
-  set buffers [get_lib_cells {*/BUFx*}]
+  set buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_*}]
   set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
   set_dont_use $buffers
   unset_dont_use $hold_cells

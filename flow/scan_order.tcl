@@ -93,11 +93,41 @@ proc next_group {groups arrivals here tolerance} {
   return $best
 }
 
+# The leaves of one gate branch from the latest arrival to the earliest,
+# each walked by nearest neighbour, starting from here
+proc walk_branch {nets leaves leaf_arrivals here tolerance} {
+  set arrivals [dict filter $leaf_arrivals script {leaf value} {expr {$leaf in $nets}}]
+  set members [dict filter $leaves script {leaf value} {expr {$leaf in $nets}}]
+  set order {}
+  while {[dict size $arrivals]} {
+    set leaf [next_group $members $arrivals $here $tolerance]
+    dict unset arrivals $leaf
+    set left [dict get $leaves $leaf]
+    while {[llength $left]} {
+      set nearest 0
+      set nearest_distance -1
+      for {set position 0} {$position < [llength $left]} {incr position} {
+        set gap [distance $here [location [lindex $left $position]]]
+        if {$nearest_distance < 0 || $gap < $nearest_distance} {
+          set nearest $position
+          set nearest_distance $gap
+        }
+      }
+      set inst [lindex $left $nearest]
+      lappend order $inst
+      set here [location $inst]
+      set left [lreplace $left $nearest $nearest]
+    }
+  }
+  list $order $here
+}
+
 # Order of one chain from the position of its scan input: clock gate
 # branches from the latest mean arrival to the earliest, and within a branch
 # its leaves likewise, so that most links stay under one gate, where the
-# clock paths share all but their last buffers
-proc arrival_order {flops start tolerance} {
+# clock paths share all but their last buffers. The last branch is walked
+# back from the scan output, so that the chain ends near its port.
+proc arrival_order {flops start end tolerance} {
   set arrival {}
   set branches {}
   set leaves {}
@@ -134,29 +164,13 @@ proc arrival_order {flops start tolerance} {
     set branch [next_group $branch_members $branch_arrivals $here $tolerance]
     dict unset branch_arrivals $branch
     set nets [dict get $branches $branch]
-    set arrivals [dict filter $leaf_arrivals script {leaf value} {expr {$leaf in $nets}}]
-    set members [dict filter $leaves script {leaf value} {expr {$leaf in $nets}}]
-    while {[dict size $arrivals]} {
-      set leaf [next_group $members $arrivals $here $tolerance]
-      dict unset arrivals $leaf
-
-      # nearest neighbour within the leaf
-      set left [dict get $leaves $leaf]
-      while {[llength $left]} {
-        set nearest 0
-        set nearest_distance -1
-        for {set position 0} {$position < [llength $left]} {incr position} {
-          set gap [distance $here [location [lindex $left $position]]]
-          if {$nearest_distance < 0 || $gap < $nearest_distance} {
-            set nearest $position
-            set nearest_distance $gap
-          }
-        }
-        set inst [lindex $left $nearest]
-        lappend order $inst
-        set here [location $inst]
-        set left [lreplace $left $nearest $nearest]
-      }
+    if {[dict size $branch_arrivals]} {
+      lassign [walk_branch $nets $leaves $leaf_arrivals $here $tolerance] part here
+      lappend order {*}$part
+    } else {
+      set earliest_first [dict map {leaf value} $leaf_arrivals {expr {-$value}}]
+      lassign [walk_branch $nets $leaves $earliest_first $end $tolerance] part
+      lappend order {*}[lreverse $part]
     }
   }
   return $order
@@ -183,7 +197,8 @@ set stream [open $chain_file w]
 dict for {index chain} $chains {
   set flops [dict get $chain flops]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set order [arrival_order $flops [port_location $scan_in] $tolerance]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set order [arrival_order $flops [port_location $scan_in] [port_location $scan_out] $tolerance]
   if {[first_stage [lindex $order end]]} {
     set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
   }

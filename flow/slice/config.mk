@@ -74,8 +74,10 @@ export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_repair.tcl
 # record Hold buffer recovery). The delay comes from the hold cells, and the chains take the order
 # of clock arrival once the tree is built.
 export HOLD_SLACK_MARGIN ?= 6
+export GATE_FASTER_THRESHOLD ?= 1
 export SRAM_CLOCK_LEVELS ?= 1
 export SRAM_CLOCK_OFFSET ?= 12
+export SRAM_CLOCK_CLEARANCE ?= 6
 export SCAN_ORDER ?= arrival
 export SCAN_ORDER_TOLERANCE ?= 5
 export HOLD_CELLS ?= */HB*xp67_ASAP7_75t_R

@@ -45,13 +45,27 @@ proc net_driver {net} {
 # register's leaf. The buffer is fed SRAM_CLOCK_LEVELS tree levels above the
 # leaf buffer nearest to the SRAM and stands SRAM_CLOCK_OFFSET from that
 # level's buffer towards the SRAM, so that the level's net takes one more pin
-# and a short wire, and the five buffers stand apart (side by side they drew
-# the slice's static drop to 0.69%, against its 0.6%). An SRAM needs 50 ps of hold at
-# its inputs. Fed at the leaf level its clock came 14 to 32 ps after the
-# registers' mean arrival at SS, and one level higher 8 to 33 ps before it,
-# so its write data and address need less hold delay and its read data
-# arrive that much earlier.
+# and a short wire, and the five buffers stand apart, SRAM_CLOCK_CLEARANCE
+# clear of the macros. Side by side, or at the end of a row beside a macro,
+# they drew the slice's static drop to 0.68%, against its 0.6%. An SRAM
+# needs 50 ps of hold at its inputs. Fed at the leaf level its clock came 14
+# to 32 ps after the registers' mean arrival at SS, and one level higher 8 to
+# 33 ps before it, so its write data and address need less hold delay and its
+# read data arrive that much earlier.
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+# A point moved sideways out of every macro and its clearance
+proc clear_of_macros {x y clearance} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance &&
+        $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance} {
+      set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 2 * $clearance : [$box xMax] + $clearance}]
+    }
+  }
+  list $x $y
+}
 foreach {name root_name} $::slice_macro_clocks {
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm clk]
@@ -92,8 +106,9 @@ foreach {name root_name} $::slice_macro_clocks {
   lassign [$source getLocation] source_x source_y
   set gap [expr {abs($pin_x - $source_x) + abs($pin_y - $source_y)}]
   set step [expr {$gap > 0 ? min(1.0, double($::env(SRAM_CLOCK_OFFSET)) * $dbu / $gap) : 0.0}]
-  $buffer setLocation [expr {round($source_x + $step * ($pin_x - $source_x))}] \
-    [expr {round($source_y + $step * ($pin_y - $source_y))}]
+  set x [expr {round($source_x + $step * ($pin_x - $source_x))}]
+  set y [expr {round($source_y + $step * ($pin_y - $source_y))}]
+  $buffer setLocation {*}[clear_of_macros $x $y [expr {round($::env(SRAM_CLOCK_CLEARANCE) * $dbu)}]]
   $buffer setPlacementStatus PLACED
   puts "cts_repair: $name clock on [$buffer getName], beside [$best getName] at [format %.1f [expr {double($best_distance) / $dbu}]] um, fed ahead of [$source getName]"
 }
@@ -110,14 +125,22 @@ estimate_parasitics -placement
 # its clock pin sees the edge some 150 ps before the registers' mean, which
 # the port budgets count from. The merge gate's enable comes straight from
 # the mg_grant port and missed by a few ps, so a gate within 10 ps of
-# missing takes its edge one buffer later. Its registers move with it; the
-# merge registers drive ports with some 40 ps to spare.
+# missing first takes the faster threshold, whose setup time is about 14 ps
+# shorter at SS. Only a gate still short takes its edge one buffer later.
+# Its registers then move with it, and every short path into them needs hold
+# delay (about 750 hold cells at the merge registers in run R22).
 set skew_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set enable [get_pins [$inst getName]/ENA]
   set before [get_property $enable slack_max]
   if {$before >= 10} continue
+  set faster [[ord::get_db] findMaster [string map {_75t_R _75t_L} [[$inst getMaster] getName]]]
+  if {$faster ne "NULL" && $::env(GATE_FASTER_THRESHOLD)} {
+    $inst swapMaster $faster
+    puts "cts_repair: [$inst getName] to [$faster getName], enable slack [format %.1f $before] ps before, [format %.1f [get_property $enable slack_max]] ps after"
+    if {[get_property $enable slack_max] >= 0} continue
+  }
   insert_buffer -buffer_cell [$skew_buffer getName] -load_pins [get_pins [$inst getName]/CLK] \
     -buffer_name clkbuf_gate_skew -net_name clknet_gate_skew
   puts "cts_repair: [$inst getName] clocked one buffer later, enable slack [format %.1f $before] ps before, [format %.1f [get_property $enable slack_max]] ps after"
