@@ -261,8 +261,11 @@ dict for {leaf clock_pins} $groups {
 
 # Setup repair on these parasitics, for the port paths and the stretches into the hub that the
 # repairs on the layout tool's own extraction took to be met (TR29's scan_out[28], -7.1 ps). The
-# spine's chains keep their mark.
-repair_timing -setup -setup_margin [top_env TOP_ROUTE_SKEW_SETUP_MARGIN 5] -skip_pin_swap -skip_gate_cloning -max_passes 3
+# spine's chains keep their mark. The repair sizes cells but adds no buffers: TR47's first pass
+# added 216 (TR44's 3), whose new wires on the routed layout ran through the spine's hops, and sign-off
+# read eight paths to the far slices' st_* pins up to 37.4 ps short.
+repair_timing -setup -setup_margin [top_env TOP_ROUTE_SKEW_SETUP_MARGIN 5] -skip_pin_swap -skip_gate_cloning -max_passes 3 \
+  {*}[expr {[top_env TOP_ROUTE_SKEW_SETUP_BUFFERS 1] ? {} : {-skip_buffering}}]
 puts [format "route_skew: after the setup repair, setup %.1f ps" [sta::worst_slack -max]]
 
 
