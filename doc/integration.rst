@@ -15,12 +15,10 @@ budgets, floorplan and grid are derived in the Madtom-PTS specification.
 
 .. note::
 
-   The top level is not signed off. Its layout of record is run TR29, with
-   the register stage of the TM stream at the hub's north-west corner and the
-   supply mesh in the vertical arm's channels. Figures that name TR13 come
-   from the earlier layout, before the stage and the mesh, and were not
-   measured again on TR29. The hand-off views are built by ``make handoff``
-   from whichever layout the build holds.
+   Release 1.0 (commit dd1829c) is signed off on the base layout TR44 and the
+   ECO layout TE14, and the figures below are theirs unless a row names
+   another run. The hand-off views are built by ``make handoff`` from
+   whichever layout the build holds.
 
 Placement
 ---------
@@ -166,14 +164,16 @@ The grid was sized for bumps on a 43.2 um square pitch for each rail, with the
 ``VSS`` bumps offset from the ``VDD`` bumps by half a pitch in x and in y, the
 first ``VDD`` bump at (10.8, 10.8) um and the first ``VSS`` bump at
 (32.4, 32.4) um. Each bump is a 16 um pad that feeds every M9 strap of its net
-under it, and only pads that lie wholly inside the L are used. On TR13 that is
-104 ``VDD`` and 80 ``VSS`` bumps. Sign-off feeds the grid at points 4 um apart
+under it, and only pads that lie wholly inside the L are used, 104 ``VDD``
+and 80 ``VSS`` bumps (the same on every layout since TR13, whose die and grid
+are the same). Sign-off feeds the grid at points 4 um apart
 along each strap under a pad, 746 on ``VDD`` and 636 on ``VSS``, and the chip's
 bump map should match this plan or be checked again.
 
 Static IR drop may reach 3% per rail. The top's grid takes 2.4% of it and each
-slice 0.6%, and the two add. The block draws 237.7 mW in the workload, with
-each slice at the 26.3 mW of its own sign-off run (sign-off of TR13).
+slice 0.6%, and the two add. The block draws 241.8 mW in the workload, with
+each slice at the 26.27 mW of its own sign-off run (sign-off of TR44 in the
+``make signoff`` of commit dd1829c).
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -185,12 +185,11 @@ each slice at the 26.3 mW of its own sign-off run (sign-off of TR13).
    * - ``pts_slice``
      - 0.6%
      - 0.34%
-     - slice sign-off, commit d4b5f65
+     - slice sign-off of R9, ``make signoff`` of commit dd1829c
    * - ``madtom_pts``, each slice at its own run's power
      - 2.4%
-     - within the share; 1.90% on ``VDD`` and 1.73% on ``VSS`` with the same
-       grid on TR16
-     - sign-off of TR29 and of TR16
+     - 1.90% on ``VDD`` and 1.73% on ``VSS``, the ECO revision the same
+     - sign-off of TR44 and TE14, ``make signoff`` of commit dd1829c
 
 Scan and test modes
 -------------------
@@ -212,9 +211,11 @@ Scan and test modes
      - both clock ports carry the 10 ns scan clock, both resets held at 1
 
 Scan is full, and every chain holds flops of one clock. ``scan_in[n]`` feeds
-the chain whose end is ``scan_out[n]``. The table gives the chains of TR13
+the chain whose end is ``scan_out[n]``. The table gives the chains of TR44
 with their lengths and polarity, as the scan shift simulation of the final
-netlists found them (``make top-scan``, TR13). An inverted chain shifts out the
+netlists found them (``make top-scan`` in the ``make signoff`` of commit
+dd1829c). The order of the flops within a chain follows the layout and is
+not part of the interface. An inverted chain shifts out the
 complement of what went in.
 
 .. list-table::
@@ -228,8 +229,8 @@ complement of what went in.
    * - 0 to 4
      - the hub's
      - ``clk``
-     - 739, 740, 739, 740, 740
-     - bits 0 and 2 inverted, 1, 3 and 4 true
+     - 898, 898, 899, 898, 899
+     - bits 2 and 4 inverted, 0, 1 and 3 true
    * - 5
      - the hub's
      - ``ring_clk``
@@ -246,8 +247,8 @@ complement of what went in.
      - 307
      - inverted
 
-The longest chain has 840 flops, so a full load takes 840 shift cycles, or
-8.4 us at 10 ns. The clock gates are open whenever ``scan_en`` is 1, and the
+The longest chain has 899 flops, so a full load takes 899 shift cycles, or
+8.99 us at 10 ns. The clock gates are open whenever ``scan_en`` is 1, and the
 reset synchronizers are bypassed in ``test_mode``. No capture mode is
 constrained.
 

@@ -803,6 +803,17 @@ has ``HUB_SCAN_CHAINS`` chains and each slice ``SLICE_SCAN_CHAINS``; top-level
 declares the ports and ties ``scan_out`` low; the chains are stitched in the
 layout.
 
+The layout stitches each chain from the flops of one strip of its level after
+global placement and orders it again once the clock tree is built. The new
+order walks the chain's clock-gate branches from the latest mean clock arrival
+to the earliest, and the leaf nets of each branch likewise, so that a link
+between two flops runs into a clock that arrives no later than the launching
+one, within 5 ps. A link into a later branch would otherwise need hold delay
+in the shift mode, since the gated branches arrive up to 25 ps apart. At the
+top the registers that the routed layout clocks later for pin timing (the arm
+captures, the grants, the clear flag and the TM stage's slots) open their
+chains. The chains keep their flops, so only the order within a chain moves.
+
 Slice partition ports
 ---------------------
 
@@ -1042,8 +1053,10 @@ registers routed. Its first registers take ``tm_valid`` and ``tm_data``
 straight from the pins, with no logic between, which saves the 56 ps of
 TR13's intake multiplexer, and its cells are seeded in bit order and held
 through global placement. The base's run is then about 600 um, four hops,
-past the reach above, and TR22 misses by 49.6 ps on it (see the pending
-list). After the ECO the pins are under 200 um from the stage, well within
+past the reach above, and TR22 missed by 49.6 ps on it. The base meets since
+TR40, where the stage's slots are clocked later for pin timing and listed as
+such in sign-off's configuration (run record *Useful skew on the routed
+layout*). After the ECO the pins are under 200 um from the stage, well within
 their reach, and the ECO reroutes the bus to the same registers and moves no
 register or clock sink.
 
@@ -1056,9 +1069,10 @@ index (8), the TM copy count (6), and a valid bit for each slice and stream.
 That is about 110 wires a stream and about 340 an arm. The merge bus of an arm
 is 257 wires (the record and its valid bit), and each slice adds its grant,
 count, credit and clear-done wires, its ring hop and its scan chains. About
-700 wires run along each arm, and the vertical arm also carries the TM bus of
-130 wires from the north edge to the TM stage between slices 0 and 1, and the
-stage's 130 outputs on to the hub, about 830 wires over any one slice.
+700 wires run along each arm, and the base's vertical arm also carries the TM
+bus of 130 wires from the north edge down to the TM stage at the hub's
+north-west corner, about 830 wires over any one slice. After the ECO the TM
+pins are beside the elbow and the bus leaves the arm.
 
 .. list-table:: Spine tracks
    :header-rows: 1

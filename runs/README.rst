@@ -331,6 +331,159 @@ pts_slice
      - 0
      - 3,850
      - `Slice routing and sign-off <slice_route.rst>`_
+   * - R10
+     - routed, GDS
+     - +17.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,633
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R11
+     - routed, GDS
+     - +15.6 (sign-off +18.1)
+     - 0
+     - +8.5 (sign-off +8.0)
+     - 0
+     - 0
+     - 3,630
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R12
+     - routed, GDS
+     - +18.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3,682
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R13
+     - routed, GDS
+     - +15.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 3,615
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R14
+     - routed, GDS
+     - +15.5 (sign-off +15.4)
+     - 0
+     - +8.5 (sign-off +7.9)
+     - 0
+     - 0
+     - 3,613
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R15, R16
+     - global route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R17
+     - tree (stopped)
+     - -10.3 (enable)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R18
+     - routed, GDS
+     - +15.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,589
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R19
+     - routed, GDS
+     - +10.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,579
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R20
+     - routed, views
+     - +9.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,585
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R21
+     - routed, views
+     - +18.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 3,595
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R22
+     - routed, views
+     - +20.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,594
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R23
+     - routed, views
+     - +8.8 (sign-off +10.3)
+     - 0
+     - +9.9 (sign-off +9.2)
+     - 0
+     - 0
+     - 3,599
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R24
+     - routed, views
+     - n/a
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,599
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R25, R26
+     - routed, views
+     - +11.3, +13.5
+     - 0
+     - +6.4, +8.1
+     - 0
+     - 0
+     - 3,600, 3,609
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R27
+     - routed, views
+     - +5.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,551
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R28
+     - routed, views; sign-off
+     - +9.0 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 3,561
+     - `Hold buffer recovery <hold_recovery.rst>`_
 
 The RTL changed under several of these runs: S0 to P3 have a 20-entry
 queue, P4 on a 24-entry queue, P7 a reworked queue, issue and output
@@ -871,6 +1024,60 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - not recorded
      - `Useful skew on the routed layout <top_route_skew.rst>`_
+   * - TR45
+     - hold cells, chains by clock arrival; slice views R9 to the tree, R20 after
+     - -36.2 (sign-off)
+     - -163
+     - met
+     - 0
+     - 0
+     - 4,877
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR46
+     - as TR45 on R21
+     - -26.3 (sign-off)
+     - -108
+     - met
+     - 0
+     - 0
+     - 4,901
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR47
+     - hold cells taken off the groups' late paths, slow-edge buffers halfway; R22
+     - -37.4 (sign-off)
+     - -146
+     - met
+     - 0
+     - 0
+     - 4,792
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR48
+     - as TR47, leaves of a gate branch ordered by place alone (not kept)
+     - -18.3 (sign-off)
+     - -39.5
+     - met
+     - 0
+     - 0
+     - 4,937
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR49
+     - the flow of R28 at both levels
+     - -62.4 (sign-off)
+     - -273.6
+     - met
+     - 0
+     - 0
+     - 4,739
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR50
+     - TR49's detailed route, the useful-skew passes' setup repair adds no buffers
+     - -81.0 (flow)
+     - n/a
+     - +13.5
+     - 0
+     - 0
+     - not counted
+     - `Hold buffer recovery <hold_recovery.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off
      - -32.9

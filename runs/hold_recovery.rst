@@ -551,3 +551,344 @@ Liberty only. Power was read at one corner and activity, so scan shift power
 was not measured. The ECO revision (``madtom_pts_eco``) was not counted. Why
 the flow put in the buffers that sign-off does not need was not traced to a
 single step.
+
+The slice: chain order, hold cells and the SRAM clock
+-----------------------------------------------------
+
+Runs R10 to R28 rebuilt the slice from synthesis with the changes below, one
+or two at a time. Area is the standard-cell area of the final netlist without
+taps and fill, the hold buffers are the cells named ``hold``, and WNS and hold
+are the flow's own figures on its extraction of the routed layout at SS and
+FF, except where sign-off is named. R10 to R19 ran on 4 threads and R20 to
+R28 on the flow's 6, so their placements differ a little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold buffers
+     - Hold area (um2)
+     - Area (um2)
+     - WNS (ps)
+     - Hold (ps)
+   * - R9 (1.0)
+     - chains by location, buffers, 10 ps margin
+     - 4,865
+     - 388.0
+     - 3,850.5
+     - +15.4
+     - +10.2
+   * - R10
+     - chains by leaf clock arrival, hold cells at the tree's repair
+     - 2,165
+     - 163.2
+     - 3,632.9
+     - +17.5
+     - +10.5
+   * - R11
+     - as R10, 3 ps margin
+     - 2,103
+     - 160.4
+     - 3,630.1
+     - +15.6
+     - +8.5
+   * - R12
+     - chains by location, hold cells, 3 ps margin
+     - 3,051
+     - 216.9
+     - 3,681.8
+     - +18.1
+     - +5.9
+   * - R13
+     - chains by gate branch, then leaf, hold cells at both repairs
+     - 2,205
+     - 154.6
+     - 3,614.6
+     - +15.9
+     - +10.4
+   * - R14
+     - as R13, 3 ps margin
+     - 2,148
+     - 151.6
+     - 3,612.8
+     - +15.5
+     - +8.5
+   * - R18
+     - as R13, SRAM clocks fed one tree level higher
+     - 1,900
+     - 130.6
+     - 3,588.6
+     - +15.7
+     - +10.3
+   * - R19
+     - as R13, SRAM clocks two levels higher
+     - 1,886
+     - 123.0
+     - 3,578.5
+     - +10.6
+     - +10.1
+   * - R20
+     - as R18, 6 ps margin
+     - 1,873
+     - 127.1
+     - 3,585.0
+     - +9.6
+     - +8.7
+   * - R21
+     - as R20, the SRAM buffers beside the upper buffer
+     - 1,949
+     - 137.7
+     - 3,594.6
+     - +18.7
+     - +8.5
+   * - R22
+     - as R21, each SRAM buffer 12 um from the upper buffer towards its SRAM
+     - 1,938
+     - 133.3
+     - 3,593.6
+     - +20.5
+     - +8.7
+   * - R23
+     - as R22, the SRAM buffers 6 um clear of the macros
+     - 1,922
+     - 138.0
+     - 3,598.8
+     - +10.3 (sign-off)
+     - +9.2 (sign-off)
+   * - R27
+     - as R23, the merge gate in LVT instead of a later clock
+     - 1,213
+     - 95.1
+     - 3,551.0
+     - +5.2
+     - +8.6
+   * - R28
+     - as R27, chains end near their scan outputs, larger buffers left to the hold repair
+     - 1,235
+     - 96.4
+     - 3,560.6
+     - +6.2
+     - +8.5
+
+Chain order. The chains were stitched by location after global placement,
+before the tree, so a chain crossed from one clock-gate branch to another
+every few flops, and sign-off's worst hold paths were such links (above). In
+R10 each chain keeps its flops but is ordered again after the tree, its leaf
+clock nets from the latest mean arrival to the earliest, so that each link
+runs into an earlier clock, within 5 ps. The scan-input hold chains fell from
+1,858 to 357. The ones left were links between leaves of different gates,
+where the clock paths share only the root, so that the timer's pessimism
+(about 10 ps) is not given back. R13 orders the chains by gate branch first
+and by leaf within each branch, and 125 such chains remain. The chains'
+link wire grows from about 1.2 mm to 2.0 to 3.1 mm each, and R12 (the old
+order with the other changes) shows what the order alone is worth: 3,051
+against 2,205 hold buffers.
+
+Hold cells. The repairs used BUFx2 and BUFx4. The kit's hold cells
+(HB1xp67 to HB4xp67) give 21 to 49 ps at FF for 0.058 to 0.102 um2, about
+twice the delay per area of a buffer, but the platform's ``*xp*`` pattern
+bars them. The flow now repairs setup first with every buffer, then hold with
+the buffers barred and the hold cells allowed (``flow/hold_repair.tcl``, at
+both the tree's repair and the one after global routing). From R13 on nearly
+every hold buffer is a hold cell.
+
+Margin. R11 and R14 repaired to 3 ps instead of 10 and saved only 60
+buffers, since a hold cell adds 20 ps or more in one step, so most padded
+ends sit well above either margin. To set the margin we timed every register
+and SRAM input of R11's final layout at FF with the placement estimate, with
+the global-route estimate and with sign-off's extraction
+(``scripts/hold_margin.tcl``). Of the 5,200 ends that sign-off reads under
+30 ps, the estimates read hold higher than sign-off by at most 5.6 and 5.8 ps
+at the 99.9th percentile (p99 2.3 and 3.1 ps, median 0.1 and 0.4 ps). The
+larger differences, up to 18.8 ps, are the scan input links from the
+``scan_in`` ports, which sign-off reads at 13.9 ps and more. The flow's
+margin is 6 ps from R20 on. Sign-off read R11's hold at +8.0 ps at FF and
+R14's at +7.9 ps, both repaired to 3 ps.
+
+SRAM clock. What was left after R13 was mostly the D pins of ``mg_data``
+behind the merge gate, which its enable's useful skew clocks one buffer
+later (753 chains), the ``st_*`` inputs (about 300, which their minimum input
+delay of 0 needs) and the SRAMs' write data and address (about 560). An SRAM
+needs 50 ps of hold at its inputs, and its clock came 14 to 32 ps after the
+registers' mean arrival at SS. R18 feeds each SRAM's clock buffer from one
+tree level above the nearest leaf buffer, which brings the clocks to 8 to
+33 ps ahead of the mean (R21, at SS), and the hold buffers fall by 300. Two levels
+(R19) saved another 10 um2 but cost 5 ps of setup. In R20 the SRAM buffers
+stood by the SRAMs, so the upper level's net took their 50 um wires, and
+clkbuf_2_1_0_clk went from 5.2 to 21.7 fF. That made the whole ``u_output``
+branch 19 ps later, and with it ``mg_count`` (+16 ps) and ``mg_data`` at the
+slice's pins. R21 puts each SRAM buffer by the upper buffer, so that the net
+takes one pin and the long wire is the SRAM's own. There the five BUFx12f
+stood side by side, and sign-off read the static drop at 0.69% (VDD) and
+0.63% (VSS) at ``clkbuf_macro_2``, against the slice's 0.6% (R9: 0.34%). R22
+puts each of them 12 um from the upper buffer towards its SRAM, so that they
+stand apart and the upper net still takes only short wires. Against R9 the
+slice's ``mg_count`` outputs then move by -8 to +5 ps and ``mg_data`` by
++5.7 ps on average at SS (R20: +16 and +7 ps).
+
+R22's sign-off still read 0.68% at ``clkbuf_macro_1``, at the end of a row
+beside the output SRAM's keep-out, where the rail is fed from one side. R23
+moves each SRAM buffer 6 um clear of every macro: sign-off reads the drop
+within its limit and the area at 3,598.8 um2, but the power at 25.823 mW,
+23 uW over the goal (``--only power,ir,goals,slack,placement``), with setup
++10.3 ps and hold +9.2 ps. R24 (10 um clear) and R25 and R26 (other leaf
+orders) gave 3,599.1, 3,600.4 and 3,609.3 um2, so run-to-run changes of
+about 10 um2 come with any small change of the tree's repair.
+
+Merge gate. The largest class left in R23 were the 753 chains into
+``mg_data`` behind the merge gate, whose enable came 12 to 14 ps short at the
+tree and took a buffer later clock for it, so that the whole merge branch
+sat 21 to 29 ps after its launching registers. R27 first gives the gate the
+faster threshold (ICGx5 in LVT, about 14 ps less setup time), which leaves
+its enable at +2.5 ps on the placement, and adds the buffer only where that
+is not enough. The hold buffers fall to 1,213 and the area to 3,551.0 um2.
+The slice's ``mg_grant`` input then needs 15 ps more setup and its
+``mg_count`` outputs come 10 to 19 ps later than in R9, both on the top's
+grant paths.
+
+Chain ends. With the new order a chain ended wherever its earliest branch
+lay, up to 57 ps later at ``scan_out`` than in R9 (the top's sign-off of
+TR48 then read ``scan_out[31]`` at -4.9 ps in the func mode). From R28 the
+last branch of a chain is walked back from its scan output, so that the
+chain ends near its pin (``scan_out`` then -31 to +41 ps against R9).
+
+The whole sign-off of R28 (``signoff run signoff/pts_slice.toml``) passed 28
+checks and failed only ``record``, whose file still held R9's cell area and
+wire length: cell area 3,560.6 um2 (goal 3,600), power 25.795 mW (goal 25.8),
+setup +9.0 ps at SS and hold +7.7 ps at FF, static drop 0.43% and 0.39%, DRC
+and LVS clean. The record was then renewed with ``--only placement,routing
+--record``. Setup is 6.4 ps and hold 1.8 ps below release 1.0's (+15.4 and
++9.5 ps). Setup goes to the merge gate's enable, which now meets with the
+faster threshold rather than a later clock (+2.5 ps at the tree), and hold to
+the 6 ps margin, under which sign-off reads the ends that the repair padded
+at 7.7 ps and more.
+
+Runs that decided nothing new: R15 and R16 tried the stock power recovery
+after global routing (``RECOVER_POWER`` 50 and 100). The stock step reports
+power first, which stops with two corners loaded (STA-0103), and with the
+report left out (R16) the recovery changed no cell. R17 took the merge gate's
+useful-skew buffer out, to spare the 753 ``mg_data`` hold chains, and the
+tree's setup repair then left the gate's enable at -10.3 ps, so it was
+stopped.
+
+The top: chain order, hold cells, late paths and slow edges
+-----------------------------------------------------------
+
+The top takes the same two changes as the slice: its hub chains are put in
+order of clock arrival after the tree (``clock_match.tcl``), the registers that
+the routed layout clocks later for pin timing first, and every hold repair
+pads with the hold cells (at the tree, after global routing and in the
+useful-skew passes on the routed layout). The hub's chain wire grows from
+about 2.0 to 4.1 to 4.6 mm a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slice views
+     - Hold buffers
+     - Hold area (um2)
+     - Own cells (um2)
+     - Setup at SS, sign-off (ps)
+   * - TR44 (1.0)
+     - R9
+     - 10,318
+     - 878.2
+     - 5,506.1
+     - +9.2
+   * - TR45
+     - R9 to the tree, R20 after
+     - 3,225
+     - 225.6
+     - 4,877.3
+     - -36.2
+   * - TR46
+     - R21
+     - 2,614
+     - 168.8
+     - 4,901.4
+     - -26.3
+   * - TR47
+     - R22
+     - 2,578
+     - 174.0
+     - 4,792.4
+     - -37.4
+   * - TR48
+     - R22
+     - 2,378
+     - 158.3
+     - 4,936.9
+     - -18.3
+   * - TR49
+     - R28
+     - 2,560
+     - 169.8
+     - 4,739.1
+     - -62.4
+
+In TR46 the tree's hold repair added 766 cells (3,721 in TR44), the one after
+global routing 781 (1,821) and the two useful-skew passes 862 and 190 (4,265
+and a few). The scan-input classes fell from 6,533 buffers (TR44) to 231 (TR46) and 216 (TR47).
+
+Both runs missed setup at SS on a grant (``sign-off --only
+slack,clocks,electrical,placement``): slice 3's ``mg_count[1]`` to
+``u_hub.u_arbiter.grant[3]``, -26.3 ps in TR46. Three hold cells
+(``hold8672`` to ``hold8674``, by then resized to BUFx3) sat between the OR5
+and the OR3 in front of the grant's D pin and took 60 ps of the path. The
+tree's hold repair had put them there, for a short path through the same OR5,
+while the grants were clocked less late, and the useful skew on the routed
+layout then made the long path the critical one. The useful-skew passes now
+take out the hold cells in the groups' data cones whose paths have less setup
+slack than the groups aim for (15 ps), before the groups' clocks move, and the
+hold that they covered is padded again on the short branches, as for the arm
+captures.
+
+TR47 has both changes. Four and five hold cells came off the groups' late
+paths in its two passes, the grants met, and the flow's own figure after the
+second pass was -46.2 ps against TR44's -48.4 ps. Sign-off read setup at
+-37.4 ps at SS on eight paths from the hub's ``u_launch`` registers to the
+far slices' ``st_*`` inputs (slices 3 and 7). Each runs through a string of
+buffers in the middle of a spine hop: two ``slow_edge_buffer`` cells of the
+repair on the routed layout, a ``sharp_edge`` buffer of the useful-skew pass
+and up to four ``load_slew`` buffers, several of them sized down to BUFx2,
+about 300 ps where a hop takes about 95 ps. Timed with R9's slice views the
+same layout reads -79.4 ps there, so the slice's views are not the cause.
+TR48 orders each gate branch's leaves by place alone (as a test of how much
+the hub's chain wire matters) and misses by -18.3 ps on slice 3's
+``mg_count[1]`` to ``grant[5]``, with ``scan_out[31]`` at -4.9 ps in the
+func mode and two spine repeaters' inputs at 340 and 328 ps, so the
+spread between runs of one flow is some 20 ps here. That change was not
+kept. The spine strings were not traced further in this round.
+
+TR49 is the flow of R28 at both levels, and TR50 the same layout after the
+detailed route with the useful-skew passes' setup repair kept from adding
+buffers (it added one in TR49). Both read -81.0 ps by the flow and TR49 -62.4
+ps at sign-off, on slice 3's ``mg_count[1]`` to ``grant[0]`` (six ends,
+``scan_out[30]`` -4.6 ps in the func mode, one spine repeater's input at
+336 ps). R27's merge gate makes the slice's ``mg_count`` 10 to 19 ps later and
+asks 15 ps more setup at ``mg_grant``, both on the grants' paths over the arm,
+so the slice's area and the top's grant paths now pull against each other.
+
+TR45 and TR46 also broke the 320 ps slew limit at up to eight spine repeaters'
+inputs (386 ps at sign-off). Each of these nets runs from a ``sharp_edge``
+buffer that the useful-skew pass had put beside the net's driver, a BUFx12f as
+strong as the buffer itself, so the long wire stayed. Such a buffer now goes
+halfway along a net with one load, unless that point lies over a slice.
+
+The ``load_slew`` buffers (4,114 in TR46, 4,010 in TR44) come from the
+design repair after placement and after global routing. Its report names the
+cause: after global routing 28 slew and 580 long-wire violations, and 2,925
+nets into or over the slices that the repair gives sharper edges against
+coupling, which no limit of ours asks for. The repair has no setting that
+leaves those nets alone, so they were not changed.
+
+The top keeps its 10 ps margins. Timed the same way on TR46 (sign-off's FF
+extraction), the placement and global-route estimates read hold above
+sign-off by 5.6 and 3.9 ps at the 99th percentile but by 18.5 and 14.4 ps at
+the 99.9th, on the long wires of the hub's registers (``u_hub.u_registers``),
+so the top's first two repairs need the margin. The last repair, in the
+useful-skew passes, reads an extraction like sign-off's, where a smaller
+margin would do. It was left at 10 ps, since the ends that it pads are few
+(25 and 2 in TR46's two passes).

@@ -26,15 +26,48 @@ test, written in its commit.
 Release 1.0 is commit dd1829c. Its `make signoff` from a clean clone
 ([runs/release.rst](runs/release.rst)) built every level and both
 revisions, and gave SIGNOFF PASS for `pts_slice`, `madtom_pts` and the ECO
-revision `madtom_pts_eco`; the project's own checks pass and each fails its
-bad input. Commits after dd1829c change documents only. Commit e1c430f, the
-earlier candidate, left the ECO revision's DRC unjudged.
+revision `madtom_pts_eco` under the limits of that time; the project's own
+checks pass and each fails its bad input. It stays buildable from its
+commit. Commit e1c430f, the earlier candidate, left the ECO revision's DRC
+unjudged.
 
-`pts_slice` is signed off: its layout (run R9) is rebuilt byte for byte by
-the committed flow and its whole sign-off gives SIGNOFF PASS.
+Release 1.1, the recovery of hold-buffer area and power, is in progress and
+not signed off. The locked limits now add goals on cell area and power (slice
+at most 3,600 um2 and 25.8 mW, the top's own cells at most 4,950 um2, the
+block at most 237.0 mW), which 1.0 misses at both levels. The flow after
+dd1829c orders the scan chains by clock arrival once the tree is built, pads
+hold with the kit's hold cells, repairs the slice's hold to a margin measured
+against sign-off's extraction, clocks the slice's SRAMs one tree level
+earlier and gives its merge gate the faster threshold instead of a later
+clock ([runs/hold_recovery.rst](runs/hold_recovery.rst)). The slice's whole
+sign-off of run R28 passed 28 checks, its area and power goals among them,
+and failed only the record check, whose file still held R9's figures and has
+since been renewed; it is to be run whole again. The top's own cells meet
+their goal on every run of the new flow, but the top misses setup at SS on
+spine paths to and from the far slices, by 18 to 62 ps (TR45 to TR49). R28's
+faster merge gate, which saves the slice 750 hold cells, makes its `mg_count`
+outputs later and its `mg_grant` input earlier, both on the top's grant
+paths. The top and the ECO revision are therefore not yet rebuilt and signed
+off on the new flow.
 
-The top level `madtom_pts` is signed off on its layout of
-record, run TR44 (the flow of commits 07c5939 and later). Two changes closed it
+| Hold-buffer recovery | 1.0 (R9, TR44) | Now | Run |
+|---|---|---|---|
+| Slice hold buffers | 4,865 (388.0 um2) | 1,235 (96.4 um2) | R28 |
+| Slice cell area | 3,850.5 um2 | 3,560.6 um2 | R28 |
+| Slice power | 26.27 mW | 25.795 mW | sign-off of R28 |
+| Slice setup and hold | +15.4 and +9.5 ps | +9.0 and +7.7 ps | sign-off of R28 |
+| Slice scan-input hold buffers | 1,922 | 161 | R9, R28 |
+| Top hold buffers | 10,318 (878.2 um2) | 2,578 (174.0 um2) | TR47 |
+| Top's own cell area | 5,506.1 um2 | 4,792.4 um2 | TR47 |
+| Top setup at SS | +9.2 ps | -18.3 to -62.4 ps (TR47 to TR49) | sign-off `--only slack` |
+| Top scan-input hold buffers | 6,533 | 216 | TR44, TR47 |
+
+In release 1.0 `pts_slice` is signed off on run R9, which the flow of
+commit dd1829c rebuilds byte for byte, and its whole sign-off gave SIGNOFF
+PASS.
+
+In release 1.0 the top level `madtom_pts` is signed off on its layout of
+record, run TR44 (the flow of commits 07c5939 to dd1829c). Two changes closed it
 ([runs/top_route_skew.rst](runs/top_route_skew.rst)): since commit 7947168
 the flow ends its routing with useful skew judged by sign-off's own
 extraction of the routed layout, and since commit 6814329 the grants and
@@ -43,14 +76,17 @@ and the TM pins' 600 um run, are clocked later for pin timing and listed as
 such in the sign-off configurations, so that the port-skew check leaves
 them out. Flat timing across the hierarchy passes too (commit 07c5939).
 
-The ECO revision (TM pins on the west edge beside the elbow, run TE14) is
-signed off and keeps its own checks (clock network unchanged, cells within
+In release 1.0 the ECO revision (TM pins on the west edge beside the elbow,
+run TE14) is signed off and keeps its own checks (clock network unchanged, cells within
 1,500, proved equivalent). `out_ready`'s path to the output head's clock
 gate, which the ECO's 400 ps budget had left 7.1 ps short, meets once the
 ECO places that path's cells again between their neighbours (commit
 dc9a80a), and a last round of moves on the routed layout mends `out_valid`,
 which that placement had slowed to -34.7 ps under the hand-off constraints
 (commit 172b7cc, [runs/eco.rst](runs/eco.rst)).
+
+The table gives release 1.0's figures, and for the goals that 1.1 adds,
+where the work stands.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -70,6 +106,10 @@ which that placement had slowed to -34.7 ps under the hand-off constraints
 | Slice outline and starting utilization | 1:1.3, 52%, die at most 14,184 um2 | 104.436 x 135.810 um, 52.0%, 14,183 um2 | slice P10, slice sign-off |
 | Top die | L inside 579.744 x 780.300 um, at most 452,375 um2 | 452,374 um2 | TR44 |
 | Channels between slices | at most 12 um | widest 11.88 um | `make top-check`, `make signoff` of dd1829c |
+| Slice cell area (1.1 goal) | at most 3,600 um2 | 1.0: 3,850.5 um2, missed; 3,560.6 um2 (R28) | `make signoff` of dd1829c; sign-off of R28 |
+| Slice power (1.1 goal) | at most 25.8 mW | 1.0: 26.27 mW, missed; 25.795 mW (R28) | sign-off of R28 |
+| Top's own cell area (1.1 goal) | at most 4,950 um2 | 1.0: 5,506.1 um2, missed; 4,792.4 um2 (TR47) | TR44, TR47 |
+| Block power (1.1 goal) | at most 237.0 mW | 1.0: 241.8 mW, missed; not measured on the new flow | `make signoff` of dd1829c |
 | Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% (VDD) and 1.73% (VSS), ECO the same | slice sign-off; `make signoff` of dd1829c |
 | Scan chains shift | every chain | 62 chains at the top (24,093 bits), 7 in the slice | `make top-scan` and `make slice-scan`, `make signoff` of dd1829c |
 | Slice DRC and LVS | clean | clean | slice sign-off, `make signoff` of dd1829c |
@@ -79,12 +119,16 @@ which that placement had slowed to -34.7 ps under the hand-off constraints
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 100% and 100% | sign-off of both levels |
 
 Open: the input rate at short lags, outside the traffic that the rate is
-stated for, on the pending list with its figure. Under the hand-off
-constraints, which count the port budgets from the mean clock arrival as a
-number rather than from sign-off's reference register, the base revision's
-`scan_out[28]` reads -1.0 ps in the functional mode at SS, where OpenROAD,
-reading the project's constraints as sign-off does, passes it by 49 ps; and
-`scan_out` carries data only in the shift mode ([doc/integration.rst](doc/integration.rst), Constraints).
+stated for, on the pending list with its figure. Release 1.1: the top's setup
+on the spine paths to and from the far slices (above), and with it the
+rebuilt top, the ECO revision on the new base, their sign-off, the block's
+power goal and the 1.0-against-1.1 figures of the release. The slice's power
+meets its goal by 5 uW only (R28).
+The hand-off constraints now count each port budget from sign-off's reference
+register, and under OpenROAD every port of both revisions meets in both modes
+at every corner (TR44, TE14); the layout tool still reads four of the base's
+and one of the ECO's ``scan_out`` bits short in the func mode at SS, where
+they carry no data ([doc/integration.rst](doc/integration.rst), Constraints).
 
 ## Layout
 
