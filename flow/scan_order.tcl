@@ -8,6 +8,7 @@
 # into an earlier or equal clock. Among groups within SCAN_ORDER_TOLERANCE of
 # the latest one left, the nearest is taken, which bounds a link into a later
 # group by that tolerance.
+source [file join [file dirname [info script]] scan_link.tcl]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tolerance $::env(SCAN_ORDER_TOLERANCE)
@@ -208,18 +209,7 @@ dict for {index chain} $chains {
   set before [wire_length $scan_in $flops]
   set after [wire_length $scan_in $order]
 
-  set previous [$scan_in getNet]
-  foreach inst $order {
-    set scan_pin [$inst findITerm SI]
-    $scan_pin disconnect
-    $scan_pin connect $previous
-    set output [$inst findITerm QN]
-    set previous [$output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_link_[$inst getId]"]
-      $output connect $previous
-    }
-  }
+  set previous [scan_link $block [$scan_in getNet] $order]
 
   # the scan output's gate follows the last flop
   set gate [$block findInst "scan_out_gate_$index"]

@@ -74,7 +74,7 @@ slice-floorplan: $(SLICE_BUILD)/floorplan.def
 
 SLICE_FLOORPLAN_HOOKS := $(addprefix $(PROJECT_DIR)/flow/slice/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl fastroute.tcl) \
   $(PROJECT_DIR)/flow/reset_bypass.tcl
-SLICE_PLACE_HOOKS := $(addprefix $(PROJECT_DIR)/flow/slice/,scan_stitch.tcl place.tcl)
+SLICE_PLACE_HOOKS := $(addprefix $(PROJECT_DIR)/flow/slice/,scan_stitch.tcl place.tcl) $(PROJECT_DIR)/flow/scan_link.tcl
 
 $(SLICE_BUILD)/floorplan.def: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOORPLAN_HOOKS)
 	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/[2-9]_*

@@ -4,6 +4,7 @@
 # clock port of each chain in the order of the scan_in bits. SDFH has QN
 # only, so each flop inverts the chain's data and the chain's parity is its
 # length.
+source [file join [file dirname [info script]] .. scan_link.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
@@ -161,18 +162,7 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
     error "scan_stitch.tcl: chain $index ends on [[lindex $order end] getName]"
   }
 
-  set previous [[lindex $scan_in_ports $index] getNet]
-  foreach inst $order {
-    set scan_pin [$inst findITerm SI]
-    $scan_pin disconnect
-    $scan_pin connect $previous
-    set output [$inst findITerm QN]
-    set previous [$output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_link_[$inst getId]"]
-      $output connect $previous
-    }
-  }
+  set previous [scan_link $block [[lindex $scan_in_ports $index] getNet] $order]
 
   set out_net [$block findNet "scan_out\[$index\]"]
   set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
