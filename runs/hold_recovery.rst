@@ -871,6 +871,12 @@ ps at sign-off, on slice 3's ``mg_count[1]`` to ``grant[0]`` (six ends,
 asks 15 ps more setup at ``mg_grant``, both on the grants' paths over the arm,
 so the slice's area and the top's grant paths now pull against each other.
 
+The reordered chains shift at both levels: ``make top-scan`` on TR49's final
+netlists with R28's slice passed all 62 chains (24,093 bits), and
+``make top-scan-bad`` failed exactly chains 2 and 44, as it must. The slice's
+own ``make slice-scan`` passed on R20 to R28 and its bad case failed each
+time.
+
 TR45 and TR46 also broke the 320 ps slew limit at up to eight spine repeaters'
 inputs (386 ps at sign-off). Each of these nets runs from a ``sharp_edge``
 buffer that the useful-skew pass had put beside the net's driver, a BUFx12f as
