@@ -484,6 +484,15 @@ pts_slice
      - 0
      - 3,561
      - `Hold buffer recovery <hold_recovery.rst>`_
+   * - R29
+     - routed, views
+     - +13.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,609
+     - `Hold buffer recovery <hold_recovery.rst>`_
 
 The RTL changed under several of these runs: S0 to P3 have a 20-entry
 queue, P4 on a 24-entry queue, P7 a reworked queue, issue and output
@@ -1077,6 +1086,15 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - 0
      - not counted
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR51
+     - the flow of TR50 with R29's slice
+     - -43.0 (sign-off)
+     - -121.3
+     - met
+     - 0
+     - 0
+     - 4,808
      - `Hold buffer recovery <hold_recovery.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off

@@ -555,12 +555,12 @@ single step.
 The slice: chain order, hold cells and the SRAM clock
 -----------------------------------------------------
 
-Runs R10 to R28 rebuilt the slice from synthesis with the changes below, one
+Runs R10 to R29 rebuilt the slice from synthesis with the changes below, one
 or two at a time. Area is the standard-cell area of the final netlist without
 taps and fill, the hold buffers are the cells named ``hold``, and WNS and hold
 are the flow's own figures on its extraction of the routed layout at SS and
 FF, except where sign-off is named. R10 to R19 ran on 4 threads and R20 to
-R28 on the flow's 6, so their placements differ a little.
+R29 on the flow's 6, so their placements differ a little.
 
 .. list-table::
    :header-rows: 1
@@ -670,6 +670,13 @@ R28 on the flow's 6, so their placements differ a little.
      - 3,560.6
      - +6.2
      - +8.5
+   * - R29
+     - as R28, the merge gate clocked later again (no faster threshold)
+     - 1,923
+     - 139.4
+     - 3,609.4
+     - +13.8
+     - +8.0
 
 Chain order. The chains were stitched by location after global placement,
 before the tree, so a chain crossed from one clock-gate branch to another
@@ -827,6 +834,12 @@ about 2.0 to 4.1 to 4.6 mm a chain.
      - 169.8
      - 4,739.1
      - -62.4
+   * - TR51
+     - R29
+     - not counted
+     - not counted
+     - 4,807.8
+     - -43.0
 
 In TR46 the tree's hold repair added 766 cells (3,721 in TR44), the one after
 global routing 781 (1,821) and the two useful-skew passes 862 and 190 (4,265
@@ -870,6 +883,25 @@ ps at sign-off, on slice 3's ``mg_count[1]`` to ``grant[0]`` (six ends,
 336 ps). R27's merge gate makes the slice's ``mg_count`` 10 to 19 ps later and
 asks 15 ps more setup at ``mg_grant``, both on the grants' paths over the arm,
 so the slice's area and the top's grant paths now pull against each other.
+R29 is R28 with the merge gate as before (a later clock): 3,609.4 um2, 9.4
+over the goal, with ``mg_count`` and ``mg_grant`` within 8 ps of R9. In R28
+``mg_count[1]`` leaves ``u_output.stage_count[1]``, whose QN drives five loads
+(5.9 fF) where R29's drives two (1.7 fF), which costs 25 ps of clock to
+output. The slice's own setup repair chose that fanout, so the next step is to
+keep the count outputs' own path short in the slice, rather than give back
+the merge gate.
+
+TR51 takes R29's slice, whose count and grant pins time within 8 ps of R9,
+through the same top flow. The flow read -48.0 ps after the second pass
+(TR44: -48.4 ps), and sign-off -43.0 ps at SS on slice 3's ``mg_count[0]`` to
+``grant[6]`` (five ends), ``tm_ready`` -14.3 ps at the port from the TM
+stage's reset synchronizer, and five pins over the slew limit (a merge OR
+gate's input at 376 ps, spine repeaters at up to 339 ps). The grant path has
+no hold cell. Its register is clocked five buffers later (three at the tree,
+two on the routed layout), and the arbitration logic after the spine takes
+216 ps. So the top's own flow, not the slice, leaves the grants short, and
+the next round has to compare this path with TR44's, where it met, stage by
+stage.
 
 The reordered chains shift at both levels: ``make top-scan`` on TR49's final
 netlists with R28's slice passed all 62 chains (24,093 bits), and

@@ -44,7 +44,8 @@ sign-off of run R28 passed 28 checks, its area and power goals among them,
 and failed only the record check, whose file still held R9's figures and has
 since been renewed; it is to be run whole again. The top's own cells meet
 their goal on every run of the new flow, but the top misses setup at SS on
-spine paths to and from the far slices, by 18 to 62 ps (TR45 to TR49). R28's
+spine paths to and from the far slices, by 18 to 62 ps (TR45 to TR51), also
+with a slice whose pins time as in 1.0 (TR51, -43.0 ps on a grant). R28's
 faster merge gate, which saves the slice 750 hold cells, makes its `mg_count`
 outputs later and its `mg_grant` input earlier, both on the top's grant
 paths. The top and the ECO revision are therefore not yet rebuilt and signed
@@ -59,7 +60,7 @@ off on the new flow.
 | Slice scan-input hold buffers | 1,922 | 161 | R9, R28 |
 | Top hold buffers | 10,318 (878.2 um2) | 2,578 (174.0 um2) | TR47 |
 | Top's own cell area | 5,506.1 um2 | 4,792.4 um2 | TR47 |
-| Top setup at SS | +9.2 ps | -18.3 to -62.4 ps (TR47 to TR49) | sign-off `--only slack` |
+| Top setup at SS | +9.2 ps | -18.3 to -62.4 ps (TR47 to TR51) | sign-off `--only slack` |
 | Top scan-input hold buffers | 6,533 | 216 | TR44, TR47 |
 
 In release 1.0 `pts_slice` is signed off on run R9, which the flow of
