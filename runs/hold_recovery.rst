@@ -899,9 +899,13 @@ stage's reset synchronizer, and five pins over the slew limit (a merge OR
 gate's input at 376 ps, spine repeaters at up to 339 ps). The grant path has
 no hold cell. Its register is clocked five buffers later (three at the tree,
 two on the routed layout), and the arbitration logic after the spine takes
-216 ps. So the top's own flow, not the slice, leaves the grants short, and
-the next round has to compare this path with TR44's, where it met, stage by
-stage.
+216 ps. So the top's own flow, not the slice, leaves the grants short. A first
+difference shows at the tree: TR44 clocked its eight grants as one leaf group
+two buffers later, with 59.1 ps left on the paths that leave them, while
+TR51's tree split them into two groups of four, with 43.9 and 43.1 ps left,
+so the useful skew on the routed layout, which keeps 15 ps on those paths,
+has 16 ps less room to move them. The next round has to trace the paths that
+leave the grants and compare the grant path with TR44's stage by stage.
 
 The reordered chains shift at both levels: ``make top-scan`` on TR49's final
 netlists with R28's slice passed all 62 chains (24,093 bits), and
