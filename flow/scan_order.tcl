@@ -43,6 +43,15 @@ proc distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
+proc scan_order_later {inst} {
+  foreach pattern $::scan_order_first {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc first_stage {inst} {
   string match {*stage_first*} [$inst getName]
 }
@@ -135,11 +144,8 @@ proc arrival_order {flops start end tolerance} {
   foreach inst $flops {
     set net [[$inst findITerm CLK] getNet]
     set value [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    foreach pattern $::scan_order_first {
-      if {[string match $pattern [$inst getName]]} {
-        set value [expr {$value + 1e4}]
-        break
-      }
+    if {[scan_order_later $inst]} {
+      set value [expr {$value + 1e4}]
     }
     dict set arrival $inst $value
     dict lappend branches [clock_branch $net] [$net getName]
@@ -200,6 +206,25 @@ dict for {index chain} $chains {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set order [arrival_order $flops [port_location $scan_in] [port_location $scan_out] $tolerance]
+  # The chain starts on a register of the ordinary clock: its scan input is a
+  # port, and sign-off holds every register on a port path within 5% of the
+  # period of the mean arrival. With the later-clocked registers first, the
+  # chains' first flops were clocked 58 to 107 ps after that mean (TR49,
+  # TR51). The ordinary register of latest arrival goes ahead of them, and
+  # the one link from it into the later group gets its hold delay.
+  set head ""
+  for {set position 0} {$position < [llength $order]} {incr position} {
+    if {![scan_order_later [lindex $order $position]]} {
+      set head $position
+      break
+    }
+  }
+  if {$head eq ""} {
+    error "scan_order.tcl: chain $index has no register of the ordinary clock to start on"
+  }
+  if {$head > 0} {
+    set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
+  }
   if {[first_stage [lindex $order end]]} {
     set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
   }
