@@ -1,17 +1,9 @@
 # Repairs on the routed design with extracted wires: slow edges on long nets that the spine kept from
 # the placement repairs. The router's patches go with extraction, so the route is finished again
 # before the database is written.
-source [file join [file dirname [info script]] ../../tools/layout_commands.tcl]
-source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
-define_corners slow fast
-foreach lib $::env(TOP_LIBS) { read_liberty -corner slow $lib }
-foreach lib $::env(TOP_FAST_LIBS) { read_liberty -corner fast $lib }
-read_db $::env(TOP_ODB)
-set ::clock_tree_built 1
+source [file join [file dirname [info script]] routed_session.tcl]
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(TOP_DONT_USE_CELLS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # The trunks and the delay cells stay as built. The nets that the slices drive lose their mark, so
@@ -57,19 +49,16 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     if {[llength $slow]} { lappend slow_nets [list $net $driver $slow] }
   }
   if {![llength $slow_nets]} break
+  set left_strong 0
+  # The incremental global route takes the layers and reserves of the first one: the long nets'
+  # layers (layers.tcl) and the layers' reserves (fastroute.tcl).
+  top_route_layers -reserves
   global_route -start_incremental
   foreach entry $slow_nets {
     lassign $entry net driver slow
-    # Spine repeaters and merge gates keep their mark, which insertion refuses, so it is lifted for it.
-    set held [get_cells -of_objects [get_pins -of_objects $net]]
-    set held [lmap cell $held { if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} { set cell } else { continue } }]
-    if {[llength $held]} { unset_dont_touch $held }
-    unset_dont_touch $net
     lassign [pin_center $driver] x y
-    if {[[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]} {
-      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -location [list $x [expr {$y - 1.6}]] \
-        -buffer_name slice_output_buffer -net_name slice_output_net
-    } else {
+    set from_slice [[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]
+    if {!$from_slice} {
       lassign [pin_center [lindex $slow 0]] load_x load_y
       set place [list $x $load_y]
       if {abs($y - $load_y) < 10.0 || abs($x - $load_x) < 10.0} {
@@ -79,15 +68,27 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       # next channel, where it drove the slice's pin back across the slice (TR26: 1.1 ns edges). The
       # buffer then stands by the driver instead.
       if {[over_slice {*}$place]} { set place [list $x $y] }
+      # Nor beside a driver that is already a strong buffer (routed_session.tcl).
+      if {$place eq [list $x $y] && [top_strong_driver $driver]} {
+        incr left_strong
+        continue
+      }
+    }
+    set held [top_release_net $net]
+    if {$from_slice} {
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -location [list $x [expr {$y - 1.6}]] \
+        -buffer_name slice_output_buffer -net_name slice_output_net
+    } else {
       insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -location $place \
         -buffer_name slow_edge_buffer -net_name slow_edge_net
     }
     if {[llength $held]} { set_dont_touch $held }
   }
   detailed_placement
+  top_route_layers
   global_route -end_incremental
   detailed_route -droute_end_iter 8 -verbose 0
-  puts "route_repair: pass $pass, [llength $slow_nets] nets with slow edges buffered"
+  puts "route_repair: pass $pass, [expr {[llength $slow_nets] - $left_strong}] nets with slow edges buffered, $left_strong left to their strong drivers"
 }
 
 # A timing repair on the extracted routes was tried here: its three rounds were all undone
