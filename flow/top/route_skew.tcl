@@ -15,17 +15,7 @@
 # - hold at the later groups' data pins is mended on the near slices' branches, and the hold
 #   repair does the rest;
 # - the new cells are placed and routed incrementally.
-source [file join [file dirname [info script]] ../../tools/layout_commands.tcl]
-source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
-source [file join [file dirname [info script]] outline.tcl]
-source [file join [file dirname [info script]] extract.tcl]
-define_corners slow fast
-foreach lib $::env(TOP_LIBS) { read_liberty -corner slow $lib }
-foreach lib $::env(TOP_FAST_LIBS) { read_liberty -corner fast $lib }
-read_db $::env(TOP_ODB)
-set ::clock_tree_built 1
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(TOP_DONT_USE_CELLS)
+source [file join [file dirname [info script]] routed_session.tcl]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set target [top_env TOP_ROUTE_SKEW_TARGET 15]
@@ -125,6 +115,9 @@ if {[llength $port_clock_pins]} {
   puts [format "route_skew: %d registers on port paths, mean clock arrival %.1f ps" [llength $port_clock_pins] [arrival $port_clock_pins]]
 }
 
+# The incremental global route takes the layers and reserves of the first one: the long nets'
+# layers (layers.tcl) and the layers' reserves (fastroute.tcl).
+top_route_layers -reserves
 global_route -start_incremental
 
 # Slow edges as sign-off reads them: a net whose edge at a load comes within TOP_ROUTE_SKEW_SLEW of
@@ -141,6 +134,7 @@ proc over_block {x y} {
   return 0
 }
 set sharpened 0
+set unsharpened 0
 foreach net [get_nets *] {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1 || [get_property $driver is_clock]} continue
@@ -150,15 +144,12 @@ foreach net [get_nets *] {
     if {$slew ne "" && $slew > $slew_limit} { set slow 1; break }
   }
   if {!$slow} continue
-  set held [get_cells -of_objects [get_pins -of_objects $net]]
-  set held [lmap inst $held { if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} { set inst } else { continue } }]
-  if {[llength $held]} { unset_dont_touch $held }
-  unset_dont_touch $net
   set box [[sta::sta_to_db_pin $driver] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   # A net with one load gets its buffer halfway along, where the wire is long: beside a driver as
   # strong as the buffer it gained nothing (TT2: spine repeaters' inputs at 386 ps, sign-off).
+  set beside 1
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {[llength $loads] == 1} {
     set load_box [[sta::sta_to_db_pin $loads] getBBox]
@@ -167,13 +158,21 @@ foreach net [get_nets *] {
     if {![over_block $half_x $half_y]} {
       set x $half_x
       set y $half_y
+      set beside 0
     }
   }
+  # Nor does a buffer beside a driver that is already a strong buffer (routed_session.tcl).
+  if {$beside && [top_strong_driver $driver]} {
+    incr unsharpened
+    continue
+  }
+  set held [top_release_net $net]
   insert_buffer -buffer_cell [top_env TOP_ROUTE_SKEW_SLEW_CELL BUFx12f_ASAP7_75t_L] -net $net -location [list $x $y] \
     -buffer_name sharp_edge_[incr sharpened]_ -net_name sharp_edge_net_${sharpened}_
   if {[llength $held]} { set_dont_touch $held }
 }
-puts "route_skew: $sharpened nets with edges over $slew_limit ps buffered beside their drivers"
+puts "route_skew: $unsharpened slow nets left to their strong drivers"
+puts "route_skew: $sharpened nets with edges over $slew_limit ps buffered"
 
 # Clock gates whose enable has under TOP_ROUTE_SKEW_GATE_SLACK of setup slack take the same gate in
 # the faster threshold, whose setup time is 14 ps shorter at SS (ICGx5: 47 against 61 ps at the
@@ -215,6 +214,19 @@ if {[llength $unpadded_cells]} {
 }
 puts "route_skew: [llength $unpadded_cells] hold cells taken off the groups' late paths"
 
+# Threshold swaps, which move no wire, on the groups' paths out and in with less than
+# TOP_ROUTE_SKEW_VT_SLACK: the paths out bound how much later a group can be clocked, and TR56's
+# grant[6] to slice 6 kept 19.4 ps behind an RVT inverter and an RVT BUFx3 (61 and 78 ps), which
+# held grant[6] at -11.3 ps at sign-off.
+set vt_slack [top_env TOP_ROUTE_SKEW_VT_SLACK 60]
+set group_regs [get_cells -of_objects [concat {*}[dict values $groups]]]
+set vt_paths [concat \
+  [find_timing_paths -path_delay max -through [get_pins -of_objects $group_regs -filter "direction == output"] \
+    -slack_max $vt_slack -group_path_count 100 -endpoint_path_count 1] \
+  [find_timing_paths -path_delay max -to $group_inputs -slack_max $vt_slack -group_path_count 100 -endpoint_path_count 1]]
+set vt_swapped [top_vt_swap $vt_paths $hold_margin route_skew]
+puts [format "route_skew: %d threshold swaps on %d paths of the groups under %.0f ps" $vt_swapped [llength $vt_paths] $vt_slack]
+
 set inserted {}
 set input_pins {}
 set total 0
@@ -229,22 +241,58 @@ dict for {leaf clock_pins} $groups {
   set step 30.0
   set port [dict exists $port_leaves $leaf]
   set aim [expr {[dict exists $wide_leaves $leaf] ? $wide_target : $target}]
-  while {$added < $most && [worst $inputs slack_max] < $aim && [worst $outputs slack_max] - $step > $keep &&
-         (!$port || [port_room $clock_pins $step] >= 0)} {
-    set net [get_nets -of_objects [lindex $clock_pins 0]]
+  # The registers that move: the whole leaf while its paths out allow, then those of its registers
+  # whose own inputs are still short and whose own paths out allow the next buffer. TR52's tree put
+  # five grants on one leaf, where grant[6]'s path out (18.9 ps left at sign-off) held grant[0] at
+  # -13.5 ps while grant[0]'s own paths out had 56.9 ps.
+  set movers $clock_pins
+  set split 0
+  while {$added < $most} {
+    set mover_regs [get_cells -of_objects $movers]
+    set mover_inputs [get_pins -of_objects $mover_regs -filter "direction == input && is_register_clock == 0"]
+    set mover_outputs [get_pins -of_objects $mover_regs -filter "direction == output"]
+    if {[worst $mover_inputs slack_max] >= $aim} break
+    if {[worst $mover_outputs slack_max] - $step <= $keep || ($port && [port_room $movers $step] < 0)} {
+      # The paths out that hold the move back first take LVT cells for RVT ones, which moves no wire:
+      # TR56's grant[6] to slice 6 kept 19.4 ps behind an RVT inverter and an RVT BUFx3, and their
+      # twins gave it 52.0 ps.
+      if {[worst $mover_outputs slack_max] - $step <= $keep} {
+        set out_paths [find_timing_paths -path_delay max -through $mover_outputs \
+          -slack_max [expr {$keep + $step + 30.0}] -group_path_count 20 -endpoint_path_count 1]
+        if {[top_vt_swap $out_paths $hold_margin route_skew] > 0} continue
+      }
+      set free {}
+      foreach pin $movers {
+        set reg [get_cells -of_objects $pin]
+        set own_in [get_pins -of_objects $reg -filter "direction == input && is_register_clock == 0"]
+        set own_out [get_pins -of_objects $reg -filter "direction == output"]
+        if {[worst $own_in slack_max] < $aim && [worst $own_out slack_max] - $step > $keep &&
+            (!$port || [port_room [list $pin] $step] >= 0)} {
+          lappend free $pin
+        }
+      }
+      if {![llength $free] || [llength $free] == [llength $movers]} break
+      set movers $free
+      incr split
+      continue
+    }
+    set net [get_nets -of_objects [lindex $movers 0]]
     unset_dont_touch $net
-    lassign [[sta::sta_to_db_inst [lindex $regs 0]] getLocation] x y
+    lassign [[sta::sta_to_db_inst [lindex $mover_regs 0]] getLocation] x y
     set name clock_route_skew_[incr total]_
-    set was [arrival $clock_pins]
+    set was [arrival $movers]
     # A leaf of more than TOP_ROUTE_SKEW_BIG_GROUP registers takes the stronger cell: TR37's second
     # pass put BUFx6f before leaves of 23 to 33 TM stage registers, at 65.5 ps of clock-pin slew at
     # TT against 60 ps.
-    set master [expr {[llength $clock_pins] > $big_group ? $big_cell : $cell}]
-    insert_buffer -buffer_cell $master -load_pins $clock_pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    set master [expr {[llength $movers] > $big_group ? $big_cell : $cell}]
+    insert_buffer -buffer_cell $master -load_pins $movers -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name $name -net_name ${name}_net
     lappend inserted {*}[get_cells $name*]
-    set step [expr {max(10.0, [arrival $clock_pins] - $was)}]
+    set step [expr {max(10.0, [arrival $movers] - $was)}]
     incr added
+  }
+  if {$split} {
+    puts [format "route_skew: %s, %d of its %d registers clocked later on their own" $leaf [llength $movers] [llength $clock_pins]]
   }
   if {$added && $leaf eq $reference_leaf} {
     set reference_net [get_nets -of_objects [lindex $clock_pins 0]]
@@ -412,6 +460,7 @@ if {$reference_moved} {
 }
 detailed_placement
 check_placement -verbose
+top_route_layers
 global_route -end_incremental
 detailed_route -droute_end_iter 8 -verbose 0
 set left [top_finish_route]
