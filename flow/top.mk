@@ -28,7 +28,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 TOP_RTL = $(PROJECT_ROOT)/rtl/pts_pkg.sv $(filter-out %/pts_pkg.sv %/pts_slice.sv $(PROJECT_ROOT)/rtl/pts_slice_% \
   $(PROJECT_ROOT)/rtl/pts_sram_%,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-detail top-route-repair top-final top-views top-clocks top-timing top-groute top-bumps top-check top-check-bad top-picture top-picture-routed
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-detail top-route-repair top-route-last top-final top-views top-clocks top-timing top-groute top-bumps top-check top-check-bad top-picture top-picture-routed
 
 top-synth: $(TOP_NETLIST)
 
@@ -56,13 +56,14 @@ top-cts:
 	TOP_ODB=$(TOP_RESULTS)/4_cts.odb TOP_DEF=$(TOP_BUILD)/cts.def $(top_script) $(PROJECT_ROOT)/flow/top/write_def.tcl
 
 # global route with repair on its parasitics, detailed route, repair on the extracted routes, useful
-# skew on the routes as sign-off extracts them, fillers. The second pass of the useful skew reads the
-# first one's routed clock buffers: in TR37 it took the TM stage's first slot from -53.7 to -9.4 ps.
+# skew on the routes as sign-off extracts them, the last slow edges and setup misses, fillers. The
+# second pass of the useful skew reads the first one's routed clock buffers: in TR37 it took the TM
+# stage's first slot from -53.7 to -9.4 ps.
 TOP_ROUTE_SKEW_PASSES ?= 2
 TOP_EXTRACT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_LEF)
 TOP_FAST_LIBS = $(subst _SS_,_FF_,$(filter-out $(SLICE_LIB),$(TOP_SYNTH_LIBS))) $(SLICE_FAST_LIB)
-top-route: top-route-detail top-route-repair
+top-route: top-route-detail top-route-repair top-route-last
 
 # The detailed route is kept as 5_2_detailed.odb, so that the repairs can start again from it.
 top-route-detail:
@@ -82,6 +83,14 @@ top-route-repair:
 	    $(top_script) $(PROJECT_ROOT)/flow/top/route_skew.tcl > $(TOP_BUILD)/route_skew_$$pass.log 2>&1 || \
 	    { tail -20 $(TOP_BUILD)/route_skew_$$pass.log; exit 1; }; \
 	done
+
+# The last slow edges and setup misses on the routed layout, then the fillers
+top-route-last:
+	$(TOP_SCRIPT_ENV) TOP_FAST_LIBS='$(TOP_FAST_LIBS)' TOP_DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG*' \
+	  TOP_EXTRACT_LEFS='$(TOP_EXTRACT_LEFS)' TOP_THREADS=$(TOP_THREADS) \
+	  TOP_ODB=$(TOP_RESULTS)/5_2_route.odb TOP_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb \
+	  $(top_script) $(PROJECT_ROOT)/flow/top/route_last.tcl > $(TOP_BUILD)/route_last.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/route_last.log; exit 1; }
 	$(top_flow) $(TOP_FLOW_ARGS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report, the GDS with the slices' layout merged in, and the hand-off files

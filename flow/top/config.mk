@@ -125,12 +125,21 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_prepare.tcl
-# Ports whose nets down the vertical arm would keep a free track on each side (route_prepare.tcl).
-# With the TM bus so (tm_valid tm_data* tm_ready), the detailed route diverged, both with the rule on
-# M4 to M7 on all 782 nets of the bus (TR31) and on M7 alone on its 520 nets over the arm (TR32), so
-# none is given.
+# Ports and slice pins whose nets down the vertical arm keep a free track on each side
+# (route_prepare.tcl). With the whole TM bus so (tm_valid tm_data* tm_ready), the detailed route
+# diverged, both with the rule on M4 to M7 on all 782 nets of the bus (TR31) and on M7 alone on its
+# 520 nets over the arm (TR32). With tm_ready alone so, its miss at sign-off went from -37.0 to
+# -18.6 ps (TR55), but every other net's route changed with it, and TR58's grants then read 150 ps
+# short before the useful skew, against 97 ps without the rule (TR52's route). The far slices'
+# counts into the grants and the grants back took it in TR55 (22 nets, spacing) and TR57 (57 nets in
+# both arms, twice the width too), and the grants' paths came out 50 and 100 ps later than without.
+# So no net takes the rule at the first route; the last repair on the routed layout spaces the
+# stretches of the output paths still short (route_last.tcl).
 export TOP_SPACED_PORTS =
+export TOP_SPACED_SLICE_PINS =
 export TOP_SPACED_RULE = M7 *2
+export TOP_SPACED_WIDTH =
+export TOP_SPACED_BOTH_ARMS = 0
 # The detailed router's passes leave the long M7 shorts over the slices alone (see
 # route_detail_done.tcl), and its own restarts then clear the rest; eight passes a start are enough.
 export DETAILED_ROUTE_END_ITERATION = 8
