@@ -476,7 +476,7 @@ pts_slice
      - 3,551
      - `Hold buffer recovery <hold_recovery.rst>`_
    * - R28
-     - routed, views; sign-off
+     - routed, views; sign-off, whole again with the repository at 06d3196: SIGNOFF PASS, 29 checks
      - +9.0 (sign-off)
      - 0
      - +7.7 (sign-off)
@@ -1095,6 +1095,96 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - 0
      - 4,808
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR52
+     - TR49's placement, tree and routes anew: chains start on an ordinary register, no buffer stacked beside a strong driver
+     - -37.0 (sign-off)
+     - -69.7
+     - met
+     - 0
+     - 0
+     - 4,832
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR53
+     - TR52 with all of the grants' registers on one leaf at the tree (stopped after the first useful-skew pass)
+     - -130 (flow)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - not counted
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR54
+     - TR52's routed layout, the last repair: slow stretches routed again with twice the spacing
+     - -37.0 (sign-off)
+     - -69.7
+     - met
+     - 0
+     - 0
+     - 4,832
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR55
+     - TR52's tree, twice the spacing on 22 count, grant and tm_ready nets; first-route layers in the later sessions
+     - -64.2 (sign-off)
+     - -306.2
+     - met
+     - 0
+     - 0
+     - 4,854
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR56
+     - TR52's detailed route, repairs again: a leaf's registers moved on their own, the last repair
+     - -36.3 (sign-off)
+     - -54.6
+     - met
+     - 0
+     - 0
+     - 4,838
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR57
+     - TR52's tree, twice the width and spacing on 57 nets in both arms (stopped)
+     - -185 (flow, before the useful skew)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - not counted
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR58
+     - TR56 from TR52's tree with twice the spacing on tm_ready (stopped)
+     - -89.5 (flow)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - not counted
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR59
+     - TR52's detailed route, TR56 with threshold swaps on the groups' short paths
+     - -36.5 (sign-off)
+     - -43.1
+     - met
+     - 0
+     - 0
+     - 4,830
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR60
+     - TR52's detailed route, TR59 with the last repair on the short output paths
+     - -8.9 (sign-off)
+     - -8.9
+     - met
+     - 0
+     - 0
+     - not recorded
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR61
+     - the committed flow of b508c61 from synthesis
+     - -21.0 (sign-off)
+     - -34.8
+     - met
+     - 0
+     - 0
+     - 4,852
      - `Hold buffer recovery <hold_recovery.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off

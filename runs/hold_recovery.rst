@@ -765,7 +765,10 @@ checks and failed only ``record``, whose file still held R9's cell area and
 wire length: cell area 3,560.6 um2 (goal 3,600), power 25.795 mW (goal 25.8),
 setup +9.0 ps at SS and hold +7.7 ps at FF, static drop 0.43% and 0.39%, DRC
 and LVS clean. The record was then renewed with ``--only placement,routing
---record``. Setup is 6.4 ps and hold 1.8 ps below release 1.0's (+15.4 and
+--record``, and the whole sign-off, run again on R28's layout with the
+repository at commit 06d3196, gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels
+and faults not applicable), with the same figures. Setup is 6.4 ps and hold
+1.8 ps below release 1.0's (+15.4 and
 +9.5 ps). Setup goes to the merge gate's enable, which now meets with the
 faster threshold rather than a later clock (+2.5 ps at the tree), and hold to
 the 6 ps margin, under which sign-off reads the ends that the repair padded
@@ -934,3 +937,179 @@ so the top's first two repairs need the margin. The last repair, in the
 useful-skew passes, reads an extraction like sign-off's, where a smaller
 margin would do. It was left at 10 ps, since the ends that it pads are few
 (25 and 2 in TR46's two passes).
+
+The top after TR51: chain heads, slow edges and the grants
+-----------------------------------------------------------
+
+TR52 to TR60 start from TR49's placement (R28's slice) and build the tree and
+the routes again, or only the repairs on TR52's detailed route; TR61 runs the
+committed flow from synthesis, as ``make signoff`` does, and its synthesis and
+placement came out byte for byte as TR49's. Each was timed with ``signoff run
+--only slack,clocks,electrical,placement`` unless it was stopped earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - From
+     - Change
+     - Setup at SS, sign-off (ps)
+     - tm_ready (ps)
+     - Slew, pins over
+     - Clocks
+     - Own cells (um2)
+   * - TR52
+     - the tree
+     - chains start on an ordinary register; no buffer stacked beside a strong driver
+     - -13.5 (grant[0], 4 ends)
+     - -37.0
+     - 5 (merge stretches, up to 335 ps)
+     - 16 of 16
+     - 4,831.7
+   * - TR53
+     - the tree
+     - all of ``grant*`` (16 registers) on one leaf (stopped)
+     - -130 by the flow after the first useful-skew pass
+     - n/a
+     - n/a
+     - 92.7 ps at the grants' clock pins by the flow
+     - n/a
+   * - TR54
+     - TR52's routed layout
+     - the last repair: slow stretches routed again with twice the spacing
+     - -13.5
+     - -37.0
+     - 0
+     - 16 of 16
+     - 4,831.7
+   * - TR55
+     - TR52's tree
+     - twice the spacing on 22 count, grant and tm_ready nets from the first route; the routes' layers and reserves in the later sessions
+     - -64.2 (grant[0], 6 ends)
+     - -18.6
+     - 7 (slice 7's st_eg inputs, up to 433 ps)
+     - 16 of 16
+     - 4,853.9
+   * - TR56
+     - TR52's detailed route
+     - the repairs again with the later sessions' layers, a leaf's registers moved on their own, the last repair
+     - -11.3 (grant[6], 2 ends)
+     - -36.3
+     - 0
+     - 16 of 16
+     - 4,837.6
+   * - TR57
+     - TR52's tree
+     - twice the width and spacing on 57 such nets in both arms (stopped)
+     - -185 by the flow before the useful skew (TR52: -97)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - TR58
+     - TR52's tree
+     - TR56 with twice the spacing on tm_ready alone from the first route (stopped)
+     - -89.5 by the flow after the second useful-skew pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - TR59
+     - TR52's detailed route
+     - TR56 with threshold swaps on the groups' short paths
+     - -6.6 (grant[7], 1 end)
+     - -36.5
+     - 0
+     - 16 of 16
+     - 4,829.6
+   * - TR60
+     - TR52's detailed route
+     - TR59 with the last repair on the short output paths: repair buffers out, their stretches spaced
+     - -8.9 (grant[7], 1 end)
+     - met
+     - 0
+     - not recorded
+     - not recorded
+   * - TR61
+     - synthesis (a clean run of commit b508c61)
+     - the flow as committed
+     - -21.0 (grant[6], 2 ends)
+     - met
+     - 0
+     - 16 of 16
+     - 4,851.7
+
+Port registers at the chain heads. TR49 and TR51 failed sign-off's port skew
+(``clear_done`` 107 ps and an arm capture 58 ps after the mean arrival of the
+port registers, against 44.4 ps): each hub chain began on the later-clocked
+registers, and a chain's first flop takes its scan input from a port. The
+chain now starts on the ordinary register of latest arrival, and the later
+groups follow it; the one link into them gets its hold delay from the repair.
+Every run from TR52 on passes all 16 clocks items.
+
+Slow edges. Each pin over the slew limit in TR49 and TR51 sat behind two to
+four BUFx12f that the repairs had stacked beside a driver as strong, where a
+buffer gains nothing, since the edge is the wire's: TR51's ``spine_net2636``
+ran on a track 16 um off its straight line with 41 um of M4 jogs (49.5 fF
+against TR44's 31.9 fF, 339 against 160 ps). Such a buffer is no longer put
+in. TR52's five misses were merge-chain stretches of 146 um over a slice
+(320 to 335 ps), which no buffer can split. The last repair on the routed
+layout (``route_last.tcl``) routes such nets again with twice the spacing on
+M7: the five came to 87 to 146 ps, and TR54, TR56 and TR59 pass every
+electrical item.
+
+The grants. Traced stage by stage, TR49's grant paths differ from TR44's in
+four places: the registers (TR44's ``grant[0]`` an LVT SDFHx2, TR49's an RVT
+SDFHx1: setup 36.5 against 24.2 ps, clock to output 102.7 against 79.3 ps);
+the tree's two leaves for the eight grants, which the useful skew clocked
+64 ps apart, so that the hold repair put four hold cells (280 ps at SS) on
+``grant[0]`` to ``grant[2]`` and left ``grant[0]`` 6.5 ps for its paths out
+(TR44: one leaf, 65.5 ps); the logic after the spine, which synthesis maps
+against the slice's view (275 ps against 230 ps, 53 of them hold buffers); and
+the slice (``mg_count[1]`` 24 ps later, ``mg_grant`` 15 ps more setup, R28
+against R9). Summed over a grant's path in and its path out, which the useful
+skew can only trade against each other, TR44 kept +34 to +218 ps and TR49
+-56 to +32 ps.
+
+One leaf for all of ``grant*`` (TR53) brought 92.7 ps of clock slew and a
+worse first pass, and was not kept. The useful skew on the routed layout
+clocked each leaf as a whole, so the register with the least room out held
+the others back (TR52: ``grant[6]`` to slice 6 kept 18.9 ps while ``grant[0]``
+at -13.5 ps in had 56.9 ps out). A leaf that cannot move as a whole now moves
+those of its registers whose own inputs are short and whose own paths out
+allow the next buffer (TR56). Before the moves, the groups' paths with under
+60 ps, and during them the paths out that hold a move back, take LVT cells
+for RVT ones, which changes no outline and no wire: in TR59 ``grant[6]`` to
+slice 6 went from 19.5 to 52.1 ps with an inverter and a BUFx3 swapped.
+
+The route of the spine decides much of it. Over the vertical arm only M7 is
+free, and a stretch's load depends on its neighbours and on the track that the
+router finds: the four stretches of slice 3's count took 302 ps in TR44, 310
+in TR49 and 373 in TR53. The spacing rule on the count, grant and tm_ready
+nets from the first route (TR55, TR57, TR58) changed every other net's route
+too, and each time the grants came out later, by 50 to 100 ps, so the rule is
+kept for the last repair, on the stretches of the output paths still short.
+The later sessions' incremental routes now take the first route's layers and
+reserves (they took the tool's defaults). A run meant to try a smaller M7
+reserve did not get the setting (the flow does not pass the variable) and was
+stopped unrecorded.
+
+tm_ready, the TM stage's ready output 600 um down the arm, missed by 36 to
+37 ps without the spacing rule: its stretches took 97 to 114 ps against 65
+to 68 ps in TR44, and three repair buffers after the spine's last repeater
+took 70 ps for 21 fF. The last repair now takes such buffers (a repair
+buffer that drives only another buffer) off the output paths still short and
+routes their stretches over the arm again with twice the spacing: TR60 and
+TR61 meet at every output. Spacing all 16 stretches of the paths that the
+repair's session reads short, the scan outputs among them, left three router
+markers that two starts did not clear, so the scan outputs are left out; that
+session reads them some 60 ps under sign-off (and ``tm_ready`` 28 ps under),
+for a cause not traced.
+
+TR61, the committed flow from synthesis, misses only at ``grant[6]`` and
+``grant[7]`` (-21.0 and -13.8 ps), whose paths out have 33.0 and 22.8 ps: a
+clock buffer (about 21 ps) would leave their paths out under the 15 ps that
+the useful skew keeps. Their path in runs through a ``load_slew`` BUFx6f that
+drives only a ``rebuffer`` BUFx6f (60 ps for 8.1 fF) behind the count's last
+stretch. The top's scan shift on TR61 passes all 62 chains (24,093 bits), and
+the bad case fails exactly chains 2 and 44.

@@ -39,17 +39,16 @@ dd1829c orders the scan chains by clock arrival once the tree is built, pads
 hold with the kit's hold cells, repairs the slice's hold to a margin measured
 against sign-off's extraction, clocks the slice's SRAMs one tree level
 earlier and gives its merge gate the faster threshold instead of a later
-clock ([runs/hold_recovery.rst](runs/hold_recovery.rst)). The slice's whole
-sign-off of run R28 passed 28 checks, its area and power goals among them,
-and failed only the record check, whose file still held R9's figures and has
-since been renewed; it is to be run whole again. The top's own cells meet
-their goal on every run of the new flow, but the top misses setup at SS on
-spine paths to and from the far slices, by 18 to 62 ps (TR45 to TR51), also
-with a slice whose pins time as in 1.0 (TR51, -43.0 ps on a grant). R28's
-faster merge gate, which saves the slice 750 hold cells, makes its `mg_count`
-outputs later and its `mg_grant` input earlier, both on the top's grant
-paths. The top and the ECO revision are therefore not yet rebuilt and signed
-off on the new flow.
+clock ([runs/hold_recovery.rst](runs/hold_recovery.rst)). `pts_slice` is
+closed on the new flow: the whole sign-off of run R28 gives SIGNOFF PASS (29
+checks, its area and power goals among them), run again with the repository
+at commit 06d3196. The top's own cells meet their goal on every run of the
+new flow, and since TR52 its port skew and, with the last repair on the
+routed layout, its slew limits pass too; its setup at SS still misses, on a
+grant behind the far slices' counts and on `tm_ready`, by 6.6 and 36.5 ps in
+the best run (TR59, [runs/hold_recovery.rst](runs/hold_recovery.rst), The top
+after TR51). The top and the ECO revision are therefore not yet rebuilt and
+signed off on the new flow.
 
 | Hold-buffer recovery | 1.0 (R9, TR44) | Now | Run |
 |---|---|---|---|
@@ -60,7 +59,7 @@ off on the new flow.
 | Slice scan-input hold buffers | 1,922 | 161 | R9, R28 |
 | Top hold buffers | 10,318 (878.2 um2) | 2,578 (174.0 um2) | TR47 |
 | Top's own cell area | 5,506.1 um2 | 4,792.4 um2 | TR47 |
-| Top setup at SS | +9.2 ps | -18.3 to -62.4 ps (TR47 to TR51) | sign-off `--only slack` |
+| Top setup at SS | +9.2 ps | -6.6 ps on a grant, -36.5 ps at `tm_ready` (TR59); -11.3 to -64.2 ps on TR47 to TR56 | sign-off `--only slack` |
 | Top scan-input hold buffers | 6,533 | 216 | TR44, TR47 |
 
 In release 1.0 `pts_slice` is signed off on run R9, which the flow of
@@ -121,10 +120,10 @@ where the work stands.
 
 Open: the input rate at short lags, outside the traffic that the rate is
 stated for, on the pending list with its figure. Release 1.1: the top's setup
-on the spine paths to and from the far slices (above), and with it the
-rebuilt top, the ECO revision on the new base, their sign-off, the block's
-power goal and the 1.0-against-1.1 figures of the release. The slice's power
-meets its goal by 5 uW only (R28).
+at SS on a grant and at `tm_ready` (above), and with it the rebuilt top, the
+ECO revision on the new base, their sign-off, the block's power goal, flat
+timing, the hand-off views and the 1.0-against-1.1 figures of the release.
+The slice's power meets its goal by 5 uW only (R28).
 The hand-off constraints now count each port budget from sign-off's reference
 register, and under OpenROAD every port of both revisions meets in both modes
 at every corner (TR44, TE14); the layout tool still reads four of the base's
