@@ -44,10 +44,10 @@ closed on the new flow: the whole sign-off of run R28 gives SIGNOFF PASS (29
 checks, its area and power goals among them), run again with the repository
 at commit 06d3196. The top's own cells meet their goal on every run of the
 new flow, and since TR52 its port skew and, with the last repair on the
-routed layout, its slew limits pass too; its setup at SS still misses, on a
-grant behind the far slices' counts and on `tm_ready`, by 6.6 and 36.5 ps in
-the best run (TR59, [runs/hold_recovery.rst](runs/hold_recovery.rst), The top
-after TR51). The top and the ECO revision are therefore not yet rebuilt and
+routed layout, its slew limits and `tm_ready` pass too. Its setup at SS still
+misses on the grants behind the far slices' counts: by 21.0 ps (two ends) on
+TR61, the committed flow of b508c61 run from synthesis, and by 8.9 ps on TR60
+([runs/hold_recovery.rst](runs/hold_recovery.rst), The top after TR51). The top and the ECO revision are therefore not yet rebuilt and
 signed off on the new flow.
 
 | Hold-buffer recovery | 1.0 (R9, TR44) | Now | Run |
@@ -57,10 +57,10 @@ signed off on the new flow.
 | Slice power | 26.27 mW | 25.795 mW | sign-off of R28 |
 | Slice setup and hold | +15.4 and +9.5 ps | +9.0 and +7.7 ps | sign-off of R28 |
 | Slice scan-input hold buffers | 1,922 | 161 | R9, R28 |
-| Top hold buffers | 10,318 (878.2 um2) | 2,578 (174.0 um2) | TR47 |
-| Top's own cell area | 5,506.1 um2 | 4,792.4 um2 | TR47 |
-| Top setup at SS | +9.2 ps | -6.6 ps on a grant, -36.5 ps at `tm_ready` (TR59); -11.3 to -64.2 ps on TR47 to TR56 | sign-off `--only slack` |
-| Top scan-input hold buffers | 6,533 | 216 | TR44, TR47 |
+| Top hold buffers | 10,318 (878.2 um2) | 2,518 (169.0 um2) | TR61 |
+| Top's own cell area | 5,506.1 um2 | 4,851.7 um2 | TR61 |
+| Top setup at SS | +9.2 ps | -21.0 ps on two grants, every other end met (TR61, b508c61 from synthesis); -8.9 to -64.2 ps on TR47 to TR60 | sign-off `--only slack` |
+| Top scan-input hold buffers | 6,533 | 216 | TR44, TR61 |
 
 In release 1.0 `pts_slice` is signed off on run R9, which the flow of
 commit dd1829c rebuilds byte for byte, and its whole sign-off gave SIGNOFF
@@ -108,7 +108,7 @@ where the work stands.
 | Channels between slices | at most 12 um | widest 11.88 um | `make top-check`, `make signoff` of dd1829c |
 | Slice cell area (1.1 goal) | at most 3,600 um2 | 1.0: 3,850.5 um2, missed; 3,560.6 um2 (R28) | `make signoff` of dd1829c; sign-off of R28 |
 | Slice power (1.1 goal) | at most 25.8 mW | 1.0: 26.27 mW, missed; 25.795 mW (R28) | sign-off of R28 |
-| Top's own cell area (1.1 goal) | at most 4,950 um2 | 1.0: 5,506.1 um2, missed; 4,792.4 um2 (TR47) | TR44, TR47 |
+| Top's own cell area (1.1 goal) | at most 4,950 um2 | 1.0: 5,506.1 um2, missed; 4,851.7 um2 (TR61) | TR44, TR61 |
 | Block power (1.1 goal) | at most 237.0 mW | 1.0: 241.8 mW, missed; not measured on the new flow | `make signoff` of dd1829c |
 | Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% (VDD) and 1.73% (VSS), ECO the same | slice sign-off; `make signoff` of dd1829c |
 | Scan chains shift | every chain | 62 chains at the top (24,093 bits), 7 in the slice | `make top-scan` and `make slice-scan`, `make signoff` of dd1829c |
@@ -120,7 +120,7 @@ where the work stands.
 
 Open: the input rate at short lags, outside the traffic that the rate is
 stated for, on the pending list with its figure. Release 1.1: the top's setup
-at SS on a grant and at `tm_ready` (above), and with it the rebuilt top, the
+at SS on the grants (above), and with it the rebuilt top, the
 ECO revision on the new base, their sign-off, the block's power goal, flat
 timing, the hand-off views and the 1.0-against-1.1 figures of the release.
 The slice's power meets its goal by 5 uW only (R28).
