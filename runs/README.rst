@@ -1175,7 +1175,7 @@ is the standard-cell area of the placed top without taps and slices.
      - met
      - 0
      - 0
-     - not recorded
+     - 4,831
      - `Hold buffer recovery <hold_recovery.rst>`_
    * - TR61
      - the committed flow of b508c61 from synthesis
@@ -1185,6 +1185,15 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - 0
      - 4,852
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR62
+     - TR61's detailed route, local repair-buffer pairs off short register paths (none taken; not kept)
+     - -61.4 (flow, as TR61)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - not counted
      - `Hold buffer recovery <hold_recovery.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off

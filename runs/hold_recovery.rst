@@ -1028,8 +1028,8 @@ placement came out byte for byte as TR49's. Each was timed with ``signoff run
      - -8.9 (grant[7], 1 end)
      - met
      - 0
-     - not recorded
-     - not recorded
+     - 16 of 16
+     - 4,831.0
    * - TR61
      - synthesis (a clean run of commit b508c61)
      - the flow as committed
@@ -1038,6 +1038,14 @@ placement came out byte for byte as TR49's. Each was timed with ``signoff run
      - 0
      - 16 of 16
      - 4,851.7
+   * - TR62
+     - TR61's detailed route
+     - the last repair also takes repair buffers that drive only a buffer off short register paths, within 20 um (none qualified; not kept)
+     - not run (the flow read the same as TR61)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Port registers at the chain heads. TR49 and TR51 failed sign-off's port skew
 (``clear_done`` 107 ps and an arm capture 58 ps after the mean arrival of the
@@ -1111,5 +1119,10 @@ TR61, the committed flow from synthesis, misses only at ``grant[6]`` and
 clock buffer (about 21 ps) would leave their paths out under the 15 ps that
 the useful skew keeps. Their path in runs through a ``load_slew`` BUFx6f that
 drives only a ``rebuffer`` BUFx6f (60 ps for 8.1 fF) behind the count's last
-stretch. The top's scan shift on TR61 passes all 62 chains (24,093 bits), and
-the bad case fails exactly chains 2 and 44.
+stretch; taking such pairs out where both stand within 20 um of their
+neighbours (TR62) took out none on these paths, and which condition kept the
+grants' pair in was not traced. TR61 holds 2,518 hold buffers (169.0 um2;
+216 of them end at scan inputs) in 4,851.7 um2 of own cells
+(``scripts/hold_buffers.py`` on its final netlist). The top's scan shift on
+TR61 passes all 62 chains (24,093 bits), and the bad case fails exactly chains
+2 and 44.
