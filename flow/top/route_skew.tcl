@@ -255,11 +255,14 @@ dict for {leaf clock_pins} $groups {
     if {[worst $mover_outputs slack_max] - $step <= $keep || ($port && [port_room $movers $step] < 0)} {
       # The paths out that hold the move back first take LVT cells for RVT ones, which moves no wire:
       # TR56's grant[6] to slice 6 kept 19.4 ps behind an RVT inverter and an RVT BUFx3, and their
-      # twins gave it 52.0 ps.
+      # twins gave it 52.0 ps. Cells resized here are legalized and routed with the new clock buffers.
       if {[worst $mover_outputs slack_max] - $step <= $keep} {
         set out_paths [find_timing_paths -path_delay max -through $mover_outputs \
           -slack_max [expr {$keep + $step + 30.0}] -group_path_count 20 -endpoint_path_count 1]
         if {[top_vt_swap $out_paths $hold_margin route_skew] > 0} continue
+        # then larger drives: TR61's grant[6] and grant[7] kept 33.0 and 22.8 ps out, under the
+        # 21 ps of a clock buffer and the 15 ps kept, behind a BUFx2 of 58 ps on 10 fF
+        if {[top_size_up $out_paths $hold_margin route_skew] > 0} continue
       }
       set free {}
       foreach pin $movers {

@@ -42,3 +42,52 @@ proc top_vt_swap {paths hold_margin {tag vt_swap}} {
   }
   return $swapped
 }
+
+# Larger drives along the given paths, for the paths out of a register group that a later clock
+# would leave short: each combinational cell takes the next of the larger drives of its kind and
+# threshold that gains at the path's endpoint, with the same hold rule as the swaps. The outline
+# changes, so the caller legalizes and routes the cells again. Returns the number of cells resized.
+proc top_size_up {paths hold_margin {tag size_up}} {
+  set resized 0
+  set hold_before [sta::worst_slack -min]
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+      if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]} continue
+      set master [get_property $cell ref_name]
+      if {![regexp {^([A-Z0-9]+?)x(\d+)(f?)_ASAP7_75t_([RL])$} $master -> kind drive fast vt]} continue
+      set larger {}
+      foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+        set name [get_name $lib_cell]
+        if {[regexp "^${kind}x(\\d+)(f?)_ASAP7_75t_$vt\$" $name -> other other_fast] && $other > $drive} {
+          lappend larger [list $other $name]
+        }
+      }
+      set was [top_end_slack $end]
+      set best ""
+      set best_slack $was
+      foreach candidate [lrange [lsort -integer -index 0 $larger] 0 1] {
+        set name [lindex $candidate 1]
+        replace_cell $cell $name
+        set now [top_end_slack $end]
+        set hold [sta::worst_slack -min]
+        if {$now > $best_slack && !($hold < $hold_margin && $hold < $hold_before)} {
+          set best $name
+          set best_slack $now
+        }
+        replace_cell $cell $master
+      }
+      if {$best eq ""} continue
+      replace_cell $cell $best
+      incr resized
+      puts [format "%s: %s %s to %s, %s %.1f to %.1f ps" $tag [get_full_name $cell] $master $best \
+        [get_full_name $end] $was $best_slack]
+    }
+  }
+  return $resized
+}
