@@ -1195,6 +1195,15 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - not counted
      - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR63
+     - TR61's detailed route, larger drives on the paths out that hold a group back; sign-off slack, clocks, electrical
+     - +3.1 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - 0
+     - 0
+     - 4,852
+     - `Hold buffer recovery <hold_recovery.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off
      - -32.9

@@ -1046,6 +1046,14 @@ placement came out byte for byte as TR49's. Each was timed with ``signoff run
      - n/a
      - n/a
      - n/a
+   * - TR63
+     - TR61's detailed route
+     - larger drives on the paths out that hold a group's move back, after the threshold swaps
+     - +3.1 (39 of 39 slack items)
+     - met
+     - 2 (slice 7's st_eg_fields inputs, 325.6 and 331.5 ps)
+     - 16 of 16
+     - 4,851.9
 
 Port registers at the chain heads. TR49 and TR51 failed sign-off's port skew
 (``clear_done`` 107 ps and an arm capture 58 ps after the mean arrival of the
@@ -1126,3 +1134,17 @@ grants' pair in was not traced. TR61 holds 2,518 hold buffers (169.0 um2;
 (``scripts/hold_buffers.py`` on its final netlist). The top's scan shift on
 TR61 passes all 62 chains (24,093 bits), and the bad case fails exactly chains
 2 and 44.
+
+TR63 runs the repairs again on TR61's detailed route, with one more step in
+the useful skew: a path out that still holds a group back after its threshold
+swaps takes the next larger drive of each of its cells where the path's end
+gains and hold keeps its margin. ``grant[6]`` to slice 6 went from 31.4 to
+62.8 ps out (an inverter and two ``load_slew`` buffers one size up), the
+grants' group moved one buffer further (in -7.5 ps by the flow, against
+-31.3 ps in TR61), and sign-off passes every slack item, setup and hold, at
+every corner and in both modes: setup +3.1 ps at SS, hold +12.6 ps, own cells
+4,851.9 um2, every clocks item passed. Two of slice 7's inputs came out over the
+slew limit (325.6 and 331.5 ps against 319.8 ps), nets that the last repair
+had read under its 310 ps limit before it routed eleven others again; whether
+that reroute pushed them was not checked. The last repair now checks again
+after each round of rerouting, up to two rounds, with the limit at 300 ps.

@@ -44,9 +44,12 @@ closed on the new flow: the whole sign-off of run R28 gives SIGNOFF PASS (29
 checks, its area and power goals among them), run again with the repository
 at commit 06d3196. The top's own cells meet their goal on every run of the
 new flow, and since TR52 its port skew and, with the last repair on the
-routed layout, its slew limits and `tm_ready` pass too. Its setup at SS still
-misses on the grants behind the far slices' counts: by 21.0 ps (two ends) on
-TR61, the committed flow of b508c61 run from synthesis, and by 8.9 ps on TR60
+routed layout, its slew limits and `tm_ready` pass too. TR61, the flow of
+b508c61 run from synthesis, missed setup at SS only on two grants behind the
+far slices' counts (-21.0 ps); TR63, its detailed route with the repairs of
+commit a559c50, passes every slack and clocks item of sign-off (setup +3.1 ps
+at SS, hold +12.6 ps) but leaves two of slice 7's inputs over the slew limit
+(331.5 ps), which the last repair now rechecks after each reroute
 ([runs/hold_recovery.rst](runs/hold_recovery.rst), The top after TR51). The top and the ECO revision are therefore not yet rebuilt and
 signed off on the new flow.
 
@@ -59,7 +62,7 @@ signed off on the new flow.
 | Slice scan-input hold buffers | 1,922 | 161 | R9, R28 |
 | Top hold buffers | 10,318 (878.2 um2) | 2,518 (169.0 um2) | TR61 |
 | Top's own cell area | 5,506.1 um2 | 4,851.7 um2 | TR61 |
-| Top setup at SS | +9.2 ps | -21.0 ps on two grants, every other end met (TR61, b508c61 from synthesis); -8.9 to -64.2 ps on TR47 to TR60 | sign-off `--only slack` |
+| Top setup at SS | +9.2 ps | +3.1 ps (TR63, two slew misses left); -21.0 ps on two grants (TR61, b508c61 from synthesis); -8.9 to -64.2 ps on TR47 to TR60 | sign-off `--only slack,clocks,electrical,placement` |
 | Top scan-input hold buffers | 6,533 | 216 | TR44, TR61 |
 
 In release 1.0 `pts_slice` is signed off on run R9, which the flow of
