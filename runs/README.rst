@@ -1204,6 +1204,15 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - 4,852
      - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR64
+     - TR63 with the last repair's check after each reroute, two rounds; sign-off slack, electrical
+     - +3.0 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - 0
+     - 0
+     - not counted
+     - `Hold buffer recovery <hold_recovery.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off
      - -32.9

@@ -1054,6 +1054,14 @@ placement came out byte for byte as TR49's. Each was timed with ``signoff run
      - 2 (slice 7's st_eg_fields inputs, 325.6 and 331.5 ps)
      - 16 of 16
      - 4,851.9
+   * - TR64
+     - TR61's detailed route
+     - TR63 with the last repair's check again after each reroute, two rounds, at 300 ps
+     - +3.0 (39 of 39 slack items)
+     - met
+     - 1 (slice 7's st_eg_fields[3], 331.3 ps)
+     - not run
+     - not run
 
 Port registers at the chain heads. TR49 and TR51 failed sign-off's port skew
 (``clear_done`` 107 ps and an arm capture 58 ps after the mean arrival of the
@@ -1146,5 +1154,9 @@ every corner and in both modes: setup +3.1 ps at SS, hold +12.6 ps, own cells
 4,851.9 um2, every clocks item passed. Two of slice 7's inputs came out over the
 slew limit (325.6 and 331.5 ps against 319.8 ps), nets that the last repair
 had read under its 310 ps limit before it routed eleven others again; whether
-that reroute pushed them was not checked. The last repair now checks again
-after each round of rerouting, up to two rounds, with the limit at 300 ps.
+that reroute pushed them was not checked. With a check after each round of
+rerouting, two rounds, at 300 ps (TR64), the first round spaced 14 nets, the
+second one more, and a third net was left at 331.3 ps, which sign-off read
+the same (``signoff run --only slack,electrical``: 39 of 39 slack items, one
+pin over), so the rounds push neighbours over the limit and the session reads
+slews as sign-off does. The last repair now takes up to four rounds.
