@@ -29,7 +29,7 @@ proc slow_nets {limit} {
   return $nets
 }
 
-set limit [top_env TOP_LAST_SLEW 310]
+set limit [top_env TOP_LAST_SLEW 300]
 set slow [slow_nets $limit]
 foreach entry $slow {
   lassign $entry net load slew
@@ -70,7 +70,12 @@ puts "route_last: [llength $unbuffered] repair buffers off the short output path
 foreach name $port_nets {
   if {[lsearch -index 0 $slow $name] < 0} { lappend slow [list $name {} 0.0] }
 }
-if {[llength $slow] || [llength $unbuffered]} {
+# The nets are routed again, up to TOP_LAST_ROUNDS (4) times: the stretches that a round spaces push
+# their neighbours aside. Two of slice 7's inputs came out at 325 and 331 ps at sign-off after one
+# round (TR63), and with two rounds (TR64) the second found one more net over the limit and left a
+# third at 331 ps.
+proc reroute_spaced {slow unbuffered round} {
+  upvar #0 block block work work
   set rule [$block findNonDefaultRule spaced_bus]
   if {$rule eq "NULL"} {
     create_ndr -name spaced_bus -spacing [top_env TOP_SPACED_RULE {M7 *2}]
@@ -109,9 +114,9 @@ if {[llength $slow] || [llength $unbuffered]} {
     detailed_route -droute_end_iter 16 -verbose 0
     set left [top_finish_route]
   }
-  puts "route_last: [llength $slow] nets routed again with twice the spacing, [llength $unbuffered] buffers out, $left markers left"
+  puts "route_last: round $round, [llength $slow] nets routed again with twice the spacing, [llength $unbuffered] buffers out, $left markers left"
   if {$left > 0} { error "route_last: $left router markers left" }
-  top_extract_like_signoff $work/rerouted
+  top_extract_like_signoff $work/rerouted_$round
   foreach entry $slow {
     set net [get_nets -quiet [lindex $entry 0]]
     if {![llength $net]} continue
@@ -120,6 +125,16 @@ if {[llength $slow] || [llength $unbuffered]} {
       set worst [expr {max($worst, [get_property $load slew_max])}]
     }
     puts [format "route_last: %s, %.1f to %.1f ps" [lindex $entry 0] [lindex $entry 2] $worst]
+  }
+}
+set round 0
+while {([llength $slow] || [llength $unbuffered]) && $round < [top_env TOP_LAST_ROUNDS 4]} {
+  reroute_spaced $slow $unbuffered [incr round]
+  set unbuffered {}
+  set slow [slow_nets $limit]
+  foreach entry $slow {
+    lassign $entry net load slew
+    puts [format "route_last: %s, %.1f ps at %s" $net $slew $load]
   }
 }
 
