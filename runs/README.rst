@@ -1213,6 +1213,15 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - not counted
      - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR65
+     - TR61's detailed route, the repairs of 68f2b31 (last repair up to four rounds); sign-off placement, electrical, slack, clocks all pass
+     - +3.0 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - 0
+     - 0
+     - 4,852
+     - `Hold buffer recovery <hold_recovery.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off
      - -32.9

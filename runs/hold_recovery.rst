@@ -1062,6 +1062,14 @@ placement came out byte for byte as TR49's. Each was timed with ``signoff run
      - 1 (slice 7's st_eg_fields[3], 331.3 ps)
      - not run
      - not run
+   * - TR65
+     - TR61's detailed route
+     - TR64 with up to four rounds (the flow of commit 68f2b31 after the detailed route)
+     - +3.0 (39 of 39 slack items)
+     - met
+     - 0 (13 of 13 electrical items)
+     - 16 of 16
+     - 4,851.9
 
 Port registers at the chain heads. TR49 and TR51 failed sign-off's port skew
 (``clear_done`` 107 ps and an arm capture 58 ps after the mean arrival of the
@@ -1159,4 +1167,9 @@ rerouting, two rounds, at 300 ps (TR64), the first round spaced 14 nets, the
 second one more, and a third net was left at 331.3 ps, which sign-off read
 the same (``signoff run --only slack,electrical``: 39 of 39 slack items, one
 pin over), so the rounds push neighbours over the limit and the session reads
-slews as sign-off does. The last repair now takes up to four rounds.
+slews as sign-off does. The last repair now takes up to four rounds. In
+TR65 the third round left no net over 300 ps, and sign-off passes every
+placement, electrical, slack and clocks item on it. TR65's repairs are those
+of commit 68f2b31 on TR61's detailed route, and nothing before the detailed
+route changed after b508c61, of which TR61 is a clean run, so a clean build of
+68f2b31 is expected to give TR65's layout; that was not yet run.

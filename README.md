@@ -43,15 +43,15 @@ clock ([runs/hold_recovery.rst](runs/hold_recovery.rst)). `pts_slice` is
 closed on the new flow: the whole sign-off of run R28 gives SIGNOFF PASS (29
 checks, its area and power goals among them), run again with the repository
 at commit 06d3196. The top's own cells meet their goal on every run of the
-new flow, and since TR52 its port skew and, with the last repair on the
-routed layout, its slew limits and `tm_ready` pass too. TR61, the flow of
-b508c61 run from synthesis, missed setup at SS only on two grants behind the
-far slices' counts (-21.0 ps); TR63, its detailed route with the repairs of
-commit a559c50, passes every slack and clocks item of sign-off (setup +3.1 ps
-at SS, hold +12.6 ps) but leaves two of slice 7's inputs over the slew limit
-(331.5 ps), which the last repair now rechecks after each reroute
-([runs/hold_recovery.rst](runs/hold_recovery.rst), The top after TR51). The top and the ECO revision are therefore not yet rebuilt and
-signed off on the new flow.
+new flow, and since TR52 its port skew passes. TR61, the flow of b508c61 run
+from synthesis, missed setup at SS only on two grants behind the far slices'
+counts (-21.0 ps). TR65, TR61's detailed route with the repairs of commit
+68f2b31, passes every placement, electrical, slack and clocks item of
+sign-off (setup +3.0 ps at SS, hold +12.6 ps, own cells 4,851.9 um2); a
+clean build of 68f2b31 is expected to give that layout but was not yet run
+([runs/hold_recovery.rst](runs/hold_recovery.rst), The top after TR51).
+The top's whole sign-off and the ECO revision on the new base are not yet
+run.
 
 | Hold-buffer recovery | 1.0 (R9, TR44) | Now | Run |
 |---|---|---|---|
@@ -62,7 +62,7 @@ signed off on the new flow.
 | Slice scan-input hold buffers | 1,922 | 161 | R9, R28 |
 | Top hold buffers | 10,318 (878.2 um2) | 2,518 (169.0 um2) | TR61 |
 | Top's own cell area | 5,506.1 um2 | 4,851.7 um2 | TR61 |
-| Top setup at SS | +9.2 ps | +3.1 ps (TR63, two slew misses left); -21.0 ps on two grants (TR61, b508c61 from synthesis); -8.9 to -64.2 ps on TR47 to TR60 | sign-off `--only slack,clocks,electrical,placement` |
+| Top setup at SS | +9.2 ps | +3.0 ps (TR65); -21.0 ps on two grants (TR61, b508c61 from synthesis); -8.9 to -64.2 ps on TR47 to TR60 | sign-off `--only slack,clocks,electrical,placement` |
 | Top scan-input hold buffers | 6,533 | 216 | TR44, TR61 |
 
 In release 1.0 `pts_slice` is signed off on run R9, which the flow of
@@ -122,10 +122,11 @@ where the work stands.
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 100% and 100% | sign-off of both levels |
 
 Open: the input rate at short lags, outside the traffic that the rate is
-stated for, on the pending list with its figure. Release 1.1: the top's setup
-at SS on the grants (above), and with it the rebuilt top, the
-ECO revision on the new base, their sign-off, the block's power goal, flat
-timing, the hand-off views and the 1.0-against-1.1 figures of the release.
+stated for, on the pending list with its figure. Release 1.1: a clean build
+of the top on the current flow and its whole sign-off (TR65 passes the
+timing, clocks and electrical checks), the ECO revision on the new base and
+its sign-off, the block's power goal, flat timing, the hand-off views and the
+1.0-against-1.1 figures of the release.
 The slice's power meets its goal by 5 uW only (R28).
 The hand-off constraints now count each port budget from sign-off's reference
 register, and under OpenROAD every port of both revisions meets in both modes
