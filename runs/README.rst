@@ -1214,7 +1214,7 @@ is the standard-cell area of the placed top without taps and slices.
      - not counted
      - `Hold buffer recovery <hold_recovery.rst>`_
    * - TR65
-     - TR61's detailed route, the repairs of 68f2b31 (last repair up to four rounds); sign-off placement, electrical, slack, clocks all pass
+     - TR61's detailed route, the repairs of 68f2b31 (last repair up to four rounds); sign-off placement, electrical, slack, clocks all pass; TR66, 68f2b31 built from synthesis, gives the same final DEF byte for byte
      - +3.0 (sign-off)
      - 0
      - +12.6 (sign-off)

@@ -1170,6 +1170,7 @@ pin over), so the rounds push neighbours over the limit and the session reads
 slews as sign-off does. The last repair now takes up to four rounds. In
 TR65 the third round left no net over 300 ps, and sign-off passes every
 placement, electrical, slack and clocks item on it. TR65's repairs are those
-of commit 68f2b31 on TR61's detailed route, and nothing before the detailed
-route changed after b508c61, of which TR61 is a clean run, so a clean build of
-68f2b31 is expected to give TR65's layout; that was not yet run.
+of commit 68f2b31 on TR61's detailed route. TR66, a build of 68f2b31 from
+synthesis in an empty build folder, gave the same detailed route and a final
+DEF byte for byte equal to TR65's, so TR65 is the layout that the committed
+flow builds.

@@ -47,8 +47,8 @@ new flow, and since TR52 its port skew passes. TR61, the flow of b508c61 run
 from synthesis, missed setup at SS only on two grants behind the far slices'
 counts (-21.0 ps). TR65, TR61's detailed route with the repairs of commit
 68f2b31, passes every placement, electrical, slack and clocks item of
-sign-off (setup +3.0 ps at SS, hold +12.6 ps, own cells 4,851.9 um2); a
-clean build of 68f2b31 is expected to give that layout but was not yet run
+sign-off (setup +3.0 ps at SS, hold +12.6 ps, own cells 4,851.9 um2), and a
+build of 68f2b31 from synthesis (TR66) gives that layout byte for byte
 ([runs/hold_recovery.rst](runs/hold_recovery.rst), The top after TR51).
 The top's whole sign-off and the ECO revision on the new base are not yet
 run.
@@ -122,9 +122,9 @@ where the work stands.
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 100% and 100% | sign-off of both levels |
 
 Open: the input rate at short lags, outside the traffic that the rate is
-stated for, on the pending list with its figure. Release 1.1: a clean build
-of the top on the current flow and its whole sign-off (TR65 passes the
-timing, clocks and electrical checks), the ECO revision on the new base and
+stated for, on the pending list with its figure. Release 1.1: the top's
+whole sign-off on TR65 (its timing, clocks and electrical checks pass), the
+ECO revision on the new base and
 its sign-off, the block's power goal, flat timing, the hand-off views and the
 1.0-against-1.1 figures of the release.
 The slice's power meets its goal by 5 uW only (R28).
