@@ -1350,6 +1350,15 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - not recorded
      - `I/O ECO revision <eco.rst>`_
+   * - TE15
+     - ECO on TR65 (the new base) by ``make eco`` of 68f2b31; sign-off slack, clocks, electrical, placement
+     - -56.7 (sign-off)
+     - -57.1
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 4,770
+     - `Hold buffer recovery <hold_recovery.rst>`_
 
 The records list every run, failed ones too, and the rows above are those that
 decided something. Up to TP17 hold is at SS with ideal clocks. From TC1 on

@@ -1174,3 +1174,12 @@ of commit 68f2b31 on TR61's detailed route. TR66, a build of 68f2b31 from
 synthesis in an empty build folder, gave the same detailed route and a final
 DEF byte for byte equal to TR65's, so TR65 is the layout that the committed
 flow builds.
+
+The ECO revision on the new base. ``make eco`` of 68f2b31 on TR65 (TE15)
+moved the TM pins and closed the TM paths by the ECO's own timing (TM inputs
++35.3 ps, ``tm_ready`` +190.1 ps at SS), but ``out_ready``'s path to the
+output head's clock gate stays short: -57.4 ps by the ECO's report and
+-56.7 ps at sign-off (``--only slack,clocks,electrical,placement``: two ends;
+hold +6.3 ps, electrical, placement and clocks passed, own cells 4,770.2 um2), the path that TE13 and TE14 mended on 1.0's
+base by placing its cells again and by moves on the routed layout. The ECO's
+own incremental routes do not take the first route's layers and reserves yet.

@@ -124,7 +124,8 @@ where the work stands.
 Open: the input rate at short lags, outside the traffic that the rate is
 stated for, on the pending list with its figure. Release 1.1: the top's
 whole sign-off on TR65 (its timing, clocks and electrical checks pass), the
-ECO revision on the new base and
+ECO revision on the new base (TE15: `out_ready` to the output head's clock
+gate -56.7 ps at SS, every other slack, clocks and electrical item met) and
 its sign-off, the block's power goal, flat timing, the hand-off views and the
 1.0-against-1.1 figures of the release.
 The slice's power meets its goal by 5 uW only (R28).
