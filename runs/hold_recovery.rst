@@ -1183,3 +1183,17 @@ output head's clock gate stays short: -57.4 ps by the ECO's report and
 hold +6.3 ps, electrical, placement and clocks passed, own cells 4,770.2 um2), the path that TE13 and TE14 mended on 1.0's
 base by placing its cells again and by moves on the routed layout. The ECO's
 own incremental routes do not take the first route's layers and reserves yet.
+
+The whole sign-off of TR65 (``signoff run`` of the top's configuration on
+that layout, started with the repository at 19adffc) had passed 26 checks when
+this record was written: lock, size, structure, design, placement, equiv,
+crossings, grid, parasitics, electrical, slack, corners, macros, bench,
+coverage, rtl, power, constrained, clocks, exceptions, sdc, lvs, ir (static
+drop 1.87% on VDD and 1.70% on VSS), routing, gatesim and mutants. Its DRC,
+goals and record checks had not finished after 100 minutes, so they are not
+judged here; the record check compares against the 1.0 figures in
+``runs/signoff.csv`` and is expected to fail until they are renewed. The
+top's own instances draw 29.51 mW in sign-off's instance power table
+(``power/instances.tsv``, slices at 0 there; 1.0: 31.6 mW), which with each
+slice at its own run's 25.79 mW sums to 235.8 mW against the 237.0 mW goal
+(our sum, not sign-off's goals check).

@@ -48,10 +48,14 @@ from synthesis, missed setup at SS only on two grants behind the far slices'
 counts (-21.0 ps). TR65, TR61's detailed route with the repairs of commit
 68f2b31, passes every placement, electrical, slack and clocks item of
 sign-off (setup +3.0 ps at SS, hold +12.6 ps, own cells 4,851.9 um2), and a
-build of 68f2b31 from synthesis (TR66) gives that layout byte for byte
+build of 68f2b31 from synthesis (TR66) gives that layout byte for byte. Its
+whole sign-off had passed 26 checks, LVS, IR (1.87%) and mutants among them,
+when its DRC, goals and record checks were still running; the top's own
+instances draw 29.51 mW, 235.8 mW for the block with each slice at 25.79 mW
+(our sum of sign-off's instance table, against the 237.0 mW goal)
 ([runs/hold_recovery.rst](runs/hold_recovery.rst), The top after TR51).
-The top's whole sign-off and the ECO revision on the new base are not yet
-run.
+The ECO revision built on this base (TE15) misses setup at SS by 56.7 ps on
+`out_ready`'s path to the output head's clock gate.
 
 | Hold-buffer recovery | 1.0 (R9, TR44) | Now | Run |
 |---|---|---|---|
@@ -112,7 +116,7 @@ where the work stands.
 | Slice cell area (1.1 goal) | at most 3,600 um2 | 1.0: 3,850.5 um2, missed; 3,560.6 um2 (R28) | `make signoff` of dd1829c; sign-off of R28 |
 | Slice power (1.1 goal) | at most 25.8 mW | 1.0: 26.27 mW, missed; 25.795 mW (R28) | sign-off of R28 |
 | Top's own cell area (1.1 goal) | at most 4,950 um2 | 1.0: 5,506.1 um2, missed; 4,851.7 um2 (TR61) | TR44, TR61 |
-| Block power (1.1 goal) | at most 237.0 mW | 1.0: 241.8 mW, missed; not measured on the new flow | `make signoff` of dd1829c |
+| Block power (1.1 goal) | at most 237.0 mW | 1.0: 241.8 mW, missed; 235.8 mW on TR65 by our sum of sign-off's instance table (the goals check not yet judged) | `make signoff` of dd1829c; sign-off of TR65 |
 | Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% (VDD) and 1.73% (VSS), ECO the same | slice sign-off; `make signoff` of dd1829c |
 | Scan chains shift | every chain | 62 chains at the top (24,093 bits), 7 in the slice | `make top-scan` and `make slice-scan`, `make signoff` of dd1829c |
 | Slice DRC and LVS | clean | clean | slice sign-off, `make signoff` of dd1829c |
@@ -123,7 +127,7 @@ where the work stands.
 
 Open: the input rate at short lags, outside the traffic that the rate is
 stated for, on the pending list with its figure. Release 1.1: the top's
-whole sign-off on TR65 (its timing, clocks and electrical checks pass), the
+whole sign-off on TR65 to its end (DRC, goals and record not yet judged), the
 ECO revision on the new base (TE15: `out_ready` to the output head's clock
 gate -56.7 ps at SS, every other slack, clocks and electrical item met) and
 its sign-off, the block's power goal, flat timing, the hand-off views and the
