@@ -1,7 +1,7 @@
 # madtom_pts after the I/O ECO: the base revision's limits, with only the TM and exporter budgets revised
 kind = "block"
 kit = "asap7"
-cells = 28000                  # ceiling on the top's own logic: twice the trial estimate of 14,000
+cells = 14000                  # the specification's planned size of the top's own logic, the trial estimate
 
 [limits]
 ir_drop_pct = 2.4              # the top's share of the 3% static IR limit per rail, with each slice's power

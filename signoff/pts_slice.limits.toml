@@ -1,7 +1,7 @@
 # pts_slice: the join-table partition, placed eight times in madtom_pts
 kind = "block"
 kit = "asap7"
-cells = 44000                  # ceiling: twice the trial estimate of 22,000
+cells = 22000                  # the specification's planned size of the slice, the trial estimate
 
 [limits]
 ir_drop_pct = 0.6              # the slice's share of the 3% static IR limit per rail
