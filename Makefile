@@ -127,7 +127,7 @@ slice-legal-bad: $(SLICE_BUILD)/place.def
 	  grep -m1 '^FAIL' $(SLICE_BUILD)/legal_$$damage.log; \
 	done
 
-# the workload at short lags between a packet's records (a known shortfall)
+# the workload at three pairs of lags between a packet's records; it fails while the rates miss 99.9% at 100 and 100 and at 12 and 10 cycles (a listed miss)
 bench-short-lags:
 	scripts/bench_short_lags.sh
 

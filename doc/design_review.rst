@@ -14,7 +14,8 @@ each of three seeds, and the bench (rows PS-1 to PS-5).
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 The status is passing when that test or run passes, and accepted when the
-case stays as a limit that the specification states. No case is open.
+case stays as a limit that the specification states. No case is open but
+DR-25, a rate miss that stays on the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +171,10 @@ case stays as a limit that the specification states. No case is open.
        full. An egress record in the W stage then has nowhere to put its
        stitched record, and the specification said nothing.
      - medium
-     - A slice issues only while its output storage has room for a record
-       from every operation in flight and one more. The queue fills, credits
-       run out and the input ready falls.
+     - The issue rule (specification, section Data flow and ordering)
+       stops a slice while its output storage still has room for the records
+       of the operations in flight. The queue fills, credits run out and the
+       input ready falls.
      - ``backpressure``
      - passing
    * - DR-17
@@ -243,14 +245,17 @@ case stays as a limit that the specification states. No case is open.
      - Murphi ``slice`` and ``slice_no_forward`` (stops on this case)
      - passing
    * - DR-25
-     - A packet's TM and egress records follow its ingress record within a
-       few tens of cycles. One slice gets the packet's records in bursts,
-       and the input rate falls to 98.72% at lags of 12 and 10 cycles.
+     - A packet's records follow each other within a few hundred cycles.
+       One slice gets the packet's records in bursts, and the input rate
+       falls below 99.9%: 99.80% on average (99.71% at worst) with lags of
+       100 and 100 cycles, 98.66% (98.44%) with 12 and 10 cycles.
      - medium
-     - None beyond the two-cycle credit loop (commit 8387b83). The
-       specification states the traffic of the target, and 40 to 44 entries
-       would be needed for these lags.
-     - ``make bench-short-lags`` (seed 1)
+     - None beyond the two-cycle credit loop (commit 8387b83). The miss is
+       listed, with these figures, in the specification, the interface and
+       the sign-off pending list; 40 to 44 entries would be needed at 12 and
+       10 cycles.
+     - ``make bench-short-lags`` (8 and 16 runs of 150,000 cycles, commit
+       551aa93)
      - accepted
 
    * - PS-1
@@ -258,7 +263,8 @@ case stays as a limit that the specification states. No case is open.
        wait in the block with the exporter stopped, and the bench still
        expected 95.
      - medium
-     - The bench takes 97, the figure of the specification.
+     - The bench takes 97 records that write nothing (orphans), the
+       specification's figure for such records.
      - bench ``ordering``
      - passing
    * - PS-2
@@ -314,9 +320,10 @@ The Murphi runs are those of ``make model``, which passes (record *Protocol
 models*, section Results). The queue model figures are from the run record
 *Slice queue depth*: 91.4% and 99.866% from section Results, made with the
 old issue rule, and 99.971% from section Fix, with the RTL's issue rule and
-credit loop and lags of 300 and 200 cycles. The 98.72% of DR-25 is the
-workload run with lags of 12 and 10 cycles, and is listed as pending at
-sign-off. The floorplan figures of DR-6 are from the run record *Slice
+credit loop and lags of 300 and 200 cycles. The figures of DR-25 are the
+workload run with one copy a packet at lags of 100 and 100 and of 12 and 10
+cycles (``make bench-short-lags``, commit 551aa93), and are listed as pending
+at sign-off. The floorplan figures of DR-6 are from the run record *Slice
 floorplan* (section The check), and the track use of DR-7 from the run record
 *Global route of the top level* (section Track use).
 

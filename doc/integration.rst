@@ -509,10 +509,17 @@ Every item below is open and is on the sign-off pending list.
    * - Item
      - Figure
      - Run
-   * - input rate at short lags
-     - 98.72% when a packet's TM and egress records follow its ingress record
-       by 12 and 10 cycles, outside the traffic that the rate is stated for
-     - ``make bench-short-lags``, commit 4340feb
+   * - input and output rates when a packet's records follow each other
+       within a few hundred cycles
+     - below the 99.9% target. When its TM record follows its ingress record
+       by 100 cycles, and its egress record follows the TM record by 100:
+       input 99.80% on average, 99.71% at worst (8 runs). When its TM record
+       follows its ingress record by 12 cycles, and its egress record
+       follows the TM record by 10: 98.66% on average, 98.44% at worst (16
+       runs). The output rate is within 0.01% of the input rate. At 300 and
+       200 cycles the target is met (99.979% at worst, 8 runs)
+     - ``make bench-short-lags`` (runs of 150,000 cycles, one copy a
+       packet, nothing evicted), commit 551aa93
 
 The base revision meets setup and hold at every corner (TR44: setup +9.2 ps
 at SS, hold +12.3 ps at FF), and flat timing across the hierarchy passes

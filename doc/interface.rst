@@ -127,13 +127,21 @@ taken together or not at all. The records taken at one edge form a group.
        intake's head waits, ready is 0 in every other cycle even when no
        record is offered. One full slice holds back all three streams.
    * - rate
-     - With evenly spread IDs and ``out_ready`` held at 1, the block takes a
-       record on every stream in at least 99.9% of cycles. This holds when a
-       packet's TM record trails its ingress record, and its egress records
-       trail the TM record, by hundreds of cycles, as in a switch
-       (specification, section Throughput). Records of one packet that
-       follow each other within a few tens of cycles, or a run of egress
-       copies of one packet, load one slice and lower the rate.
+     - With evenly spread IDs, ``out_ready`` held at 1 and no entry evicted
+       or timed out, the block takes a record on every stream, and offers
+       one at the output, in at least 99.9% of cycles when a packet's TM
+       record trails its ingress record by 300 cycles and its egress record
+       trails the TM record by 200 (worst of 8 runs: 99.979% in, 99.975%
+       out). When a packet's records follow each other within a few hundred
+       cycles, both rates fall below 99.9%: with lags of 100 and 100 cycles
+       to 99.80% on average and 99.71% at worst (8 runs), with 12 and 10
+       cycles to 98.66% and 98.44% (16 runs) (runs of 150,000 cycles with
+       one copy a packet, ``make bench-short-lags``, commit 551aa93;
+       specification, section Throughput). A run of egress copies of one
+       packet loads one slice too and lowers the rates. Each record that an
+       eviction or a timeout makes takes an output cycle on top of the
+       egress stream's one a cycle, so the input rate falls by their
+       share.
 
 Records of one packet are applied in the order in which they were taken.
 Records taken at the same edge are applied in the order ingress, TM, egress.
@@ -395,7 +403,8 @@ read-only or unused address changes nothing but still sets ``done``.
      - 65,536 on ``ring_rst_n``
    * - 1
      - prescaler, bits [15:0]: a tick every prescaler + 1 cycles of ``clk``.
-       A write stores data bits [15:0], and bits [31:16] read 0
+       A write stores data bits [15:0], and bits [31:16] read 0. The phase
+       of the ticks is free
      - read and write
      - 1,023 on ``ring_rst_n``
    * - 2
@@ -432,7 +441,9 @@ makes it, not when the record leaves the block, and only ``rst_n`` clears the
 counters. A read returns a snapshot of the count taken no more than 8
 ``ring_clk`` cycles before the node executes the read. From the fall of
 either reset until 8 ``ring_clk`` cycles after both are released, a read may
-instead return 0 or the value from before the reset.
+instead return 0 or the value from before the reset. Outside those windows, a
+read never returns an older snapshot than an earlier read of the same
+counter.
 
 A written timeout or prescaler takes effect in the ``clk`` domain no later
 than 8 ``ring_clk`` cycles after the node executes the write. Until then the
@@ -465,13 +476,14 @@ not meet it counts from one edge later.
        configuration in force is the one held in the ring.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0 from the moment the pin falls. Frames inside
-       the ring and frames on ``ring_in`` are lost. Record traffic goes on
-       with the configuration that the ``clk`` domain holds.
+       the ring and frames on ``ring_in`` are lost. Record traffic goes on,
+       and while ``ring_rst_n`` is low the ``clk`` domain keeps the
+       configuration values it holds.
      - Frames on ``ring_in`` at the first two edges are dropped, and a frame
        at the third edge or later is taken. The configuration registers
-       and the scratch register hold their reset values, and the ``clk``
-       domain takes the default configuration no later than 8 ``ring_clk``
-       cycles after ``ring_rst_n`` rises.
+       and the scratch register hold their reset values, and the defaults
+       take effect in the ``clk`` domain between the release and 8
+       ``ring_clk`` cycles after it.
    * - both
      - both of the above
      - both of the above, with the tables cleared and the default
@@ -596,9 +608,9 @@ A reset meets each of these as follows.
    * - configuration crossing
      - The ``clk`` side restarts, and values written during the reset are
        in force before ready rises.
-     - The registers return to their defaults, which reach ``clk`` no later
-       than 8 ``ring_clk`` cycles after the pin rises. Until then the old
-       values are used.
+     - The registers return to their defaults. While ``ring_rst_n`` is low,
+       the ``clk`` domain keeps the values it holds, and the defaults take
+       effect there between the release and 8 ``ring_clk`` cycles after it.
    * - counter snapshot
      - The counters clear. Reads may return 0 or the value from before the
        reset until 8 ``ring_clk`` cycles after release.
@@ -622,4 +634,8 @@ chains and one ``ring_clk`` chain). Each next group of seven belongs to the
 next slice, from slice 0 (bits 6 to 12) to slice 7 (bits 55 to 61), and holds
 its six ``clk`` chains and one ``ring_clk`` chain. Each chain holds the flops
 of one clock domain. The chains are stitched in the layout, so the RTL
-ties ``scan_out`` to 0.
+ties ``scan_out`` to 0. In the shift mode the ready ports, ``out_valid`` and
+``ring_out_valid`` carry no meaning.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, the block works as in the
+functional mode, except that the reset pins act directly (see Resets).

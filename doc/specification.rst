@@ -92,9 +92,10 @@ to output time.
 The ready ports are the output paths of the input interfaces, and
 ``out_ready`` is the input path of the exporter. In the base layout the TM
 pins are at the north end of the vertical arm, about 600 um from the hub, and
-after the ECO they sit on the west edge beside the elbow. The TM stream
-therefore has a port stage of its own in the vertical arm, placed so that both
-pin positions reach it (see TM stage). The tightest port path inside the hub
+after the ECO they sit on the west edge beside the elbow. The TM stream's
+port stage stands at the hub's north-west corner, where the TM bus comes down
+the arm: about 600 um from the base revision's pins and under 200 um from the
+ECO revision's (see TM stage). The tightest port path inside the hub
 is ``out_ready``, because it feeds the output buffer and the grant decision in
 the same cycle.
 
@@ -354,11 +355,12 @@ slice's credits holds back all three streams, including records for slices
 that have room.
 
 Each stream has a port stage of its own (``u_ig_stage``, ``u_tm_stage`` and
-``u_eg_stage``), a buffer of two groups that is placed beside the stream's
-pins. Its slots load straight from the pins, with no logic in front of their
-registers, and it hands its oldest group on to the intake. The stages give the
-TM stream a register near its pins, so that its long run to the hub takes a
-cycle of its own. The intake stays the hub's buffer.
+``u_eg_stage``), a buffer of two groups at the hub: the ingress and egress
+stages beside their pins, and the TM stage at the hub's north-west corner,
+about 600 um from the base revision's TM pins (see TM stage). Its slots load
+straight from the pins, with no logic in front of their registers, and it
+hands its oldest group on to the intake, so the TM stream's run from its pins
+has a cycle of its own. The intake stays the hub's buffer.
 
 The ready ports are registers, so no stall inside the block reaches the ports
 in the same cycle, and no valid port reaches them. Each stage holds its own
@@ -458,9 +460,9 @@ cycles later reads the macros after the earlier write, so one forwarding path
 from the W stage is enough.
 
 A slice issues a queue entry or a sweep step only while its output storage
-(the FIFO and the register stage) has room for one record from every
-operation in flight and one more, because an operation in the W stage cannot
-wait. When the exporter holds the output back, the slices stop issuing, their
+(the 64-entry FIFO and the two-entry register stage) holds no more than 61
+records: the FIFO's 64 less the three records that operations already in
+flight can still bring, because an operation in the W stage cannot wait. When the exporter holds the output back, the slices stop issuing, their
 queues fill, the hub runs out of credits and the input ready falls. No record
 is lost.
 
@@ -479,13 +481,16 @@ is 0, and passes the record to a four-entry output buffer. A grant is made
 only when the buffer's free entries, plus the entry leaving in this cycle,
 exceed the grants in flight.
 
-A slice keeps issuing while its output storage has room for the record of
-every operation in flight, so its whole storage is used before it stops.
-With the exporter stopped and the block otherwise empty, the block takes
-exactly 97 records for one slice before its inputs stop: the slice's output
-storage, its queue, and the hub's output buffer, hash stage, intake and port
-stages fill in that order. An integrator can rely on this figure, and the
-bench checks it for two slices.
+With the exporter stopped and no other record inside the block, whatever the
+join table holds, the block takes 97 records for one slice before its inputs
+stop when their operations write nothing (orphans, for example), and 96 when
+they write (evictions, merges, stitched copies). Operations that write issue
+one every two cycles, so the slice stops with 63 records in its output
+storage, against 64 for operations that write nothing (see Data flow and
+ordering). The slice's output storage, its queue, and the hub's output
+buffer, hash stage, intake and port stages fill in that order. An integrator
+can rely on these figures. The bench checks the 97 with orphans for two
+slices; it does not check the 96.
 
 Throughput
 ----------
@@ -512,17 +517,45 @@ evicted or times out. All copies of a multicast packet go to one slice. A run
 of copies on the egress stream loads that slice with one record per cycle,
 twice its rate, and once its queue is full all three inputs wait.
 
-The rate target is for evenly spread IDs, which we take to mean that the
-records arriving on the three streams in any short window belong to unrelated
-packets. In a switch this holds, because a packet's TM record trails its
-ingress record by the ingress pipeline and its egress records trail by the
-time it waits in the traffic manager, both hundreds of cycles or more. The
-workload therefore lets a packet's TM record trail its ingress record by 300
-cycles and its egress record trail the TM record by 200 cycles. Records of
-one packet that follow each other within a few tens of cycles send the same
-slice a burst twice, and the rate then falls below the target: the queue
-model gives 99.82% with lags of 100 and 100 cycles and 98.67% with 12 and 10
-(run record *Slice queue depth*).
+The sustained rates depend on how far apart a packet's records come, as well
+as on evenly spread IDs. The workload lets a packet's TM record trail its
+ingress record by 300 cycles and its egress record trail the TM record by 200
+cycles, and the rates meet the 99.9% target at these lags. Records of one
+packet that follow each other closer send the same slice a burst twice, and
+both rates fell below the target at lags of 100 and 100 cycles and of 12 and
+10. The target is set for evenly spread IDs with no condition on the lags,
+so this is a miss of the target, and it is on the sign-off pending list.
+Over runs of 150,000 cycles with one copy a packet and nothing evicted
+(``make bench-short-lags``, commit 551aa93), the input rate was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lags (TM after ingress, egress after TM)
+     - Runs
+     - Input rate, mean (%)
+     - Worst run (%)
+     - Queue model (%)
+   * - 300 and 200 cycles (the workload)
+     - 8
+     - 99.989
+     - 99.979
+     - 99.971
+   * - 100 and 100 cycles
+     - 8
+     - 99.799
+     - 99.713
+     - 99.824
+   * - 12 and 10 cycles
+     - 16
+     - 98.664
+     - 98.440
+     - 98.666
+
+The output rate was within 0.01% of the input rate in every run. The queue
+model's figures are from the run record *Slice queue depth* (section Fix).
+Lags between 100 and 300 cycles were not run. At 12 and 10 cycles the target
+needs 40 to 44 queue entries (same record).
 
 Latency
 -------
@@ -576,9 +609,10 @@ synchronized reset as a synchronous reset. The ``*_ready`` outputs,
 ``out_valid`` and ``ring_out_valid`` are gated by the asynchronously asserted
 synchronizer output of their domain, so they fall as soon as the reset pin
 falls. The ingress and egress port stages share one such synchronizer in the
-hub, and the TM port stage holds its own beside the TM pins. In ``test_mode`` the synchronizers are bypassed and the reset pins
-drive the logic directly (the gate of ``tm_ready`` in the TM port stage keeps
-its synchronizer, since it resets no register), so a ring frame at the first
+hub, and the TM port stage, at the hub's north-west corner, holds its own.
+In ``test_mode`` the synchronizers are bypassed and the reset pins drive the
+logic directly (the gate of ``tm_ready`` in the TM port stage keeps its
+synchronizer, since it resets no register), so a ring frame at the first
 ``ring_clk`` edge after ``ring_rst_n`` rises is executed, where the ``func``
 mode drops the first two.
 
@@ -951,7 +985,10 @@ It is blocked for placement and on every layer from M1 to M9.
      - 2.4%
 
 The plan's trial estimate was about 22,000 cells a slice and 14,000 of top
-logic, about 190,000 placed cells in all. The routed runs place 23,529 cells
+logic, about 190,000 placed cells in all. These are the planned sizes that
+sign-off holds each level's synthesized netlist to: at most 1.5 times the
+plan in logic cells, buffers and ties aside, 33,000 for the slice and 21,000
+for the top's own logic at both revisions. The routed runs place 23,529 cells
 in each slice (run R9) and 34,771 at the top (run TR44), 223,003 in all,
 counted without taps, decaps and fillers. The slice is close to its
 estimate. At the top, synthesis gives 11,879 logic cells, below the

@@ -1,7 +1,7 @@
 // Port register stage of one input stream
 //
 // The stage holds up to two groups of its stream in two slots that load
-// straight from the pins, and is placed beside them. Like the intake, it
+// straight from the pins, with no logic between. Like the intake, it
 // counts a group in every cycle its ready is high, whether or not a record
 // came, so its control sees only hub registers and its own state. The three
 // stages therefore hold equal control state in every cycle, and each computes

@@ -288,6 +288,56 @@ Each extra entry holds 112 bits, so 40 entries would cost 1,792 flops a
 slice and 14,336 over the eight slices, for traffic that the switch does not
 make. We did not take that step.
 
+Rates by lag on the RTL
+-----------------------
+
+``make bench-short-lags`` at commit 551aa93 runs the bench's workload on the
+RTL (Verilator 5) with one copy a packet (``+multicast_permille=0``),
+``out_ready`` at 1 and a new packet every cycle whose random ID is drawn again
+while its set holds ``JOIN_WAYS`` live packets, so that nothing is evicted.
+Each run measures 150,000 cycles after 1,500 of warm-up; seeds 1 to 16 at
+lags of 12 and 10 cycles, 1 to 8 at the others. It took 74 s on four
+processes. Before this commit the target ran one seed of 20,000 cycles with
+multicast, which gave 98.72% (seed 1, commit 4340feb).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lags (TM after ingress, egress after TM)
+     - Runs
+     - Input mean (%)
+     - Input worst (%)
+     - Input best (%)
+     - Output mean (%)
+     - Output worst (%)
+   * - 12 and 10 cycles
+     - 16
+     - 98.664
+     - 98.440
+     - 98.898
+     - 98.664
+     - 98.443
+   * - 100 and 100 cycles
+     - 8
+     - 99.799
+     - 99.713
+     - 99.865
+     - 99.796
+     - 99.713
+   * - 300 and 200 cycles (the workload)
+     - 8
+     - 99.989
+     - 99.979
+     - 100.000
+     - 99.984
+     - 99.975
+
+The means sit within 0.03% of the model's figures in section Fix (98.666%,
+99.824% and 99.971%). The target is met at 300 and 200 cycles and missed at
+100 and 100 and at 12 and 10, in the input and the output rate alike; lags
+between 100 and 300 cycles were not run. The target fails while any pair
+misses, and the miss is on the sign-off pending list.
+
 Not checked
 -----------
 

@@ -100,15 +100,17 @@ where the work stands.
 | Input rate, workload | at least 99.9% | 100.000% | bench `workload`, 255acf1 |
 | Output rate, workload | at least 99.9% | 99.975% | bench `workload`, 255acf1 |
 | Latency without contention | at most 14 cycles | 12 cycles (14 behind two evicting sweep steps) | bench `latency`, 255acf1 |
-| Input rate, records of a packet 12 and 10 cycles apart | at least 99.9% (outside the stated traffic) | 98.72%, open | `make bench-short-lags`, 4340feb |
+| Input rate, workload lags with one copy a packet, 8 runs of 150,000 cycles | at least 99.9% | 99.989% mean, 99.979% worst (output 99.975% worst) | `make bench-short-lags`, 551aa93 |
+| Input rate, a packet's TM record 100 cycles after its ingress record and its egress record 100 after the TM record, 8 runs of 150,000 cycles | at least 99.9% | 99.799% mean, 99.713% worst (output the same within 0.01%), missed, open | `make bench-short-lags`, 551aa93 |
+| Input rate, a packet's TM record 12 cycles after its ingress record and its egress record 10 after the TM record, 16 runs of 150,000 cycles | at least 99.9% | 98.664% mean, 98.440% worst (output the same within 0.01%), missed, open | `make bench-short-lags`, 551aa93 |
 | Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, 2863a61; `make signoff` of dd1829c |
 | Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, 2863a61; `make signoff` of dd1829c |
 | Top setup at SS, TT, FF, routed | slack at least 0 | +9.2 ps, +91.4 ps, +134.3 ps | TR44, 07c5939; `make signoff` of dd1829c |
 | Top hold at FF | slack at least 0 | +12.3 ps | TR44, 07c5939; `make signoff` of dd1829c |
 | Top clocks | clock-pin slew at most 60 ps, port registers within 44.4 ps of the mean but those listed | latency 545 ps, skew 255 ps with the useful skew, port skew 41.6 ps (274 registers listed as clocked apart), clock-pin slew 49.7 ps | TR44, 07c5939 |
 | Flat timing across the hierarchy | slack at least 0 | func setup at SS +1.7 ps, hold at FF +10.2 ps | `make flat-timing`, TR44, 07c5939 |
-| Slice cells | at most 44,000 | 23,529 placed | slice R9 |
-| Top's own cells | at most 28,000 (synthesis, 1.5 times allowed) | 11,879 synthesized, 34,771 placed (10,318 of them hold buffers); 223,003 placed in all | TR44 |
+| Slice cells | at most 33,000 synthesized logic cells, buffers and ties aside (1.5 times the planned 22,000) | 15,885 (15,894 with buffers and ties); 23,529 placed in R9 | sign-off `--only size`, a36d115 |
+| Top's own cells | at most 21,000 synthesized logic cells, buffers and ties aside (1.5 times the planned 14,000) | 11,867 (11,875 with buffers and ties); 1.0: 11,879 synthesized, 34,771 placed (10,318 of them hold buffers), 223,003 placed in all (TR44) | sign-off `--only size`, a36d115 |
 | SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, `make signoff` of dd1829c |
 | Slice outline and starting utilization | 1:1.3, 52%, die at most 14,184 um2 | 104.436 x 135.810 um, 52.0%, 14,183 um2 | slice P10, slice sign-off |
 | Top die | L inside 579.744 x 780.300 um, at most 452,375 um2 | 452,374 um2 | TR44 |
@@ -125,8 +127,10 @@ where the work stands.
 | Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 95% | sign-off of both levels, `make signoff` of dd1829c |
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 100% and 100% | sign-off of both levels |
 
-Open: the input rate at short lags, outside the traffic that the rate is
-stated for, on the pending list with its figure. Release 1.1: the top's
+Open: the input and output rates miss the 99.9% target when a packet's
+records follow each other within a few hundred cycles (the rows above, lags
+of 100 and 100 and of 12 and 10 cycles; at 300 and 200 they meet it), on the
+pending list with these figures. Release 1.1: the top's
 whole sign-off on TR65 to its end (DRC, goals and record not yet judged), the
 ECO revision on the new base (TE15: `out_ready` to the output head's clock
 gate -56.7 ps at SS, every other slack, clocks and electrical item met) and
