@@ -73,3 +73,40 @@ signoff/madtom_pts.toml (scan ports in func at [0.0, 0.1] ns, every port in
 shift at [0.0, 4.0] ns, and every port's driver BUFx4_ASAP7_75t_R with a load
 of 4 fF), sdc passes all 21 items. A scan port budget of 0 ns was refused
 ("max above 0"), which is why the SDC gives the scan ports 100 ps in func.
+
+Size against the planned cell counts
+------------------------------------
+
+The limits give ``cells`` as the specification's planned sizes, 22,000 for
+the slice and 14,000 for the top's own logic (the ECO revision's limits
+take the base's). Sign-off's size check allows 1.5 times that in the
+netlist that each configuration names as synthesized, buffers and ties
+aside. ``signoff run signoff/NAME.toml --only size`` on the builds of
+``make signoff`` at commit a36d115 (a clone with an empty build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Netlist read
+     - Logic cells
+     - All cells
+     - Bar
+   * - ``pts_slice``
+     - the slice's synthesized netlist
+     - 15,885
+     - 15,894
+     - 33,000
+   * - ``madtom_pts``
+     - the top's synthesized netlist (the slices not counted)
+     - 11,867
+     - 11,875
+     - 21,000
+   * - ``madtom_pts_eco``
+     - the base's routed netlist, which the ECO starts from
+     - 12,902
+     - 26,960
+     - 21,000
+
+All three pass. The earlier limits gave twice the plan (44,000 and 28,000),
+which let the check allow three times the plan.

@@ -111,6 +111,7 @@ where the work stands.
 | Flat timing across the hierarchy | slack at least 0 | func setup at SS +1.7 ps, hold at FF +10.2 ps | `make flat-timing`, TR44, 07c5939 |
 | Slice cells | at most 33,000 synthesized logic cells, buffers and ties aside (1.5 times the planned 22,000) | 15,885 (15,894 with buffers and ties); 23,529 placed in R9 | sign-off `--only size`, a36d115 |
 | Top's own cells | at most 21,000 synthesized logic cells, buffers and ties aside (1.5 times the planned 14,000) | 11,867 (11,875 with buffers and ties); 1.0: 11,879 synthesized, 34,771 placed (10,318 of them hold buffers), 223,003 placed in all (TR44) | sign-off `--only size`, a36d115 |
+| ECO revision's own cells | at most 21,000 logic cells, buffers and ties aside, in the base's routed netlist that the ECO starts from | 12,902 (26,960 with buffers and ties) | sign-off `--only size`, a36d115 |
 | SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, `make signoff` of dd1829c |
 | Slice outline and starting utilization | 1:1.3, 52%, die at most 14,184 um2 | 104.436 x 135.810 um, 52.0%, 14,183 um2 | slice P10, slice sign-off |
 | Top die | L inside 579.744 x 780.300 um, at most 452,375 um2 | 452,374 um2 | TR44 |
