@@ -15,10 +15,11 @@ ECO_LIMIT = 1500
 
 # What moves and where: the TM pins between y = 188 and 330 um on the vertical arm's west edge, on the
 # west edge's layers. The port buffers are the spine's repeater cell, and hold at the TM's first cells
-# is mended with the kit's delay cells. The exporter's repair makes at most ECO_EXPORTER_STEPS moves.
+# is mended with the kit's delay cells. The repair of the exporter's paths and of the paths into the
+# slices makes at most ECO_EXPORTER_STEPS moves a pass.
 # Margins are on sign-off's extraction of the layout (flow/top/extract.tcl).
 ECO_SETTINGS = ECO_TM_PORTS='tm_valid tm_data[*] tm_ready' ECO_EXPORTER_INPUTS=out_ready \
-  ECO_EXPORTER_OUTPUTS='out_valid out_data[*]' ECO_CLOCK_PORTS='clk ring_clk' \
+  ECO_EXPORTER_OUTPUTS='out_valid out_data[*]' ECO_SLICE_PINS='g_slice*/*' ECO_CLOCK_PORTS='clk ring_clk' \
   ECO_PIN_FROM=188 ECO_PIN_TO=330 ECO_PIN_LAYERS='M4 M6' \
   ECO_INPUT_BUFFER=BUFx12f_ASAP7_75t_L ECO_OUTPUT_BUFFER=BUFx12f_ASAP7_75t_L ECO_INVERTER=INVx8_ASAP7_75t_L \
   ECO_DELAY_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' ECO_DELAY_CHAIN=3 \

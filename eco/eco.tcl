@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] ../tools/layout_commands.tcl]
 source [file join [file dirname [info script]] ../tools/top_commands.tcl]
 source [file join [file dirname [info script]] ../flow/top/outline.tcl]
 source [file join [file dirname [info script]] ../flow/top/extract.tcl]
+source [file join [file dirname [info script]] ../flow/top/path_repair.tcl]
 source [file join [file dirname [info script]] clock_network.tcl]
 
 define_corners slow fast
@@ -30,16 +31,22 @@ set tm_outputs [lmap name $tm_ports { if {[get_property [get_ports $name] direct
 set exporter_inputs [get_ports -quiet $::env(ECO_EXPORTER_INPUTS)]
 set exporter_outputs [get_ports -quiet $::env(ECO_EXPORTER_OUTPUTS)]
 if {![llength $exporter_inputs] || ![llength $exporter_outputs]} { error "eco: no exporter ports" }
+# The slices' inputs. Taking the TM bus and its repeaters off the vertical arm changes the coupling on
+# the clock trunk's stretches there: in TE16 slice 3's clock came 19 ps earlier than on the base, and
+# its grant missed setup by 6.0 ps at sign-off. Paths into the slices are repaired with the exporter's.
+set slice_inputs [get_pins -quiet $::env(ECO_SLICE_PINS) -filter "direction == input"]
+if {![llength $slice_inputs]} { error "eco: no slice input matches $::env(ECO_SLICE_PINS)" }
 
 # timing of both interfaces
 
 proc path_groups {} {
-  global tm_inputs tm_outputs exporter_inputs exporter_outputs
+  global tm_inputs tm_outputs exporter_inputs exporter_outputs slice_inputs
   list \
     "TM inputs" [list -from [get_ports $tm_inputs]] \
     "TM ready" [list -to [get_ports $tm_outputs]] \
     "exporter ready" [list -from $exporter_inputs] \
-    "exporter outputs" [list -to $exporter_outputs]
+    "exporter outputs" [list -to $exporter_outputs] \
+    "slice inputs" [list -to $slice_inputs]
 }
 
 # worst slack and failing endpoints of one group, at one corner
@@ -47,9 +54,10 @@ proc group_slack {selection delay corner} {
   set paths [find_timing_paths {*}$selection -path_delay $delay -corner $corner -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {![llength $paths]} { error "eco: no $delay path for $selection" }
-  set worst [get_property [lindex $paths 0] slack]
+  set worst 1e9
   set failing 0
   foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
     if {[get_property $path slack] < 0} { incr failing }
   }
   list $worst $failing [llength $paths]
@@ -156,8 +164,7 @@ set fill_masters [lsort -unique [lmap inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# exporter: the cells on the failing paths take other sizes or thresholds, swap like pins or are
-# copied for the critical load
+# The exporter's paths and the paths into the slices below the margin: moves of path_repair.tcl
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -165,250 +172,17 @@ set dont_use [get_lib_cells $::env(TOP_DONT_USE_CELLS)]
 set_dont_use $dont_use
 set dont_use_names [lsort -unique [lmap cell $dont_use { get_name $cell }]]
 
-# Cells of the same function and no smaller, smallest first, so that the other threshold of the
-# same size comes before a larger size
-proc alternatives {inst} {
-  global dont_use_names
-  set master [$inst getMaster]
-  set cell [lindex [get_lib_cells [$master getName]] 0]
-  set area [get_property $cell area]
-  set choices {}
-  foreach other [sta::find_equiv_cells $cell] {
-    set name [get_name $other]
-    if {$name eq [$master getName] || $name in $dont_use_names || [get_property $other area] < $area} continue
-    if {[[ord::get_db] findMaster $name] eq "NULL"} continue
-    lappend choices [list [get_property $other area] $name]
-  }
-  lrange [lmap choice [lsort -real -index 0 $choices] { lindex $choice 1 }] 0 5
-}
-
-proc exporter_worst {} {
-  global exporter_inputs exporter_outputs
-  set worst 1e9
-  foreach selection [list [list -from $exporter_inputs] [list -to $exporter_outputs]] {
-    set paths [find_timing_paths {*}$selection -path_delay max -corner slow -group_path_count 1]
-    if {[llength $paths]} { set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}] }
-  }
-  return $worst
-}
-
-proc exporter_failing {} {
-  global exporter_inputs exporter_outputs
-  set found {}
-  foreach selection [list [list -from $exporter_inputs] [list -to $exporter_outputs]] {
-    lappend found {*}[find_timing_paths {*}$selection -path_delay max -corner slow -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]
-  }
-  lsort -real -command {apply {{a b} { expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1} }}} $found
-}
-
-# Pairs of input pins that the cell's function takes alike, from its truth table
-proc like_pins {master} {
-  global like_pin_cache
-  if {[info exists like_pin_cache($master)]} { return $like_pin_cache($master) }
-  set cell [lindex [get_lib_cells $master] 0]
-  set inputs [lmap pin [get_lib_pins -of_objects $cell] { if {[get_property $pin direction] eq "input"} { get_name $pin } else continue }]
-  set outputs [lmap pin [get_lib_pins -of_objects $cell] { if {[get_property $pin direction] eq "output"} { set pin } else continue }]
-  set pairs {}
-  if {[llength $outputs] == 1 && [llength $inputs] <= 6 && [get_property [lindex $outputs 0] function] ne ""} {
-    set function [string map {* && + ||} [get_property [lindex $outputs 0] function]]
-    set function [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$v(&)}]
-    foreach a $inputs {
-      foreach b $inputs {
-        if {[string compare $a $b] >= 0} continue
-        set alike 1
-        for {set row 0} {$row < (1 << [llength $inputs]) && $alike} {incr row} {
-          set index 0
-          foreach name $inputs { set v($name) [expr {($row >> $index) & 1}]; incr index }
-          set straight [expr $function]
-          lassign [list $v($a) $v($b)] v($b) v($a)
-          if {[expr $function] != $straight} { set alike 0 }
-        }
-        if {$alike} { lappend pairs [list $a $b] }
-      }
-    }
-  }
-  set like_pin_cache($master) $pairs
-}
-
-proc swap_pins {inst a b} {
-  set first [$inst findITerm $a]
-  set second [$inst findITerm $b]
-  set first_net [$first getNet]
-  set second_net [$second getNet]
-  $first disconnect
-  $second disconnect
-  $first connect $second_net
-  $second connect $first_net
-}
-
-# A copy of a cell on the same inputs that drives the given load pin alone
-proc clone_for {inst load} {
-  global block
-  set index 0
-  while {[$block findInst [$inst getName]_clone$index] ne "NULL"} { incr index }
-  set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$index]
-  set net [odb::dbNet_create $block [$inst getName]_clone${index}_net]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    } elseif {[$iterm isOutputSignal]} {
-      [$clone findITerm [[$iterm getMTerm] getName]] connect $net
-    }
-  }
-  $load disconnect
-  $load connect $net
-  lassign [$inst getLocation] x y
-  $clone setLocation $x $y
-  $clone setPlacementStatus PLACED
-  return $clone
-}
-
-proc unclone {clone load original_net} {
-  set net [$load getNet]
-  $load disconnect
-  $load connect $original_net
-  odb::dbInst_destroy $clone
-  odb::dbNet_destroy $net
-}
-
-# Worst hold slack, at either corner, of the paths through the cell's outputs (and its copy's)
-proc cell_hold {insts} {
-  set worst 1e9
-  foreach inst $insts {
-    foreach pin [get_pins -of_objects [top_sta_inst $inst] -filter "direction == output"] {
-      set slack [get_property $pin slack_min]
-      if {$slack ne "" && $slack < $worst} { set worst $slack }
-    }
-  }
-  return $worst
-}
-
-# Moves on one cell of a path, each tried and taken back: another size or threshold, a swap of the
-# path's input pin with a like pin, and a copy of the cell for the path's next pin alone. No move
-# may take the hold slack through the cell under the hold margin, or under what it was: on TR41 a
-# hold delay cell before a later-clocked grant became a buffer for 33 ps of setup, and the grant
-# then missed hold at SS by 2.6 ps.
-proc try_moves {inst input load endpoint worst} {
-  global setup_margin hold_margin
-  set best {}
-  set best_slack [get_property $endpoint slack_max]
-  set master [[$inst getMaster] getName]
-  set hold_floor [expr {min([cell_hold [list $inst]], $hold_margin)}]
-  foreach other [alternatives $inst] {
-    replace_cell [top_sta_inst $inst] $other
-    set slack [get_property $endpoint slack_max]
-    set others [exporter_worst]
-    set hold [cell_hold [list $inst]]
-    replace_cell [top_sta_inst $inst] $master
-    if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin) && $hold >= $hold_floor} {
-      set best [list size $other]
-      set best_slack $slack
-    }
-  }
-  if {$input ne ""} {
-    foreach pair [like_pins $master] {
-      set pin [[$input getMTerm] getName]
-      if {$pin ni $pair} continue
-      set partner [lindex [lsearch -all -inline -not -exact $pair $pin] 0]
-      swap_pins $inst $pin $partner
-      set slack [get_property $endpoint slack_max]
-      set others [exporter_worst]
-      set hold [cell_hold [list $inst]]
-      swap_pins $inst $pin $partner
-      if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin) && $hold >= $hold_floor} {
-        set best [list swap $pin $partner]
-        set best_slack $slack
-      }
-    }
-  }
-  if {$load ne "" && [llength [[$load getNet] getITerms]] > 2} {
-    set net [$load getNet]
-    set clone [clone_for $inst $load]
-    set slack [get_property $endpoint slack_max]
-    set others [exporter_worst]
-    set hold [cell_hold [list $inst $clone]]
-    unclone $clone $load $net
-    if {$slack > $best_slack + 0.05 && $others >= min($worst, $setup_margin) && $hold >= $hold_floor} {
-      set best [list clone]
-      set best_slack $slack
-    }
-  }
-  list $best $best_slack
-}
-
-# One move at a time: of the moves on the cells of the worst path below the margin, the one that
-# gains most on that path, without losing on the others, is made. A path on which nothing gains is
-# left, and the next one is taken. Returns the cells that were resized or copied, and the copies.
-set resized {}
-set clones {}
-set swapped {}
-proc exporter_repair {} {
-  global clock_cells resized clones swapped
-  set left_alone {}
-  set placed {}
-for {set step 1} {$step <= $::env(ECO_EXPORTER_STEPS)} {incr step} {
-  set path {}
-  foreach candidate [exporter_failing] {
-    set endpoint [get_property $candidate endpoint]
-    if {[get_full_name $endpoint] ni $left_alone} {
-      set path $candidate
-      break
-    }
-  }
-  if {$path eq ""} break
-  set before [get_property $endpoint slack_max]
-  set worst [exporter_worst]
-  set best {}
-  set best_slack $before
-  set pins [lmap point [get_property $path points] { get_property $point pin }]
-  for {set index 0} {$index < [llength $pins]} {incr index} {
-    set pin [lindex $pins $index]
-    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
-    if {[get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_sequential]} continue
-    set input ""
-    set load ""
-    if {$index > 0 && ![get_property [lindex $pins $index-1] is_port]} { set input [sta::sta_to_db_pin [lindex $pins $index-1]] }
-    if {$index + 1 < [llength $pins] && ![get_property [lindex $pins $index+1] is_port]} { set load [sta::sta_to_db_pin [lindex $pins $index+1]] }
-    lassign [try_moves $inst $input $load $endpoint $worst] move slack
-    if {[llength $move] && $slack > $best_slack} {
-      set best [list $inst $input $load $move]
-      set best_slack $slack
-    }
-  }
-  if {![llength $best]} {
-    lappend left_alone [get_full_name $endpoint]
-    puts [format "eco: nothing gains on the path to %s (%.1f ps)" [get_full_name $endpoint] $before]
-    continue
-  }
-  lassign $best inst input load move
-  set master [[$inst getMaster] getName]
-  switch [lindex $move 0] {
-    size {
-      replace_cell [top_sta_inst $inst] [lindex $move 1]
-      dict set resized [$inst getName] $inst
-      set done "$master -> [lindex $move 1]"
-    }
-    swap {
-      swap_pins $inst {*}[lrange $move 1 2]
-      dict set swapped [$inst getName] $inst
-      set done "pins [join [lrange $move 1 2] /] swapped"
-    }
-    clone {
-      set clone [clone_for $inst $load]
-      lappend clones $clone
-      lappend placed $clone
-      set done "copied as [$clone getName]"
-    }
-  }
-  if {[lindex $move 0] eq "size"} { lappend placed $inst }
-  puts [format "eco: %s %s, %s %.1f -> %.1f ps" [$inst getName] $done [get_full_name $endpoint] $before $best_slack]
-}
-  return $placed
-}
-exporter_repair
+# The paths that the repair mends: from out_ready, to the exporter's outputs, and into the slices
+set repair_selections [list [list -from $exporter_inputs] [list -to $exporter_outputs] [list -to $slice_inputs]]
+set repair_inputs $exporter_inputs
+set repair_setup_margin $setup_margin
+set repair_hold_margin $hold_margin
+set repair_steps $::env(ECO_EXPORTER_STEPS)
+set repair_dont_use $dont_use_names
+set repair_delay_cells {HB*xp67_ASAP7_75t_*}
+set repair_tag eco
+set repair_keep $clock_cells
+path_repair
 
 # TM ports: trace, then one port buffer at each port in place of the old run
 
@@ -574,23 +348,6 @@ foreach inst [concat $first $rest] {
   set_place $inst $x $y
 }
 
-# Legalizes the given cells with every other cell locked, then gives back each cell's status.
-proc legalize {cells} {
-  global block
-  set free {}
-  foreach inst $cells { dict set free $inst 1 }
-  set status {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $free $inst]} continue
-    dict set status $inst [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus LOCKED }
-  }
-  foreach inst $cells { $inst setPlacementStatus PLACED }
-  detailed_placement
-  dict for {inst placement} $status { $inst setPlacementStatus $placement }
-  global_connect
-}
-
 # Routes the given nets anew. Long ones keep off M2 and M3, as in the flow, but for the port nets:
 # these run down the lane beside the vertical arm's first slice, where M3 gives a third of the tracks.
 proc route_nets {nets} {
@@ -616,18 +373,8 @@ proc route_nets {nets} {
   }
 }
 
-proc cell_nets {cells} {
-  set nets {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend nets [$iterm getNet] }
-    }
-  }
-  return $nets
-}
-
-set exporter_cells [concat [dict values $resized] $clones [dict values $swapped]]
-legalize [concat $new_cells [dict values $resized] $clones]
+set exporter_cells [concat [dict values $repair_resized] $repair_clones [dict values $repair_swapped]]
+legalize [concat $new_cells [dict values $repair_resized] $repair_clones]
 route_nets [concat $touched_nets [cell_nets $exporter_cells]]
 
 # Slow edges: a pin whose wire detours round the first slice can reach its buffer with too slow an
@@ -696,9 +443,6 @@ set delay_masters [lmap name $::env(ECO_DELAY_CELLS) {
   if {$master eq "NULL"} { error "eco: no delay cell $name" }
   set master
 }]
-set short [lmap sink $tm_sinks {
-  if {[pin_slack $sink hold] < $hold_margin} { set sink } else continue
-}]
 # A delay cell between a pin and its net, and its removal
 proc insert_delay {sink master} {
   global block
@@ -727,10 +471,21 @@ proc remove_delay {sink cell} {
 }
 
 # The last cell of a pin's chain grows one size at a time, and once it is the largest another
-# cell joins the chain, while the pin misses the hold margin and keeps the setup margin.
-set delay_cells {}
-set delay_log [open $report_dir/hold.txt w]
-if {[llength $short]} {
+# cell joins the chain, while the pin misses the hold margin and keeps the setup margin. Run once on
+# the TM's first route and once more on the routed layout as sign-off extracts it: in TE18 a delay
+# cell on one slot's pin moved the other slot's load on the same port net, and that pin missed hold
+# at SS by 3.1 ps at sign-off. Returns the cells added.
+proc mend_tm_hold {file} {
+  global tm_sinks hold_margin setup_margin delay_masters
+  set short [lmap sink $tm_sinks {
+    if {[pin_slack $sink hold] < $hold_margin} { set sink } else continue
+  }]
+  set delay_cells {}
+  set delay_log [open $file w]
+  if {![llength $short]} {
+    close $delay_log
+    return {}
+  }
   global_route -start_incremental
   set largest [[lindex $delay_masters end] getName]
   foreach sink $short {
@@ -763,10 +518,12 @@ if {[llength $short]} {
       [[$sink getMTerm] getName] $hold [pin_slack $sink hold] $setup [pin_slack $sink setup] \
       [join [lmap cell $chain { [$cell getMaster] getName }] " "]]
   }
+  close $delay_log
   legalize $delay_cells
   route_nets [cell_nets $delay_cells]
+  return $delay_cells
 }
-close $delay_log
+set delay_cells [mend_tm_hold $report_dir/hold.txt]
 puts "eco: [llength $delay_cells] delay cells for hold"
 
 # Paths into the exporter's logic that no size, swap or copy mended (TE12: out_ready to the output
@@ -775,7 +532,12 @@ puts "eco: [llength $delay_cells] delay cells for hold"
 # ECO_RELOCATE_PATHS paths; clock cells, ports' buffers and registers stay.
 set relocated {}
 set relocate_paths [expr {[info exists ::env(ECO_RELOCATE_PATHS)] ? $::env(ECO_RELOCATE_PATHS) : 0}]
-set failing [lrange [exporter_failing] 0 [expr {$relocate_paths - 1}]]
+# Only a path that fails is placed again: in TE18 the head gate's path from out_ready, met at 11.0 ps,
+# had its AND2 copy moved away from the reset synchronizer's path into the same gate, which then
+# missed setup by 34.9 ps at sign-off.
+set failing [lrange [lmap path [repair_failing [lrange $repair_selections 0 1]] {
+  if {[get_property $path slack] < 0} { set path } else continue
+}] 0 [expr {$relocate_paths - 1}]]
 if {[llength $failing]} {
   global_route -start_incremental
   foreach path $failing {
@@ -809,25 +571,27 @@ puts "eco: [dict size $relocated] cells placed again"
 
 # The relocation moves cells whose input nets other exporter paths share: in TE13 the AND2 copy, moved
 # towards the head gate, put 15 fF more on the NOR2 that drives out_valid, whose edge slowed to 260 ps,
-# and the script read out_valid at -22.6 ps (the base: +7.6 ps). The routed layout is extracted again
-# and the moves are tried once more on the paths below the margin.
-if {[llength $failing]} {
-  top_extract_like_signoff $report_dir/extract_4
-  global_route -start_incremental
-  set placed [exporter_repair]
-  puts "eco: [llength $placed] cells resized or copied after the relocation"
-  if {[llength $placed]} {
-    legalize $placed
-    route_nets [cell_nets $placed]
-  } else {
-    global_route -end_incremental
-  }
+# and the script read out_valid at -22.6 ps (the base: +7.6 ps). The TM's new route changes the slices'
+# clocks (TE16). The routed layout is extracted again and the moves are tried once more on the paths
+# below the margin.
+top_extract_like_signoff $report_dir/extract_4
+set late_delay_cells [mend_tm_hold $report_dir/hold_routed.txt]
+lappend delay_cells {*}$late_delay_cells
+puts "eco: [llength $late_delay_cells] delay cells for hold on the routed layout"
+global_route -start_incremental
+set placed [path_repair]
+puts "eco: [llength $placed] cells resized or copied on the routed layout"
+if {[llength $placed]} {
+  legalize $placed
+  route_nets [cell_nets $placed]
+} else {
+  global_route -end_incremental
 }
 
 set listing [open $report_dir/cells.txt w]
 set listed {}
-foreach inst [concat $new_cells $clones] { dict set listed [$inst getName] [list added $inst] }
-foreach {kind cells} [list resized $resized swapped $swapped moved $relocated] {
+foreach inst [concat $new_cells $repair_clones] { dict set listed [$inst getName] [list added $inst] }
+foreach {kind cells} [list resized $repair_resized swapped $repair_swapped moved $relocated] {
   dict for {name inst} $cells {
     if {![dict exists $listed $name]} { dict set listed $name [list $kind $inst] }
   }
