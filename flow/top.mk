@@ -84,13 +84,19 @@ top-route-repair:
 	    { tail -20 $(TOP_BUILD)/route_skew_$$pass.log; exit 1; }; \
 	done
 
-# The last slow edges and setup misses on the routed layout, then the fillers
+# The last slow edges and setup misses on the routed layout, the port paths' last repair
+# (route_ports.tcl), then the fillers
 top-route-last:
 	$(TOP_SCRIPT_ENV) TOP_FAST_LIBS='$(TOP_FAST_LIBS)' TOP_DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG*' \
 	  TOP_EXTRACT_LEFS='$(TOP_EXTRACT_LEFS)' TOP_THREADS=$(TOP_THREADS) \
 	  TOP_ODB=$(TOP_RESULTS)/5_2_route.odb TOP_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb \
 	  $(top_script) $(PROJECT_ROOT)/flow/top/route_last.tcl > $(TOP_BUILD)/route_last.log 2>&1 || \
 	  { tail -20 $(TOP_BUILD)/route_last.log; exit 1; }
+	$(TOP_SCRIPT_ENV) TOP_FAST_LIBS='$(TOP_FAST_LIBS)' TOP_DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*' \
+	  TOP_EXTRACT_LEFS='$(TOP_EXTRACT_LEFS)' TOP_THREADS=$(TOP_THREADS) \
+	  TOP_ODB=$(TOP_RESULTS)/5_2_route.odb TOP_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb \
+	  $(top_script) $(PROJECT_ROOT)/flow/top/route_ports.tcl > $(TOP_BUILD)/route_ports.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/route_ports.log; exit 1; }
 	$(top_flow) $(TOP_FLOW_ARGS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report, the GDS with the slices' layout merged in, and the hand-off files

@@ -140,6 +140,13 @@ export TOP_SPACED_SLICE_PINS =
 export TOP_SPACED_RULE = M7 *2
 export TOP_SPACED_WIDTH =
 export TOP_SPACED_BOTH_ARMS = 0
+# The port paths' last repair on the routed layout (route_ports.tcl): paths from these inputs under
+# the margin (ps), which covers flat timing's later reference for the port budgets (35 ps on the
+# build of a36d115) and 15 ps more.
+export TOP_PORT_REPAIR_INPUTS = out_ready
+export TOP_PORT_MARGIN = 50
+export TOP_PORT_HOLD_MARGIN = 10
+export TOP_PORT_STEPS = 20
 # The detailed router's passes leave the long M7 shorts over the slices alone (see
 # route_detail_done.tcl), and its own restarts then clear the rest; eight passes a start are enough.
 export DETAILED_ROUTE_END_ITERATION = 8
