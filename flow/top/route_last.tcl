@@ -105,15 +105,8 @@ proc reroute_spaced {slow unbuffered round} {
       }
     }
   }
-  top_route_layers
-  global_route -end_incremental
-  detailed_route -droute_end_iter 8 -verbose 0
-  set left [top_finish_route]
-  # markers that the spaced nets leave where M7 is full (eight in TR60) take one more start
-  if {$left > 0} {
-    detailed_route -droute_end_iter 16 -verbose 0
-    set left [top_finish_route]
-  }
+  # markers that the spaced nets leave where M7 is full take one more start
+  set left [top_route_changes]
   puts "route_last: round $round, [llength $slow] nets routed again with twice the spacing, [llength $unbuffered] buffers out, $left markers left"
   if {$left > 0} { error "route_last: $left router markers left" }
   top_extract_like_signoff $work/rerouted_$round

@@ -37,17 +37,13 @@ if {[llength $placed]} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
-top_route_layers
-global_route -end_incremental
 if {[llength $placed]} {
-  detailed_route -droute_end_iter 8 -verbose 0
-  set left [top_finish_route]
-  if {$left > 0} {
-    detailed_route -droute_end_iter 16 -verbose 0
-    set left [top_finish_route]
-  }
+  set left [top_route_changes]
   puts "route_ports: [llength $placed] cells resized or copied, $left markers left"
   if {$left > 0} { error "route_ports: $left router markers left" }
+} else {
+  top_route_layers
+  global_route -end_incremental
 }
 write_db $::env(TOP_ODB_OUT)
 

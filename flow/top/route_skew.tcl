@@ -463,10 +463,7 @@ if {$reference_moved} {
 }
 detailed_placement
 check_placement -verbose
-top_route_layers
-global_route -end_incremental
-detailed_route -droute_end_iter 8 -verbose 0
-set left [top_finish_route]
+set left [top_route_changes]
 puts "route_skew: $left markers left"
 if {$left > 0} { error "route_skew: $left router markers left" }
 write_db $::env(TOP_ODB_OUT)

@@ -1,6 +1,6 @@
 # The session of a repair on the routed top: both corners' libraries, the database, the long nets'
 # layers (layers.tcl), the wire models and the cells that repairs may not use. Sourced first by
-# route_repair.tcl, route_skew.tcl and route_last.tcl.
+# route_repair.tcl, route_skew.tcl, route_last.tcl and route_ports.tcl.
 source [file join [file dirname [info script]] ../../tools/layout_commands.tcl]
 source [file join [file dirname [info script]] ../../tools/top_commands.tcl]
 source [file join [file dirname [info script]] outline.tcl]
@@ -31,4 +31,19 @@ proc top_release_net {net} {
   if {[llength $held]} { unset_dont_touch $held }
   unset_dont_touch $net
   return $held
+}
+
+# Ends an incremental global route with the first route's layers and routes the changed nets in
+# detail; markers left after the first start take one more start of 16 passes (eight in TR60, where
+# spaced nets met a full M7). Returns the markers left.
+proc top_route_changes {} {
+  top_route_layers
+  global_route -end_incremental
+  detailed_route -droute_end_iter 8 -verbose 0
+  set left [top_finish_route]
+  if {$left > 0} {
+    detailed_route -droute_end_iter 16 -verbose 0
+    set left [top_finish_route]
+  }
+  return $left
 }
