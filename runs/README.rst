@@ -1222,6 +1222,15 @@ is the standard-cell area of the placed top without taps and slices.
      - 0
      - 4,852
      - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TR67
+     - the build of ``make signoff`` of a36d115 (sign-off figures equal to TR65's) with the port paths' last repair of 71cb1ea (route_ports.tcl) on its routed layout; flat timing and sign-off slack, clocks, electrical, placement pass
+     - +3.0 (sign-off); +5.6 (flat timing)
+     - 0
+     - +12.6 (sign-off)
+     - 0
+     - 0
+     - 4,852
+     - `Hold buffer recovery <hold_recovery.rst>`_
    * - TE1
      - I/O ECO on TR13: TM pins on the west edge beside the elbow; sign-off
      - -32.9
@@ -1355,6 +1364,42 @@ is the standard-cell area of the placed top without taps and slices.
      - -56.7 (sign-off)
      - -57.1
      - +6.3 (sign-off)
+     - 0
+     - 0
+     - 4,770
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TE16
+     - ECO on the build of a36d115 (TR65's figures), moves judged on the exporter's paths, copies in another size; sign-off slack
+     - -6.0 (sign-off, slice 3's grant)
+     - -6.0
+     - +6.0 (sign-off)
+     - 0
+     - 0
+     - not counted
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TE17
+     - TE16 with the slices' inputs repaired too; the ECO's report only, not signed off
+     - +14.4 (exporter, ECO's report)
+     - not read
+     - +9.5 (FF)
+     - 0
+     - 0
+     - not counted
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TE18
+     - ECO on TR67 (hold cells bypassed, slices' inputs); sign-off slack, clocks, electrical, placement, frozen
+     - -34.9 (sign-off, reset path into the head gate)
+     - -34.9
+     - -3.1 (SS)
+     - 0
+     - 0
+     - 4,770
+     - `Hold buffer recovery <hold_recovery.rst>`_
+   * - TE19
+     - ECO on TR67 by the ECO of f13259d (relocation only of failing paths, TM hold mended again on the routed layout); sign-off slack, clocks, electrical, placement, frozen all pass
+     - +3.4 (sign-off)
+     - 0
+     - +8.4 (sign-off)
      - 0
      - 0
      - 4,770

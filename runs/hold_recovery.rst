@@ -1197,3 +1197,68 @@ top's own instances draw 29.51 mW in sign-off's instance power table
 (``power/instances.tsv``, slices at 0 there; 1.0: 31.6 mW), which with each
 slice at its own run's 25.79 mW sums to 235.8 mW against the 237.0 mW goal
 (our sum, not sign-off's goals check).
+
+The top and the ECO revision closed: port paths and the ECO's repair
+--------------------------------------------------------------------
+
+``make signoff`` of commit a36d115 ran in an empty clone from 20:49 UTC on
+2026-12-27. Its top-level layout has TR65's sign-off figures (setup +3.0 ps
+at SS, hold +12.6 ps, own cells 4,851.9 um2). The slice's sign-off gave
+SIGNOFF PASS (28 checks; lock not applicable, since the clone had no lock to
+compare). The top's whole sign-off passed 28 checks, its DRC (2,247 s) and
+its goals among them (block power 235.86 mW against 237.0 mW), and failed
+only its record: cell area 4,851.9 against 5,490.9 um2 and power 235.86
+against 241.72 mW, the figures of 1.0 in ``runs/signoff.csv``. The top's own
+checks passed but for flat timing: out_ready to the output head's clock gate
+at -7.81 ps at SS. Flat timing counts the port budgets from the mean clock
+arrival over all registers, the slices' among them, and its reference
+register (in slice 0, clocked at 596.3 ps) was 35 ps later than the one that
+the top's constraints take in OpenROAD on the top alone (in the hub's
+intake, 561.3 ps). The ECO revision's layout repeated TE15 (exporter
+ready -57.4 ps by its own report); its sign-off was stopped unjudged, as
+that miss was known.
+
+Both misses sit on one path: out_ready, its port buffer, an HB3 hold cell
+(86 ps at SS in flat timing, 103 ps in the ECO), an AND2, an OR2 and an
+OA21 into the gate's enable. The hold cell serves the grants behind the AND2,
+whose hold slack is 11.5 ps; the gate's own hold has 153 ps. The ECO's
+repair judged each move on the gate's slack over all paths, which the output
+head's own register held at -70.7 ps once the relocation had moved the
+path's cells, so it saw no gain from any move on the path from out_ready.
+
+- The repair moved to ``flow/top/path_repair.tcl`` (commit f13259d), shared
+  by the ECO and the top flow. A move is judged on the repaired paths to the
+  endpoint, with the endpoint's slack over all paths kept from falling; a
+  cell may be copied for the path alone in another size, or with its path
+  input fed from the net ahead of the hold delay cells that drive it.
+- TE16 (that repair, without the slices' inputs, on the build of a36d115):
+  exporter ready +14.6 ps by the ECO's report; sign-off ``--only slack``
+  failed only g_slice[3]'s mg_grant, -6.0 ps. Its data path was unchanged;
+  slice 3's clock came earlier once the TM bus and its 672 repeaters left the
+  vertical arm (required time 1,210.2 ps on the base against 1,191.1 ps
+  after the ECO, by OpenROAD on the ECO's extraction).
+- TE17 added the slices' inputs to the repaired paths. Its report read the
+  slices' row from one path group only (fixed in f13259d: each row takes the
+  worst over all path groups), and it was not signed off.
+- The top flow's last repair stage now ends with the port paths
+  (``route_ports.tcl``, commit 71cb1ea): paths from out_ready under 50 ps
+  take the same moves. On the build of a36d115 it copied the AND2 for the
+  gate's branch and fed it ahead of the hold cell (26.8 to 107.8 ps by its
+  own reading; out_ready's worst path 65.9 ps after routing) and sized one
+  grant's hold pad up (36.1 to 80.7 ps, hold kept). That layout is TR67.
+  Flat timing on TR67 passes (func setup +5.57 ps at SS, hold +8.52 ps at
+  FF); sign-off ``--only slack,clocks,electrical,placement`` passes (setup
+  +3.0 ps, hold +12.6 ps, own cells 4,852 um2).
+- TE18, the ECO on TR67: sign-off slack failed twice. The relocation,
+  started by the gate's path at +11.0 ps (under the 15 ps margin), moved the
+  AND2 copy away from the reset synchronizer's path into the same gate,
+  which missed by 34.9 ps. A delay cell on TM slot 0's bit 110 moved slot 1's
+  load on the same port net, which missed hold at SS by 3.1 ps. Frozen,
+  electrical and placement passed; 1,287 cells disturbed of 1,500.
+- The ECO now places again only a path that fails, and mends TM hold a
+  second time on the routed layout as sign-off extracts it (commit f13259d).
+  TE19, the ECO on TR67: sign-off ``--only
+  slack,clocks,electrical,placement,frozen`` passes all five (setup +3.4 ps
+  at SS, hold +8.4 ps, clocks 16 of 16, own cells 4,770.3 um2); the second
+  hold round added 3 delay cells (slot 1's bit 110 from -2.1 to +28.0 ps by
+  the ECO's reading); slice 3's grant +3.2 ps by the ECO's report.

@@ -5,38 +5,38 @@ madtom_pts,bench_latency_max_cycles,12
 madtom_pts,bench_measure_end_ns,19358
 madtom_pts,bench_measure_start_ns,1598
 madtom_pts,bench_output_rate_pct,99.975
-madtom_pts,cell_area_um2,5490.93
+madtom_pts,cell_area_um2,4852.03
 madtom_pts,core_area_um2,449777
 madtom_pts,die_area_um2,452374
 madtom_pts,excepted_endpoints,458
 madtom_pts,exceptions,14
-madtom_pts,hold_slack_ns,0.012334
+madtom_pts,hold_slack_ns,0.012603
 madtom_pts,max_delays_ns,7.664
 madtom_pts,period_ns,0.888
-madtom_pts,power_mw,241.719
-madtom_pts,setup_slack_ns,0.008668
+madtom_pts,power_mw,235.865
+madtom_pts,setup_slack_ns,0.003019
 madtom_pts,synth_cells,11879
 madtom_pts,timed_endpoints,25748
-madtom_pts,wire_length_um,1.16349e+06
+madtom_pts,wire_length_um,1.16774e+06
 madtom_pts_eco,bench_cycles,22352
 madtom_pts_eco,bench_input_rate_pct,100
 madtom_pts_eco,bench_latency_max_cycles,12
 madtom_pts_eco,bench_measure_end_ns,19358
 madtom_pts_eco,bench_measure_start_ns,1598
 madtom_pts_eco,bench_output_rate_pct,99.975
-madtom_pts_eco,cell_area_um2,5373.42
+madtom_pts_eco,cell_area_um2,4770.31
 madtom_pts_eco,core_area_um2,449777
 madtom_pts_eco,die_area_um2,452374
 madtom_pts_eco,excepted_endpoints,458
 madtom_pts_eco,exceptions,14
-madtom_pts_eco,hold_slack_ns,0.007525
+madtom_pts_eco,hold_slack_ns,0.008448
 madtom_pts_eco,max_delays_ns,7.664
 madtom_pts_eco,period_ns,0.888
-madtom_pts_eco,power_mw,239.247
-madtom_pts_eco,setup_slack_ns,0.014824
-madtom_pts_eco,synth_cells,34410
+madtom_pts_eco,power_mw,233.62
+madtom_pts_eco,setup_slack_ns,0.003381
+madtom_pts_eco,synth_cells,26961
 madtom_pts_eco,timed_endpoints,25748
-madtom_pts_eco,wire_length_um,1.10078e+06
+madtom_pts_eco,wire_length_um,1.10476e+06
 pts_slice,bench_cycles,22352
 pts_slice,bench_input_rate_pct,100
 pts_slice,bench_latency_max_cycles,12
