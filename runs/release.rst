@@ -1,3 +1,107 @@
+Signed-off build of the new flow: make signoff of commit 8737694
+================================================================
+
+``make signoff`` (12 processes for each sign-off run) ran once in a fresh
+clone of commit 8737694 with an empty build folder (``build`` a link to a
+folder of its own, the locked limits beside the clone for the lock check),
+started at 22:30:41 UTC on 2026-12-27. The clone's top-level final DEF is
+byte for byte TR67's and its ECO revision's final DEF TE19's
+(``cmp`` against the development runs' files).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - slice layout, floorplan check, scan shift and its bad case
+     - pass (22:30:41 to 22:33:01)
+   * - slice sign-off
+     - SIGNOFF PASS (29 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults), 22:33:01 to 23:01:28: cell area 3,560.6
+       um2, power 25.795 mW, setup +9.0 ps at SS, hold +7.7 ps
+   * - top layout (TR67), views, floorplan check
+     - pass (22:33:01 to 22:58:04)
+   * - top's own checks
+     - pass (22:58:04 to 23:27:29): the floorplan check and its two bad
+       cases; scan shift through all 62 chains (24,093 bits) and its broken
+       chains 2 and 44; SLVT share (slice 5.83%, top 0%) and its three bad
+       cases; flat timing (func setup +5.57 ps at SS, hold +8.52 ps at FF,
+       shift hold +8.52 ps) and its bad cases
+   * - ECO layout (TE19), its own checks and their bad cases
+     - pass (22:58:04 to 23:03:27): clock network unchanged; 1,286 cells
+       disturbed of 1,500; equivalent to the frozen netlist; each check fails
+       on its damaged copy
+   * - hand-off views of both revisions and the SDC check's bad case
+     - pass (23:03:10 to 23:05:17)
+   * - top sign-off
+     - SIGNOFF PASS (30 checks passed; not applicable: frozen, antenna,
+       rebuilt, faults), 23:01:44 to 23:42:37
+   * - ECO sign-off
+     - SIGNOFF PASS (31 checks passed; not applicable: antenna, rebuilt,
+       faults), 23:42:37 to 00:20:00
+
+The top's sign-off in the run (``build/logs/signoff/top.log``):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  mutants      2 of 2 items passed, 501 s
+   PASS  ir           2 of 2 items passed, 612 s
+   PASS  lvs          7 of 7 items passed, 661 s
+   PASS  drc          3 of 3 items passed, 2448 s
+           note: the deck ran on 917 of the die's 4582 windows; --seed draws others
+           note: 356345 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS madtom_pts: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures (``report.json``): setup +3.0 ps at SS (g_slice[3]'s mg_count to
+grant 7) and +106.4 ps at TT, hold +12.6 ps, clock latency 521.2 ps, skew
+213.0 ps, port skew 31.7 ps, clock-pin slew 49.5 ps, own cells 4,852.0 um2
+(goal 4,950), power 235.86 mW for the block with each slice at 25.79 mW
+(goal 237.0), IR 1.87% on VDD and 1.70% on VSS, mutants 100% and 100%,
+11,875 synthesized cells (11,867 logic cells against 21,000).
+
+The ECO revision's sign-off in the run (``build/logs/signoff/eco.log``):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 510 s
+   PASS  lvs          7 of 7 items passed, 624 s
+   PASS  ir           2 of 2 items passed, 654 s
+   PASS  drc          3 of 3 items passed, 2237 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS madtom_pts_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures: setup +3.4 ps at SS (grant 3 to g_slice[3]'s mg_grant), +150.7
+ps at TT and +202.0 ps at FF, hold +8.4 ps (+9.0 ps at SS, tm_data[110] to
+slot 0), clock latency 521.5 ps, skew 212.4 ps, port skew 31.9 ps, clock-pin
+slew 49.9 ps, own cells 4,770.3 um2, power 233.62 mW, IR 1.87% and 1.70%,
+mutants 100% and 100%, 12,903 logic cells in the starting netlist; frozen:
+cells_added 604, cells_removed 672, cells_resized 10, cells_moved 5.
+
+The whole target took 109 minutes and every part passed:
+
+.. code-block:: text
+
+   signoff: slice-layout pass
+   signoff: slice pass
+   signoff: top-layout pass
+   signoff: top-checks pass
+   signoff: top pass
+   signoff: eco-layout pass
+   signoff: eco-checks pass
+   signoff: eco pass
+   signoff: handoff pass
+   SIGNOFF PASS pts_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS madtom_pts: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS madtom_pts_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+
 Release 1.0: make signoff of commit dd1829c
 ===========================================
 

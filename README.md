@@ -8,7 +8,7 @@ exporter. The block is a hierarchical ASAP7 design at 1.125 GHz: the top level
 and eight hardened `pts_slice` partitions, each with a two-way, 256-set join
 table in five SRAM macros.
 
-![routed top level, run TR44](doc/images/madtom_pts_routed.png)
+![routed top level, run TR67](doc/images/madtom_pts_routed.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -31,33 +31,28 @@ checks pass and each fails its bad input. It stays buildable from its
 commit. Commit e1c430f, the earlier candidate, left the ECO revision's DRC
 unjudged.
 
-Release 1.1, the recovery of hold-buffer area and power, is in progress and
-not signed off. The locked limits now add goals on cell area and power (slice
-at most 3,600 um2 and 25.8 mW, the top's own cells at most 4,950 um2, the
-block at most 237.0 mW), which 1.0 misses at both levels. The flow after
-dd1829c orders the scan chains by clock arrival once the tree is built, pads
-hold with the kit's hold cells, repairs the slice's hold to a margin measured
-against sign-off's extraction, clocks the slice's SRAMs one tree level
-earlier and gives its merge gate the faster threshold instead of a later
-clock ([runs/hold_recovery.rst](runs/hold_recovery.rst)). `pts_slice` is
-closed on the new flow: the whole sign-off of run R28 gives SIGNOFF PASS (29
-checks, its area and power goals among them), run again with the repository
-at commit 06d3196. The top's own cells meet their goal on every run of the
-new flow, and since TR52 its port skew passes. TR61, the flow of b508c61 run
-from synthesis, missed setup at SS only on two grants behind the far slices'
-counts (-21.0 ps). TR65, TR61's detailed route with the repairs of commit
-68f2b31, passes every placement, electrical, slack and clocks item of
-sign-off (setup +3.0 ps at SS, hold +12.6 ps, own cells 4,851.9 um2), and a
-build of 68f2b31 from synthesis (TR66) gives that layout byte for byte. Its
-whole sign-off had passed 26 checks, LVS, IR (1.87%) and mutants among them,
-when its DRC, goals and record checks were still running; the top's own
-instances draw 29.51 mW, 235.8 mW for the block with each slice at 25.79 mW
-(our sum of sign-off's instance table, against the 237.0 mW goal)
-([runs/hold_recovery.rst](runs/hold_recovery.rst), The top after TR51).
-The ECO revision built on this base (TE15) misses setup at SS by 56.7 ps on
-`out_ready`'s path to the output head's clock gate.
+The flow after dd1829c recovers hold-buffer area and power for the goals
+that the locked limits now add (slice at most 3,600 um2 and 25.8 mW, the
+top's own cells at most 4,950 um2, the block at most 237.0 mW), which 1.0
+misses at both levels. It orders the scan chains by clock arrival once the
+tree is built, pads hold with the kit's hold cells, repairs the slice's hold
+to a margin measured against sign-off's extraction, clocks the slice's SRAMs
+one tree level earlier and gives its merge gate the faster threshold; at the
+top it ends its routing with useful skew, slow edges routed again with twice
+the spacing, threshold swaps and a last repair of the port paths from
+`out_ready`, and the ECO revision's repair mends the exporter's paths and the
+paths into the slices on the routed layout
+([runs/hold_recovery.rst](runs/hold_recovery.rst)). `make signoff` of commit
+8737694 from a clean clone ([runs/release.rst](runs/release.rst)) built
+`pts_slice` (with R28's figures), `madtom_pts` (TR67, its final DEF byte for
+byte) and `madtom_pts_eco` (TE19, likewise), and gave SIGNOFF PASS for all
+three (29, 30 and 31 checks, the area and power goals among them), with the
+project's own checks passing and each failing its bad input, in 109 minutes.
+The integration notes still describe release 1.0's layouts (TR44, TE14); the
+hand-off views that `make handoff` builds at this commit are TR67's and
+TE19's.
 
-| Hold-buffer recovery | 1.0 (R9, TR44) | Now | Run |
+| Hold-buffer recovery | 1.0 (R9, TR44, TE14) | Now | Run |
 |---|---|---|---|
 | Slice hold buffers | 4,865 (388.0 um2) | 1,235 (96.4 um2) | R28 |
 | Slice cell area | 3,850.5 um2 | 3,560.6 um2 | R28 |
@@ -65,8 +60,11 @@ The ECO revision built on this base (TE15) misses setup at SS by 56.7 ps on
 | Slice setup and hold | +15.4 and +9.5 ps | +9.0 and +7.7 ps | sign-off of R28 |
 | Slice scan-input hold buffers | 1,922 | 161 | R9, R28 |
 | Top hold buffers | 10,318 (878.2 um2) | 2,518 (169.0 um2) | TR61 |
-| Top's own cell area | 5,506.1 um2 | 4,851.7 um2 | TR61 |
-| Top setup at SS | +9.2 ps | +3.0 ps (TR65); -21.0 ps on two grants (TR61, b508c61 from synthesis); -8.9 to -64.2 ps on TR47 to TR60 | sign-off `--only slack,clocks,electrical,placement` |
+| Top's own cell area | 5,506.1 um2 | 4,852.0 um2 | sign-off of TR67, `make signoff` of 8737694 |
+| Top setup and hold | +9.2 and +12.3 ps | +3.0 and +12.6 ps (TR65 and TR67; -8.9 to -64.2 ps on TR47 to TR61) | sign-off of TR67, `make signoff` of 8737694 |
+| Flat timing, setup and hold | +1.7 and +10.2 ps | +5.6 and +8.5 ps | `make flat-timing` on TR67, `make signoff` of 8737694 |
+| Block power | 241.8 mW | 235.86 mW | sign-off of TR67 |
+| ECO revision setup and hold | +16.1 and +7.5 ps | +3.4 and +8.4 ps | sign-off of TE19 |
 | Top scan-input hold buffers | 6,533 | 216 | TR44, TR61 |
 
 In release 1.0 `pts_slice` is signed off on run R9, which the flow of
@@ -92,8 +90,8 @@ dc9a80a), and a last round of moves on the routed layout mends `out_valid`,
 which that placement had slowed to -34.7 ps under the hand-off constraints
 (commit 172b7cc, [runs/eco.rst](runs/eco.rst)).
 
-The table gives release 1.0's figures, and for the goals that 1.1 adds,
-where the work stands.
+The table gives release 1.0's figures and, where the new flow differs or a
+goal is new, the figures of `make signoff` of commit 8737694 (TR67, TE19).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -105,39 +103,37 @@ where the work stands.
 | Input rate, a packet's TM record 12 cycles after its ingress record and its egress record 10 after the TM record, 16 runs of 150,000 cycles | at least 99.9% | 98.664% mean, 98.440% worst (output the same within 0.01%), missed, open | `make bench-short-lags`, 551aa93 |
 | Slice setup at SS, 0.888 ns | slack at least 0 | +15.4 ps | slice sign-off, 2863a61; `make signoff` of dd1829c |
 | Slice hold at FF | slack at least 0 | +9.5 ps | slice sign-off, 2863a61; `make signoff` of dd1829c |
-| Top setup at SS, TT, FF, routed | slack at least 0 | +9.2 ps, +91.4 ps, +134.3 ps | TR44, 07c5939; `make signoff` of dd1829c |
-| Top hold at FF | slack at least 0 | +12.3 ps | TR44, 07c5939; `make signoff` of dd1829c |
-| Top clocks | clock-pin slew at most 60 ps, port registers within 44.4 ps of the mean but those listed | latency 545 ps, skew 255 ps with the useful skew, port skew 41.6 ps (274 registers listed as clocked apart), clock-pin slew 49.7 ps | TR44, 07c5939 |
-| Flat timing across the hierarchy | slack at least 0 | func setup at SS +1.7 ps, hold at FF +10.2 ps | `make flat-timing`, TR44, 07c5939 |
-| Slice cells | at most 33,000 synthesized logic cells, buffers and ties aside (1.5 times the planned 22,000) | 15,885 (15,894 with buffers and ties); 23,529 placed in R9 | sign-off `--only size`, a36d115 |
-| Top's own cells | at most 21,000 synthesized logic cells, buffers and ties aside (1.5 times the planned 14,000) | 11,867 (11,875 with buffers and ties); 1.0: 11,879 synthesized, 34,771 placed (10,318 of them hold buffers), 223,003 placed in all (TR44) | sign-off `--only size`, a36d115 |
-| ECO revision's own cells | at most 21,000 logic cells, buffers and ties aside, in the base's routed netlist that the ECO starts from | 12,902 (26,960 with buffers and ties) | sign-off `--only size`, a36d115 |
-| SLVT share | at most 25% a level | slice 5.94%, top 0% | `make vt-share`, `make signoff` of dd1829c |
+| Top setup at SS, TT, FF, routed | slack at least 0 | 1.0: +9.2 ps, +91.4 ps, +134.3 ps; new flow: +3.0 ps at SS, +106.4 ps at TT (TR67) | TR44, 07c5939; `make signoff` of dd1829c and of 8737694 |
+| Top hold | slack at least 0 | 1.0: +12.3 ps; new flow: +12.6 ps (TR67) | `make signoff` of dd1829c and of 8737694 |
+| Top clocks | clock-pin slew at most 60 ps, port registers within 44.4 ps of the mean but those listed | 1.0: latency 545 ps, skew 255 ps with the useful skew, port skew 41.6 ps (274 registers listed as clocked apart), clock-pin slew 49.7 ps; new flow: latency 521 ps, skew 213 ps, port skew 31.7 ps, clock-pin slew 49.5 ps (TR67) | TR44, 07c5939; `make signoff` of 8737694 |
+| Flat timing across the hierarchy | slack at least 0 | 1.0: func setup at SS +1.7 ps, hold at FF +10.2 ps; new flow: +5.6 ps and +8.5 ps (TR67) | `make flat-timing`, TR44, 07c5939; `make signoff` of 8737694 |
+| Slice cells | at most 33,000 synthesized logic cells, buffers and ties aside (1.5 times the planned 22,000) | 15,885 (15,894 with buffers and ties); 23,529 placed in R9 | sign-off `--only size`, a36d115; `make signoff` of 8737694 |
+| Top's own cells | at most 21,000 synthesized logic cells, buffers and ties aside (1.5 times the planned 14,000) | 11,867 (11,875 with buffers and ties); 1.0: 11,879 synthesized, 34,771 placed (10,318 of them hold buffers), 223,003 placed in all (TR44) | sign-off `--only size`, a36d115; `make signoff` of 8737694 |
+| ECO revision's own cells | at most 21,000 logic cells, buffers and ties aside, in the base's routed netlist that the ECO starts from | 12,903 (26,961 with buffers and ties) | sign-off of TE19, `make signoff` of 8737694 |
+| SLVT share | at most 25% a level | 1.0: slice 5.94%, top 0%; new flow: slice 5.83%, top 0% | `make vt-share`, `make signoff` of dd1829c and of 8737694 |
 | Slice outline and starting utilization | 1:1.3, 52%, die at most 14,184 um2 | 104.436 x 135.810 um, 52.0%, 14,183 um2 | slice P10, slice sign-off |
 | Top die | L inside 579.744 x 780.300 um, at most 452,375 um2 | 452,374 um2 | TR44 |
 | Channels between slices | at most 12 um | widest 11.88 um | `make top-check`, `make signoff` of dd1829c |
-| Slice cell area (1.1 goal) | at most 3,600 um2 | 1.0: 3,850.5 um2, missed; 3,560.6 um2 (R28) | `make signoff` of dd1829c; sign-off of R28 |
-| Slice power (1.1 goal) | at most 25.8 mW | 1.0: 26.27 mW, missed; 25.795 mW (R28) | sign-off of R28 |
-| Top's own cell area (1.1 goal) | at most 4,950 um2 | 1.0: 5,506.1 um2, missed; 4,851.7 um2 (TR61) | TR44, TR61 |
-| Block power (1.1 goal) | at most 237.0 mW | 1.0: 241.8 mW, missed; 235.8 mW on TR65 by our sum of sign-off's instance table (the goals check not yet judged) | `make signoff` of dd1829c; sign-off of TR65 |
-| Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% (VDD) and 1.73% (VSS), ECO the same | slice sign-off; `make signoff` of dd1829c |
+| Slice cell area (1.1 goal) | at most 3,600 um2 | 1.0: 3,850.5 um2, missed; 3,560.6 um2 (R28), met | `make signoff` of dd1829c; `make signoff` of 8737694 |
+| Slice power (1.1 goal) | at most 25.8 mW | 1.0: 26.27 mW, missed; 25.795 mW (R28), met | `make signoff` of 8737694 |
+| Top's own cell area (1.1 goal) | at most 4,950 um2 | 1.0: 5,506.1 um2, missed; 4,852.0 um2 (TR67), met | TR44; `make signoff` of 8737694 |
+| Block power (1.1 goal) | at most 237.0 mW | 1.0: 241.8 mW, missed; 235.86 mW (TR67), met | `make signoff` of dd1829c; `make signoff` of 8737694 |
+| Static IR drop, each slice at its own run's power | slice 0.6%, top 2.4% | slice 0.34%; top 1.90% (VDD) and 1.73% (VSS), ECO the same; new flow: top 1.87% and 1.70% (TR67) | slice sign-off; `make signoff` of dd1829c and of 8737694 |
 | Scan chains shift | every chain | 62 chains at the top (24,093 bits), 7 in the slice | `make top-scan` and `make slice-scan`, `make signoff` of dd1829c |
 | Slice DRC and LVS | clean | clean | slice sign-off, `make signoff` of dd1829c |
 | Top DRC and LVS | clean | clean: DRC on 917 of 4,582 windows (the command's sample), LVS with no untapped well | `make signoff` of dd1829c |
 | ECO revision | 1,500 cells added or moved, clock tree frozen, equivalent | 580 added or moved (1,244 disturbed), clock network unchanged, equivalent; SIGNOFF PASS: setup +16.1 ps at SS, hold +7.5 ps, IR 1.90% and 1.73%, DRC and LVS clean | `make eco-check` and sign-off, TE14, 172b7cc; `make signoff` of dd1829c |
+| ECO revision, new flow | the same | TE19: 1,286 disturbed of 1,500, clock network unchanged, equivalent; SIGNOFF PASS: setup +3.4 ps at SS, hold +8.4 ps, IR 1.87% and 1.70%, DRC and LVS clean | `make eco-check` and sign-off, `make signoff` of 8737694 |
 | Mutants caught | 85% and 70% | top 100% and 100%; slice 86.7% and 95% | sign-off of both levels, `make signoff` of dd1829c |
 | Coverage of lines and branches | 90% | slice 100% and 100%; top 100% and 100% | sign-off of both levels |
 
 Open: the input and output rates miss the 99.9% target when a packet's
 records follow each other within a few hundred cycles (the rows above, lags
 of 100 and 100 and of 12 and 10 cycles; at 300 and 200 they meet it), on the
-pending list with these figures. Release 1.1: the top's
-whole sign-off on TR65 to its end (DRC, goals and record not yet judged), the
-ECO revision on the new base (TE15: `out_ready` to the output head's clock
-gate -56.7 ps at SS, every other slack, clocks and electrical item met) and
-its sign-off, the block's power goal, flat timing, the hand-off views and the
-1.0-against-1.1 figures of the release.
-The slice's power meets its goal by 5 uW only (R28).
+pending list with these figures. The new flow's layouts are not yet named a
+release: the integration notes describe release 1.0's layouts and hand-off
+figures. The slice's power meets its goal by 5 uW only (R28), and the top's
+setup at SS (+3.0 ps) is 6.2 ps below 1.0's.
 The hand-off constraints now count each port budget from sign-off's reference
 register, and under OpenROAD every port of both revisions meets in both modes
 at every corner (TR44, TE14); the layout tool still reads four of the base's
