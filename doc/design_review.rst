@@ -309,8 +309,8 @@ sign-off command's bench check on commit 8608e22::
 
     signoff run signoff/madtom_pts.toml --only lock,design,bench
 
-In that check the workload run, at the traffic that the rate target is stated
-for, took a record on every input in 100.000% of its measured cycles and
+In that check the workload run, with lags of 300 and 200 cycles between a
+packet's records, took a record on every input in 100.000% of its measured cycles and
 offered an output record in 99.975%. The latency run's longest latency was 11
 cycles. The sign-off command's mutant check, with the bench of commit 8608e22
 on the RTL of commit 8387b83, caught 30 of 30 general and 20 of 20 control

@@ -219,12 +219,13 @@ the registered flags (``pts_hub_launch.sv``), so a credit can be spent two
 cycles after its issue. Taken alone this is worth about one entry (98.63%
 against 98.52% over seeds 1 to 6 of the short-lag workload).
 
-``QUEUE_DEPTH`` stays at 24. The lags of 12 and 10 cycles are not the
-traffic that the target is stated for: in the switch a packet's TM record
-trails its ingress record by the ingress pipeline and its egress record trails
-by the time the packet waits in the traffic manager, both hundreds of cycles.
-The specification now states the traffic (section *Throughput*), and the
-workload uses lags of 300 and 200 cycles. The model with the RTL's credit
+``QUEUE_DEPTH`` stays at 24. At the time we took the lags of 12 and 10
+cycles as outside the traffic that the target is stated for, since in the
+switch a packet's TM record trails its ingress record by the ingress pipeline
+and its egress record trails by the time the packet waits in the traffic
+manager, both hundreds of cycles, and the workload took lags of 300 and 200
+cycles. The target sets no lag, so that reading was withdrawn: short lags are
+a miss of the target, listed as such (section *Rates by lag on the RTL*). The model with the RTL's credit
 loop, four seeds of 200,000 cycles at 24 entries::
 
     python3 model/queue_model.py --depths 24 --seeds 4 --cycles 200000 --tm-lag L1 --egress-lag L2 --threads 3
