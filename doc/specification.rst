@@ -325,12 +325,12 @@ correct. An entry whose age does not exceed the timeout is never swept, and an
 expired entry that an allocating record evicts leaves with reason 2.
 
 The bound above holds only while the table pipeline runs. A slice whose output
-storage is full issues nothing (see Output merge), so its sweep stops while
-the stamps go on counting. An exporter stall longer than 131,072 - 77,824 =
-53,248 ticks (47 us at a prescaler of 0, 48 ms at the default of 1,023) can
-therefore let an expired entry's age wrap. Such an entry looks young and is
-swept only when its age passes the timeout again, and in a full set the
-younger way can be evicted in its place.
+storage holds more than 61 records issues nothing (see Data flow and ordering),
+so its sweep stops while the stamps go on counting. An exporter stall longer
+than 131,072 - 77,824 = 53,248 ticks (47 us at a prescaler of 0, 48 ms at the
+default of 1,023) can therefore let an expired entry's age wrap. Such an entry
+looks young and is swept only when its age passes the timeout again, and in a
+full set the younger way can be evicted in its place.
 
 Table clear
 ~~~~~~~~~~~
@@ -482,15 +482,17 @@ only when the buffer's free entries, plus the entry leaving in this cycle,
 exceed the grants in flight.
 
 With the exporter stopped and no other record inside the block, whatever the
-join table holds, the block takes 97 records for one slice before its inputs
-stop when their operations write nothing (orphans, for example), and 96 when
-they write (evictions, merges, stitched copies). Operations that write issue
-one every two cycles, so the slice stops with 63 records in its output
-storage, against 64 for operations that write nothing (see Data flow and
-ordering). The slice's output storage, its queue, and the hub's output
-buffer, hash stage, intake and port stages fill in that order. An integrator
-can rely on these figures. The bench checks the 97 with orphans for two
-slices; it does not check the 96.
+join table holds, the block takes 97 records for one slice, each of which makes
+an output record, before its inputs stop when their operations write nothing
+(orphans, for example), and 96 when they write (evictions, stitched copies).
+Records that make no output record (allocations into a free way, merges,
+duplicates) do not fill the output storage. Operations that write issue one
+every two cycles, so the slice stops with 63 records in its output storage,
+against 64 for operations that write nothing (see Data flow and ordering). The
+slice's output storage, its queue, and the hub's output buffer, hash stage,
+intake and port stages fill in that order. An integrator can rely on these
+figures. The bench checks the 97 with orphans for two slices; it does not check
+the 96, nor that merges and duplicates are taken while the exporter is stopped.
 
 Throughput
 ----------
